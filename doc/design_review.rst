@@ -1,0 +1,106 @@
+============================
+Ludington-GDEC Design Review
+============================
+
+1 Findings
+==========
+
+The plan of Ludington-GDEC was reviewed twice before design work, each time
+by reviewers who had no part in it and who read only the requirements and the
+plan. Every fault was shown with a failing case, and the plan was then fixed.
+The table below gives each case, its severity, the fix or the reason for none,
+and the testbench run or timing run that covers it. Rows 1 to 10 come from the
+first review and rows 11 to 16 from the second.
+
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| No. | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
++=====+==========================================+==========+====================================+========================+
+| 1   | A context was the pair of channel and    | high     | The context is the channel and a   | Model self-test,       |
+|     | previous class, 128 pairs for 64 words.  |          | fixed 3-bit bucket of the state's  | layouts (K = 4, 6),    |
+|     | Folding a channel bit in instead lets    |          | previous class. A word is used     | workload (K = 8)       |
+|     | two channels share a word 4 or 5 slots   |          | again only by the same channel, K  |                        |
+|     | apart, so the read comes before the      |          | slots later.                       |                        |
+|     | write and an adaptation is lost.         |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 2   | Two 128-bit vertices fill the beat,      | high     | Per-half sideband (keep, slice,    | odd                    |
+|     | leaving no room for slice and            |          | last). A half beat is sent when no |                        |
+|     | meshlet-end tags, and a lone last vertex |          | second vertex is ready.            |                        |
+|     | waits for ever or leaves as a stale      |          |                                    |                        |
+|     | half.                                    |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 3   | A two-beat FIFO per slice behind one     | high     | A FIFO and serializer per slice    | workload, with the     |
+|     | registered ready holds the R channel 9   |          | (eight beats, see 11), one burst   | rate and the cycles    |
+|     | cycles a burst, 114 bits a cycle against |          | per slice in 16 cycles, and words  | with axi_rready low    |
+|     | 128, so about 14,200 symbols per         |          | freed gradually (see 4).           |                        |
+|     | thousand cycles against 15,840.          |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 4   | With contiguous lane parts a meshlet     | medium   | Lane parts interleaved by rounds.  | workload at 100        |
+|     | stays until its last lane leaves it, so  |          | The specification derives a cover  | cycles, latency at     |
+|     | the buffer covers about 70 cycles of L2  |          | of 156 cycles.                     | 150, 200 and 300       |
+|     | latency, and a slice runs at about 80%   |          |                                    |                        |
+|     | at 100.                                  |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 5   | In a one-cycle lane stall the read port  | high     | While stalled, the read port is    | stalls                 |
+|     | reads the next slot's address, so the    |          | given the address of the word in   |                        |
+|     | waiting word is replaced and its slot    |          | C1 again.                          |                        |
+|     | decodes and adapts with the wrong        |          |                                    |                        |
+|     | frequencies.                             |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 6   | hresetn through a synchronizer loses the | high     | hresetn is used directly as a      | reset_ahb, reset_core, |
+|     | first write after reset with an OKAY     |          | synchronous reset. axi_arvalid,    | reset_min              |
+|     | response, and axi_arvalid stays high for |          | axi_rready and vtx_valid are gated |                        |
+|     | 2 to 3 edges after the reset falls.      |          | by the rst_n pin on a bounded      |                        |
+|     |                                          |          | path.                              |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 7   | A short descriptor under a long first    | medium   | Header checks, read responses      | errors                 |
+|     | meshlet, or error data read as a         |          | checked in the spine, and ABORT,   |                        |
+|     | 253-word meshlet, leaves lanes waiting,  |          | each ending one slice's stream     |                        |
+|     | and only rst_n clears the slice.         |          | with a code.                       |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 8   | At LANES = 3 or 2 a fixed goal of 15,840 | medium   | The goal is 3,960 x LANES. The     | Trial-synthesis run    |
+|     | can never pass, and a stream made for    |          | model and every test stream take   | record, model          |
+|     | four lanes decodes wrongly.              |          | LANES.                             | self-test              |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 9   | Two vertices a beat bound K = 6 at 12    | medium   | The goal is measured at K = 8, and | workload, layouts      |
+|     | and K = 4 at 8 symbols a cycle, so the   |          | the specification gives the        |                        |
+|     | symbol goal cannot hold for them.        |          | port-bound rates.                  |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 10  | An SRAM clock advance of 40 ps built     | medium   | The advance is set for the fast    | Slice and flat timing  |
+|     | from buffers is about 21 ps at the fast  |          | corner, at least 45 ps there.      | at FF (to come),       |
+|     | corner, 15 ps short of hold on about     |          |                                    | hold-buffer area       |
+|     | 9,600 SRAM inputs.                       |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 11  | axi_rready registered one cycle late     | high     | axi_rready counts every beat that  | stalls, random         |
+|     | lets three beats into a FIFO with one    |          | can still arrive, and the FIFO     |                        |
+|     | free entry.                              |          | holds eight beats.                 |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 12  | A stream that passes every header check  | high     | The meshlet chunk rule (errors 4   | errors                 |
+|     | hangs a slice: 64 vertices with four     |          | and 5) and error 3.                |                        |
+|     | one-word parts, a lane starved while the |          |                                    |                        |
+|     | others fill the buffer, or a length that |          |                                    |                        |
+|     | ends without an end header.              |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 13  | I/O delays counted from the clk pin      | high     | Settled. I/O delays count from the | Block and flat timing  |
+|     | leave an output no time after about 450  |          | mean clock arrival at the port     | at SS and FF (to come) |
+|     | ps of insertion and 420 ps outside.      |          | registers, and the integration     |                        |
+|     |                                          |          | notes give that latency.           |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 14  | An aborted meshlet has no end marker, so | medium   | A closing record (vtx_abort) ends  | errors                 |
+|     | the receiver joins it to the next        |          | every stream that ends with an     |                        |
+|     | stream's first meshlet.                  |          | error or an abort.                 |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 15  | hresetn alone during a descriptor        | high     | A command copy that hresetn does   | reset_ahb, reset_min   |
+|     | handshake can start a stream with a      |          | not clear, loaded only while the   |                        |
+|     | corrupt descriptor.                      |          | handshake is idle, and a minimum   |                        |
+|     |                                          |          | hresetn of 4 hclk cycles.          |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| 16  | Multi-bit status and counters cross      | medium   | The core holds a snapshot, and a   | reset_core, reset_ahb, |
+|     | through independent synchronizers and    |          | handshake moves it as one set.     | crossing check         |
+|     | can be read torn.                        |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+
+The reviewers also recomputed and found sound the slice and block areas, the
+slice pin count against its M4 edge, the insertion budget, the slow-corner
+delays of lane stages C2 and C3, the forwarding distances at K = 4, 6 and 8,
+the I/O budgets, and the cell counts against the capacity of the sign-off
+runs.

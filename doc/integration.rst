@@ -1,0 +1,136 @@
+================================
+Ludington-GDEC Integration Notes
+================================
+
+1 Hand-off
+==========
+
+Ludington-GDEC is handed to chip integration as a hardened block, ``gdec``,
+that contains four placed copies of one hardened slice, ``gdec_slice``. Both
+levels are built by the repository's Makefile from a clean checkout, and the
+README gives the targets. The views are listed below.
+
+=================  ============================  ====================================
+View               gdec                          gdec_slice
+=================  ============================  ====================================
+GDS                block, slices merged          slice
+LEF                abstract for the chip         abstract used by the block
+Liberty            SS, TT and FF                 SS, TT and FF
+Netlist            final, with scan              final, with scan
+SPEF               one, for every corner         one, for every corner
+SDC                func and shift modes          func and shift modes
+=================  ============================  ====================================
+
+The hand-off also holds the H-tree script with its report of the four tap
+arrivals, and flat timing across the spine and all four slices at the slow
+and fast corners. The kit has one set of extraction rules, so one SPEF
+serves every corner. The SRAM views are the kit's typical ones, so timing that
+rests on them is an estimate. The runs table records which run produced each
+view and its figures.
+
+
+2 Clocks and resets
+===================
+
+``clk`` enters at the southwest corner. The block builds its own trunk,
+H-tree and slice trees from that pin, so the chip's tree ends at the pin.
+``hclk`` is asynchronous to ``clk`` and enters on the west edge. The clock
+rates of each mode are given in the Ludington-GDEC Specification, section 7,
+and the chip's clock uncertainty must fit within the block's, given in
+section 10.2 there.
+
+``rst_n`` is the reset of the core, of the AXI interface and of the vertex
+port, so the L2's read port and the vertex receiver must be reset with it.
+It may be asserted and released asynchronously. ``hresetn`` must be asserted
+and released on rising edges of ``hclk``, as AHB requires. The minimum
+lengths and the effect of each reset alone are given in the Ludington-GDEC
+Interface, section 5.
+
+The modes are set as listed below.
+
+=========  =========  ===========  ==============================================
+Mode       scan_en    scan_mode    Use
+=========  =========  ===========  ==============================================
+func       0          0            Decoding
+shift      1          1            Scan shift through every chain
+=========  =========  ===========  ==============================================
+
+
+3 I/O timing reference
+======================
+
+Every I/O delay of the block counts from the mean clock arrival at its port
+registers, not from the clock pin. The chip's neighbours are timed against a
+clock whose latency at the block's port registers is the figure below, and
+the chip's tree is balanced to it. The planned latencies from the clock pin
+are listed below. The runs table holds the latency measured at each corner
+once the tree is built, and that measured figure is the one to balance to.
+
+=======  ============================  ==============  ==============
+Clock    Port registers                Planned at SS   Planned at FF
+=======  ============================  ==============  ==============
+clk      AXI and vertex port stations  450 ps          270 ps
+hclk     AHB port registers            150 ps          90 ps
+=======  ============================  ==============  ==============
+
+The ``clk`` figure at SS is the insertion budget's trunk, H-tree and slice
+tree without its margin (Ludington-GDEC Specification, section 10.1), because
+the spine's stations are balanced to the slice flip-flops. The fast
+corner's figures take the kit's buffer delays there, which are about 0.6 of
+the slow corner's. The budgets themselves are given in the Ludington-GDEC
+Specification, section 10.2.
+
+
+4 Pins
+======
+
+The pins are grouped by edge as listed below.
+
+==========  ==============================================  =====  ===============
+Edge        Ports                                           Layer  Position
+==========  ==============================================  =====  ===============
+South       axi\_                                           M7     centred
+North       vtx\_                                           M7     centred
+West        ahb\_, hclk, hresetn, scan\_                    M6     mid-height
+Southwest   clk, rst_n                                      M6     corner
+==========  ==============================================  =====  ===============
+
+The AXI and vertex pins reach the spine over the slices on M6 and M7. The
+west pins enter along the channel between the north and south slices.
+The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so the
+chip routes nothing over it.
+
+
+5 Power
+=======
+
+The block has one supply, ``VDD`` and ``VSS``. Its grid is an M8 and M9 mesh
+over M6 and M7 straps, which reach the slices' M5 straps. It is fed from the
+bump array placed over the M9 straps, and sign-off takes those bumps as the
+supply sources. The chip must put its bumps where the power-grid script puts
+them, or the block's drop must be checked again. The share of the static
+drop between the levels is given in the Ludington-GDEC Specification,
+section 11.
+
+The SRAMs' power is given in the Ludington-GDEC Specification, section 11.
+The runs table holds the block's power from the activity of the sustained
+workload.
+
+
+6 Slice abstract
+================
+
+The slice abstract is the LEF and the Liberty views of ``gdec_slice``, with
+the outline of the Ludington-GDEC Specification, section 9.1. Its pins lie
+on M4 along the spine-facing edge, with the clock pin at mid-height, and its
+supply pins are the M5 straps. The slice blocks M1 to M5 and leaves M6 and
+above to the top.
+
+The block places the two east slices R0 and the two west slices MY, so every
+copy faces the spine with the same pin order, and one set of port budgets
+serves all four. The budgets are given in the Ludington-GDEC Specification,
+section 10.3. The timing views are written one corner at a time, from
+constraints without a driving cell on the clock port, so that no view carries
+another corner's clock to output or a driver's delay in its arcs. Hold
+across the slice boundaries is signed off by flat timing, not by the
+abstract.
