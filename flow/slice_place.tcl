@@ -1,0 +1,57 @@
+# ============================================================
+# slice_place.tcl : slice scan insertion and timing-driven placement
+# ============================================================
+
+set_thread_count 8
+source flow/libraries.tcl
+source flow/scan.tcl
+
+read_db  build/gdec_slice/1_pdn.odb
+read_sdc constraints/gdec_slice_func.sdc
+
+# ------------------------------------------------------------
+# Scan flip-flops
+# ------------------------------------------------------------
+
+swap_scan_flops scan_en
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+
+global_placement -timing_driven -density 0.68
+
+# ------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------
+
+stitch_scan_chains clk \
+  {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
+  {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# ------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------
+
+# The functional constraints hold scan_en at 0, and repairs pass over
+# a constant net, so the case is lifted while its buffer tree is built.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db  build/gdec_slice/2_place.odb
+write_def build/gdec_slice/2_place.def

@@ -1,0 +1,59 @@
+# ============================================================
+# top_pdn.tcl : block rails, M6 and M7 straps, M8 and M9 mesh
+# ============================================================
+
+set_thread_count 8
+source flow/libraries.tcl
+read_lef build/gdec_slice/gdec_slice.lef
+
+read_db build/gdec/1_floorplan.odb
+
+# ------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------
+# Block grid
+# ------------------------------------------------------------
+
+# The spine's rows take M1 and M2 rails and M5 straps as in a slice.
+# M6 and M7 straps reach down to them and to the slices' M5 pins, and
+# the M8 and M9 mesh above takes the bumps. The cut pitches keep the
+# via arrays from M6 up to the kit's cut spacing.
+define_pdn_grid -name block -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.12  -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8  -offset 2.16
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6  -offset 4.32
+add_pdn_stripe -grid block -layer M8 -width 1.6   -spacing 1.6   -pitch 43.2  -offset 8.64
+add_pdn_stripe -grid block -layer M9 -width 1.6   -spacing 1.6   -pitch 43.2  -offset 8.64
+
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M5}
+add_pdn_connect -grid block -layers {M5 M6}
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid block -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------
+# Slice grid
+# ------------------------------------------------------------
+
+# Over a slice only its M5 supply pins take vias from the M6 straps.
+define_pdn_grid -name slices -macro -cells gdec_slice -voltage_domains CORE \
+  -halo {0.54 0.54 0.54 0.54}
+
+add_pdn_connect -grid slices -layers {M5 M6}
+
+pdngen
+
+write_db  build/gdec/1_pdn.odb
+write_def build/gdec/1_pdn.def

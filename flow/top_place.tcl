@@ -1,0 +1,63 @@
+# ============================================================
+# top_place.tcl : spine scan insertion and timing-driven placement
+# ============================================================
+
+set_thread_count 8
+source flow/libraries.tcl
+source flow/scan.tcl
+
+read_lef     build/gdec_slice/gdec_slice.lef
+read_liberty build/gdec_slice/gdec_slice_slow.lib
+
+read_db  build/gdec/1_pdn.odb
+read_sdc constraints/gdec_func.sdc
+
+# ------------------------------------------------------------
+# Scan flip-flops
+# ------------------------------------------------------------
+
+swap_scan_flops scan_en
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+
+global_placement -timing_driven -density 0.60
+
+# ------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------
+
+# The slices own scan_in[15:0]. The spine has three chains on clk and
+# one on hclk.
+stitch_scan_chains clk \
+  {scan_in[16] scan_in[17] scan_in[18]} \
+  {scan_out[16] scan_out[17] scan_out[18]}
+stitch_scan_chains hclk {scan_in[19]} {scan_out[19]}
+
+# ------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------
+
+# The functional constraints hold scan_en at 0, and repairs pass over
+# a constant net, so the case is lifted while its buffer tree is built.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db  build/gdec/2_place.odb
+write_def build/gdec/2_place.def
