@@ -37,7 +37,7 @@ module fakeregfile_64x64 (
 
   // Same-edge read of a word being written
   always_ff @(posedge rclk) begin
-    assert (!(ren_in && wen_in && (waddr_in == raddr_in)))
+    assert (!(ren_in === 1'b1 && wen_in === 1'b1 && waddr_in === raddr_in))
       else $error("fakeregfile_64x64: read of word %0d at the edge that writes it", raddr_in);
   end
 

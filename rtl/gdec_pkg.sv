@@ -8,6 +8,10 @@ package gdec_pkg;
   // Stream format
   // ------------------------------------------------------------
 
+  // Lanes per slice, set from trial synthesis to bring a slice nearest its
+  // planned 70,000 cells; the stream format depends on it.
+  localparam int SLICE_LANES     = 3;
+
   localparam int FREQUENCIES     = 15;
   localparam int CONTEXTS        = 64;
   localparam int CONTEXT_BITS    = 256;

@@ -2,7 +2,7 @@
 // gdec_regfile.sv : AHB-Lite register file
 // ============================================================
 module gdec_regfile #(
-  parameter int LANES = 4
+  parameter int LANES = gdec_pkg::SLICE_LANES
 ) (
   input  logic             hclk,
   input  logic             hresetn,
