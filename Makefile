@@ -1,0 +1,229 @@
+# ============================================================
+# Makefile : build, test and sign-off of Ludington-GDEC
+# ============================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+comma := ,
+
+include tools/tools.mk
+
+# ------------------------------------------------------------
+# Sources, from the design descriptions
+# ------------------------------------------------------------
+
+# Values of a design description, by a dotted key
+json_value = $(shell python3 -c 'import json, sys, functools; \
+  value = functools.reduce(lambda tree, key: tree[key], sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
+  print(*(value if isinstance(value, list) else [value]))' $(1) $(2))
+
+TOP_RTL     := $(call json_value,design.json,files)
+SLICE_RTL   := $(call json_value,designs/gdec_slice.json,files)
+BENCH_TOP   := $(call json_value,design.json,bench.top)
+BENCH_FILES := $(call json_value,design.json,bench.files)
+MODELS      := $(wildcard models/*.sv)
+
+SDC_gdec_slice := constraints/gdec_slice_func.sdc constraints/gdec_slice_shift.sdc
+SDC_gdec       := constraints/gdec_func.sdc constraints/gdec_shift.sdc
+
+# ------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------
+
+# A stamp holds the sha1 of its inputs' contents and is rewritten only when
+# that sum changes, so a stage redoes its work when an input's content
+# changes and never for a date alone. $(1) lists files, $(2) adds words.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha1sum $(1) /dev/null; echo '$(2) $(TOOL_VERSIONS)'; } | sha1sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The files that a stage wrote, by their contents
+define output_stamp
+@find $(@D) -maxdepth 1 -type f -newer $@.start ! -name '*.sha1' ! -name '*.log' ! -name '*.start' ! -name '*.new' \
+  | sort | xargs -r sha1sum > $@.new
+@mv $@.new $@
+@rm $@.start
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+.PHONY: synth synth-slice synth-top
+synth: synth-slice synth-top
+synth-slice: $(BUILD)/gdec_slice/synth.v
+synth-top: $(BUILD)/gdec/synth.v
+
+$(BUILD)/gdec_slice/synth.sha1: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(SYNTH_SCRIPT) constraints/gdec_slice_func.sdc,$(SYNTHESIZE))
+
+$(BUILD)/gdec/synth.sha1: FORCE
+	$(call content_stamp,$(TOP_RTL) $(SYNTH_SCRIPT) constraints/gdec_func.sdc,$(SYNTHESIZE))
+
+# The slice is black-boxed at the top, which is timed by its own views
+$(BUILD)/gdec_slice/synth.v: $(BUILD)/gdec_slice/synth.sha1
+	printf '%s\n' $(SLICE_RTL) > $(@D)/synth_files.txt
+	$(call SYNTHESIZE,gdec_slice,$(@D)/synth_files.txt,constraints/gdec_slice_func.sdc,$(@D),) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+$(BUILD)/gdec/synth.v: $(BUILD)/gdec/synth.sha1
+	printf '%s\n' $(TOP_RTL) > $(@D)/synth_files.txt
+	$(call SYNTHESIZE,gdec,$(@D)/synth_files.txt,constraints/gdec_func.sdc,$(@D),gdec_slice) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+# ------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------
+
+# Each stage is flow/PREFIX_STAGE.tcl, run from the root. It reads the
+# netlist or the previous stage's database under build/LEVEL and writes its
+# own there. Its stamp, build/LEVEL/STAGE.sha1, covers its script, the
+# shared flow scripts, the level's constraints and what the previous stage
+# wrote, whose sums build/LEVEL/STAGE.done keeps.
+STAGES_gdec_slice := floorplan pdn place abstract cts route
+STAGES_gdec       := floorplan pdn place cts route
+PREFIX_gdec_slice := slice
+PREFIX_gdec       := top
+
+# The databases that the early checks read
+PLACED_gdec_slice := $(BUILD)/gdec_slice/2_place.def
+PLACED_gdec       := $(BUILD)/gdec/2_place.def
+
+FLOW_SHARED = $(filter-out flow/slice_% flow/top_%,$(wildcard flow/*.tcl))
+
+# Scripts that one stage sources beside its own
+SOURCED_gdec_cts := flow/top_htree.tcl
+
+stage_index    = $(strip $(foreach index,1 2 3 4 5 6 7 8 9,$(if $(filter $(2),$(word $(index),$(STAGES_$(1)))),$(index))))
+previous_stage = $(word $(call stage_index,$(1),$(2)),synth $(STAGES_$(1)))
+previous_done  = $(if $(filter synth,$(call previous_stage,$(1),$(2))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(call previous_stage,$(1),$(2)).done)
+
+# $(1) level, $(2) stage, $(3) what the stage reads
+define flow_stage
+$(BUILD)/$(1)/$(2).sha1: FORCE $(3)
+	$$(call content_stamp,flow/$(PREFIX_$(1))_$(2).tcl $$(SOURCED_$(1)_$(2)) $$(FLOW_SHARED) $$(SDC_$(1)) $(3),$$(ROUTER_THREADS))
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha1
+	touch $$@.start
+	$$(call RUN_STAGE,flow/$(PREFIX_$(1))_$(2).tcl,$(BUILD)/$(1)/$(2).log) > /dev/null \
+	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+	$$(output_stamp)
+
+.PHONY: $(2)-$(PREFIX_$(1))
+$(2)-$(PREFIX_$(1)): $(BUILD)/$(1)/$(2).done
+endef
+
+# The top's floorplan also reads the slice's abstract and its timing views
+# at every corner
+SLICE_VIEWS := $(BUILD)/gdec_slice/abstract.done $(BUILD)/gdec_slice/views.done
+
+$(foreach stage,$(STAGES_gdec_slice),$(eval $(call flow_stage,gdec_slice,$(stage),$(call previous_done,gdec_slice,$(stage)))))
+$(foreach stage,$(STAGES_gdec),$(eval $(call flow_stage,gdec,$(stage),$(call previous_done,gdec,$(stage)) \
+  $(if $(filter floorplan,$(stage)),$(SLICE_VIEWS)))))
+
+# Views of further corners, the routed slice's views, GDS, the floorplan
+# check and pictures
+include tools/flow.mk
+
+.PHONY: flow-slice flow-top
+flow-slice: gds-slice route-views-slice views-slice
+flow-top: gds-top
+
+# ------------------------------------------------------------
+# Bench on the RTL
+# ------------------------------------------------------------
+
+# Every run that the design description lists, in the simulator
+.PHONY: bench
+bench:
+	@mkdir -p $(BUILD)/bench
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(BUILD)/bench/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  log=$(BUILD)/bench/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
+	  $(call SIMULATE,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || true; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done < $(BUILD)/bench/runs.txt; \
+	exit $$failed
+
+# ------------------------------------------------------------
+# Test command: design descriptions, bench and mutants, at both levels
+# ------------------------------------------------------------
+
+CHECK_GROUPS := lock,design,bench,mutants
+
+.PHONY: check check-slice check-top
+check: check-slice check-top
+check-slice:
+	$(RUN_SIGNOFF) signoff/gdec_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_slice
+check-top:
+	$(RUN_SIGNOFF) signoff/gdec.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec
+
+# ------------------------------------------------------------
+# Constraints and taps before routing
+# ------------------------------------------------------------
+
+.PHONY: early early-slice early-top
+early: early-slice early-top
+early-slice: place-slice
+	$(RUN_SIGNOFF) signoff/gdec_slice.toml --early $(PLACED_gdec_slice) --out $(BUILD)/signoff/early/gdec_slice
+early-top: place-top
+	$(RUN_SIGNOFF) signoff/gdec.toml --early $(PLACED_gdec) --out $(BUILD)/signoff/early/gdec
+
+# ------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# ------------------------------------------------------------
+
+# The newest netlist that the flow has written at each level. It is
+# compared as it stands, so run the flow first.
+NETLIST_gdec_slice = $(lastword $(wildcard $(BUILD)/gdec_slice/synth.v $(BUILD)/gdec_slice/5_route.v))
+NETLIST_gdec       = $(lastword $(wildcard $(BUILD)/gdec/synth.v $(BUILD)/gdec/5_route.v))
+
+.PHONY: equiv equiv-slice equiv-top
+equiv: equiv-slice equiv-top
+equiv-slice:
+	$(call PROVE_EQUAL,gdec_slice,$(NETLIST_gdec_slice),clk,rst_n: 0,scan_en: 0,)
+equiv-top:
+	$(call PROVE_EQUAL,gdec,$(NETLIST_gdec),clk hclk,rst_n: 0$(comma) hresetn: 0,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
+
+# ------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------
+
+.PHONY: model
+model:
+	python3 model/gdec_model.py --self-test
+
+# ------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------
+
+# Every level from its sources to GDS, then the sign-off command on the
+# slice and on the top, then the project's own checks
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+	$(MAKE) check-floorplan
+signoff-slice: flow-slice
+	$(RUN_SIGNOFF) signoff/gdec_slice.toml
+signoff-top: flow-top signoff-slice
+	$(RUN_SIGNOFF) signoff/gdec.toml
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/signoff
+
+# A variable's value, for scripts
+print-%:
+	@echo $($*)
