@@ -43,3 +43,65 @@ layout-images:
 	IMAGE_DEF=$(BUILD)/gdec/2_place.def IMAGE_LEFS=$(BUILD)/gdec_slice/gdec_slice.lef \
 	  IMAGE_PNG=doc/images/gdec_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
+
+# ------------------------------------------------------------
+# Routed slice views
+# ------------------------------------------------------------
+
+# The routed slice's LEF and timing models replace those of the
+# placement, one corner a session.
+$(BUILD)/gdec_slice/route_views.done: $(BUILD)/gdec_slice/route.done flow/slice_route_views.tcl
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(call RUN_STAGE,flow/slice_route_views.tcl,$(BUILD)/gdec_slice/route_views_$$corner.log) \
+	    > /dev/null || { tail -20 $(BUILD)/gdec_slice/route_views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: route-views-slice
+route-views-slice: $(BUILD)/gdec_slice/route_views.done
+
+# ------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------
+
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MEMORY_LEFS  := $(PLATFORM)/lef/fakeregfile_64x64.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+CELL_GDS     := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+GDS_MERGE    := python3 flow/gds_merge.py --tech $(PLATFORM)/KLayout/asap7.lyt
+
+# The kit's register files have no layout: they stay as their LEF
+# abstracts in the slice's GDS.
+$(BUILD)/gdec_slice/final.gds: $(BUILD)/gdec_slice/route.done flow/gds_merge.py
+	$(GDS_MERGE) --def $(BUILD)/gdec_slice/5_route.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
+	  --allow-empty 'fakeregfile_.*' --out $@ > $(BUILD)/gdec_slice/gds.log
+	tail -1 $(BUILD)/gdec_slice/gds.log
+
+$(BUILD)/gdec/final.gds: $(BUILD)/gdec/route.done $(BUILD)/gdec_slice/final.gds flow/gds_merge.py
+	$(GDS_MERGE) --def $(BUILD)/gdec/5_route.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/gdec_slice/gdec_slice.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(BUILD)/gdec_slice/final.gds) \
+	  --allow-empty 'fakeregfile_.*' --out $@ > $(BUILD)/gdec/gds.log
+	tail -1 $(BUILD)/gdec/gds.log
+
+.PHONY: gds-slice gds-top
+gds-slice: $(BUILD)/gdec_slice/final.gds
+gds-top: $(BUILD)/gdec/final.gds
+
+# ------------------------------------------------------------
+# Clock report
+# ------------------------------------------------------------
+
+# Insertion, skew, tap arrivals and register file advance against the
+# specification's limits, on the routed levels at both corners
+.PHONY: clock-report clock-report-slice clock-report-top
+clock-report: clock-report-slice clock-report-top
+clock-report-slice:
+	CLOCK_LEVEL=gdec_slice $(call RUN_STAGE,scripts/report_clock.tcl,$(BUILD)/gdec_slice/clock_report.log) \
+	  | grep -A200 '^figure'
+clock-report-top:
+	CLOCK_LEVEL=gdec $(call RUN_STAGE,scripts/report_clock.tcl,$(BUILD)/gdec/clock_report.log) \
+	  | grep -A200 '^figure'

@@ -1,0 +1,65 @@
+# ============================================================
+# tools.mk : tool commands and settings for the Makefile
+# ============================================================
+
+# ------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------
+
+SYNTHESIS   := gatesyn
+ROUTER      := laypnr
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+SIGNOFF     := signoff
+
+# Cores for the sign-off command; empty takes the machine's
+SIGNOFF_CORES ?=
+RUN_SIGNOFF    = $(SIGNOFF) run $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS := 8
+SYNTH_SDC_DIR := /opt/signoff
+SYNTH_MACROS  := fakeregfile_64x64 fakeregfile_128x64
+
+# Settings reach the script through the environment
+SYNTHESIZE = SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+             SYNTH_BLACKBOXES='$(5)' SYNTH_MACROS='$(SYNTH_MACROS)' \
+             SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
+             $(SYNTHESIS) $(SYNTH_SCRIPT)
+
+# ------------------------------------------------------------
+# Place and route
+# ------------------------------------------------------------
+
+ROUTER_THREADS := 8
+
+# One flow stage: a Tcl script of OpenROAD commands, run from the root
+RUN_STAGE = $(ROUTER) -no_init -no_splash -exit -threads $(ROUTER_THREADS) -log $(2) $(1)
+
+# ------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------
+
+SIM_THREADS := 2
+
+# One run of the bench on the RTL: files, top, plusargs
+SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) $(3)
+
+# ------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------
+
+# A level's netlist against its RTL: level, netlist, clocks, resets and
+# their levels, inputs held, black boxes
+PROVE_EQUAL = tools/equiv.sh $(1) $(2) $(BUILD)/$(1)/synth_files.txt '$(3)' '$(4)' '$(5)' '$(6)'
+
+# ------------------------------------------------------------
+# Versions, for the content stamps
+# ------------------------------------------------------------
+
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null; $(ROUTER) -version 2>/dev/null; \
+                         $(SIMULATOR) --version 2>/dev/null; $(EQUIVALENCE) --version 2>/dev/null)
