@@ -117,7 +117,7 @@ Bits        Chains
 1.6 Slice ports
 ---------------
 
-The ports of ``gdec_slice`` are listed below, at ``LANES`` = 4. They are on
+The ports of ``gdec_slice`` are listed below, at ``LANES`` = 3. They are on
 ``clk``, lie on the slice's spine-facing edge and are all registered inside
 the slice.
 

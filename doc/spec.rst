@@ -29,8 +29,10 @@ The sizing parameter is ``LANES``, the number of decode lanes in a slice. It is
 planned at 4 and may be set to 2, 3 or 4 after the first synthesis, to bring a
 slice nearest 70,000 cells. The slices are instantiated without a parameter
 override, so ``LANES`` is the default of ``gdec_slice``. Each lane owns four
-model macros, so a slice holds 4 x ``LANES`` + 1 SRAMs, which is 68 in the
-block at ``LANES`` = 4. The stream format depends on ``LANES``.
+model macros, so a slice holds 4 x ``LANES`` + 1 SRAMs. The first synthesis
+gave 79,850 cells a slice at ``LANES`` = 4 and 63,477 at ``LANES`` = 3, so
+``LANES`` is 3 (runs table, run 01). A slice then holds 13 SRAMs and the block
+52. The stream format depends on ``LANES``.
 
 The SRAMs are the kit's two-port register files. Each has one synchronous read
 port (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and one synchronous
@@ -503,8 +505,11 @@ Interface, section 5, gives what each reset does alone and its minimum length.
 
 A lane retires one symbol a cycle, so a slice offers ``LANES`` / K vertices a
 cycle and the block 4 x ``LANES`` / K. The vertex port passes two vertices a
-cycle and reconstruction one vertex a cycle in each slice. The rates at
-``LANES`` = 4 are listed below.
+cycle and reconstruction one vertex a cycle in each slice. The rates at the
+planned ``LANES`` = 4 are listed below. At the built ``LANES`` = 3 the lanes
+offer 1.5 vertices a cycle at K = 8 (12 symbols a cycle, bound by the lanes),
+2 at K = 6 (12 symbols, lanes and port alike) and 3 at K = 4 (8 symbols, bound
+by the port).
 
 ===  ==============  =====================  ===================  ==================  =====
 K    Layout          Lanes offer            Port passes          Block rate          Bound
@@ -557,7 +562,9 @@ The sustained workload decodes K = 8 streams on all four slices. It counts
 the symbols retired per thousand cycles between the first and the last vertex
 of a steady window of at least 4,000 cycles. The goal is at least
 3,960 x ``LANES`` symbols per thousand cycles, which is 15,840 at ``LANES`` = 4
-and 99% of the planned 16 symbols a cycle. At K = 6 and 4 the port bounds the
+and 11,880 at the built ``LANES`` = 3, 99% of the lanes' peak. The workload's
+meshlets hold the largest multiple of ``LANES`` vertices up to 64, so that no
+lane carries more vertices than another. At K = 6 and 4 the port bounds the
 rate at 12 and 8 symbols a cycle, and those layouts are not held to the goal.
 
 

@@ -1,0 +1,46 @@
+..
+   ============================================================
+   README.rst : runs table of Ludington-GDEC
+   ============================================================
+
+====
+Runs
+====
+
+1. Table
+========
+
+Each row below is one run of the flow that decided something. Slack is
+setup at SS and hold at FF, with 5% OCV and the locked uncertainty, from the
+stage named. Area is the standard-cell area without the register files.
+
+===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
+Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)
+===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
+01   gdec_slice  4      synthesis   n/a       n/a       n/a       n/a       n/a  11,405
+01   gdec_slice  3      synthesis   n/a       n/a       n/a       n/a       n/a  9,204
+01   gdec        3      synthesis   n/a       n/a       n/a       n/a       n/a  7,086
+02   gdec_slice  4      placement   -308      -1,491    n/a       n/a       n/a  n/a
+02   gdec_slice  4      placement   +34.0     0         n/a       n/a       n/a  13,261
+02   gdec        4      placement   +82.5     0         n/a       n/a       n/a  n/a
+03   gdec_slice  4      clock tree  n/a       n/a       -110      n/a       n/a  n/a
+04   gdec_slice  4      route       +25.6     0         +4.7      0         0    n/a
+04   gdec        4      route       +68.9     0         +7.3      0         0    n/a
+05   gdec_slice  3      placement   +31.8     0         n/a       n/a       n/a  10,656
+05   gdec        3      placement   -225.9    -604.3    n/a       n/a       n/a  n/a
+===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
+
+2. Records
+==========
+
+The records of the runs are listed below.
+
+===  =================================================  ==========================================
+Run  Record                                             Decided
+===  =================================================  ==========================================
+01   01_lanes_from_trial_synthesis.rst                  LANES = 3
+02   02_slice_placement_memory_columns.rst              Passages between the memories
+03   03_slice_clock_tree_memory_advance.rst             Register files kept on the tree
+04   04_four_lane_route_and_htree.rst                   Trunk and H-tree, slice views after CTS
+05   05_three_lane_placement.rst                        Placement of the current netlist
+===  =================================================  ==========================================
