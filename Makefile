@@ -124,9 +124,10 @@ $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha1
 $(2)-$(PREFIX_$(1)): $(BUILD)/$(1)/$(2).done
 endef
 
-# The top's floorplan also reads the slice's abstract and its timing views
-# at every corner
-SLICE_VIEWS := $(BUILD)/gdec_slice/abstract.done $(BUILD)/gdec_slice/views.done
+# The top's floorplan reads the routed slice's abstract and timing views
+# at every corner. The placement abstract writes the same files, with
+# ideal clocks inside, and serves only a flow without a routed slice.
+SLICE_VIEWS := $(if $(wildcard flow/slice_route_views.tcl),$(BUILD)/gdec_slice/route_views.done,$(BUILD)/gdec_slice/abstract.done $(BUILD)/gdec_slice/views.done)
 
 $(foreach stage,$(STAGES_gdec_slice),$(eval $(call flow_stage,gdec_slice,$(stage),$(call previous_done,gdec_slice,$(stage)))))
 $(foreach stage,$(STAGES_gdec),$(eval $(call flow_stage,gdec,$(stage),$(call previous_done,gdec,$(stage)) \
@@ -137,7 +138,7 @@ $(foreach stage,$(STAGES_gdec),$(eval $(call flow_stage,gdec,$(stage),$(call pre
 include tools/flow.mk
 
 .PHONY: flow-slice flow-top
-flow-slice: gds-slice route-views-slice views-slice
+flow-slice: gds-slice route-views-slice
 flow-top: gds-top
 
 # ------------------------------------------------------------

@@ -199,69 +199,6 @@ make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.27 -y_pitch 0.27
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # ------------------------------------------------------------
-# Memory columns
-# ------------------------------------------------------------
-
-# Lanes come in pairs. A pair's logic lies between two columns of
-# memories whose pin edges face it: the even lane's column on the
-# west (MY), the odd lane's on the east (R0). Columns of neighbouring
-# pairs stand back to back, and the last one is flush with the east
-# edge. The stream memory and the front end (port registers,
-# splitter, reconstruction) fill the strip along the west edge.
-#
-# A column blocks M1 to M4, so the gaps between its memories are the
-# only east-west ways through it for the lanes' words, records and
-# credits; without them the placer strewed a lane's logic on both
-# sides of its column and those paths ran round its ends.
-set ram_gap     6.48
-set ram_width   [microns [[[lindex $model_rams 0] getMaster] getWidth]]
-set ram_height  [microns [[[lindex $model_rams 0] getMaster] getHeight]]
-set ram_pitch   [snap_up [expr {$ram_height + $ram_gap}] 0.048]
-set pairs       [expr {($lanes + 1) / 2}]
-set free_width  [expr {$core_width - $lanes * $ram_width}]
-
-set front_share [expr {$front_area + [master_area $stream_ram]}]
-set pair_share  {}
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  set area [lindex $lane_area [expr {2 * $pair}]]
-  if {2 * $pair + 1 < $lanes} {
-    set area [expr {$area + [lindex $lane_area [expr {2 * $pair + 1}]]}]
-  }
-  lappend pair_share $area
-}
-set total_share [expr {$front_share + [tcl::mathop::+ {*}$pair_share]}]
-
-set column_height [expr {3 * $ram_pitch + $ram_height}]
-set column_y [snap_down [expr {$core_margin + ($core_height - $column_height) / 2}] 0.048]
-set front_east [expr {$core_margin + [snap_down [expr {$free_width * $front_share / $total_share}] 0.054]}]
-set x $front_east
-
-proc place_column {lane orientation x} {
-  for {set row 0} {$row < 4} {incr row} {
-    set ram [lindex $::model_rams [expr {4 * $lane + $row}]]
-    place_macro -macro_name [$ram getName] -orientation $orientation -exact \
-      -location [list $x [expr {$::column_y + $row * $::ram_pitch}]]
-  }
-}
-
-for {set pair 0} {$pair < $pairs} {incr pair} {
-  set pair_lanes  [expr {min(2, $lanes - 2 * $pair)}]
-  set logic_width [snap_down [expr {$free_width * [lindex $pair_share $pair] / $total_share}] 0.054]
-  if {$pair == $pairs - 1} {
-    set logic_width [expr {$core_margin + $core_width - $x - $pair_lanes * $ram_width}]
-  }
-  set lane [expr {2 * $pair}]
-  if {$pair_lanes == 2} {
-    place_column $lane MY $x
-    set x [expr {$x + $ram_width}]
-    incr lane
-  }
-  set x [expr {$x + $logic_width}]
-  place_column $lane R0 $x
-  set x [expr {$x + $ram_width}]
-}
-
-# ------------------------------------------------------------
 # Port placement
 # ------------------------------------------------------------
 
@@ -293,15 +230,103 @@ set str_pins [lsearch -all -glob $pin_order str_*]
 set str_middle [expr {$middle_y + (([lindex $str_pins 0] + [lindex $str_pins end]) / 2.0 - $clock_index) * $pin_pitch}]
 
 # ------------------------------------------------------------
+# Memory columns
+# ------------------------------------------------------------
+
+# Lanes come in pairs. A pair's logic lies between two columns of
+# memories whose pin edges face it: the even lane's column on the
+# west (MY), the odd lane's on the east (R0). Columns of neighbouring
+# pairs stand back to back, and the last one is flush with the east
+# edge. The stream memory and the front end (port registers,
+# splitter, reconstruction) fill the strip along the west edge.
+#
+# A column blocks M1 to M4, so the gaps between its memories are the
+# only east-west ways through it for the lanes' words, records and
+# credits; without them the placer strewed a lane's logic on both
+# sides of its column and those paths ran round its ends.
+set ram_width   [microns [[[lindex $model_rams 0] getMaster] getWidth]]
+set ram_height  [microns [[[lindex $model_rams 0] getMaster] getHeight]]
+set pairs       [expr {($lanes + 1) / 2}]
+set free_width  [expr {$core_width - $lanes * $ram_width}]
+
+set front_share [expr {$front_area + [master_area $stream_ram]}]
+set pair_share  {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set area [lindex $lane_area [expr {2 * $pair}]]
+  if {2 * $pair + 1 < $lanes} {
+    set area [expr {$area + [lindex $lane_area [expr {2 * $pair + 1}]]}]
+  }
+  lappend pair_share $area
+}
+set total_share [expr {$front_share + [tcl::mathop::+ {*}$pair_share]}]
+
+# The stream memory stands back to back with the first lane's column,
+# so a gap beside it leads nowhere. The two memories behind it sit
+# 0.08 um apart, the M4 spacing of wide metal, and the height that is
+# left goes in equal parts to the other two gaps and the column's
+# ends. With a 6.48 um gap behind the stream memory, the 3-lane slice
+# had 795 tracks across the first column for 984 nets.
+set stream_width  [microns [[$stream_ram getMaster] getWidth]]
+set stream_height [microns [[$stream_ram getMaster] getHeight]]
+set abut_pitch    [snap_up [expr {$ram_height + 0.072}] 0.048]
+set ram_gap       [snap_down [expr {($core_height - 4 * $abut_pitch) / 4}] 0.048]
+set ram_pitch     [snap_up [expr {$ram_height + $ram_gap}] 0.048]
+set column_y      [snap_down [expr {$core_margin + $ram_gap}] 0.048]
+
+set closed_gap 1
+set best_distance inf
+for {set gap 1} {$gap < 4} {incr gap} {
+  set joint [expr {$column_y + ($gap - 1) * $ram_pitch + $abut_pitch}]
+  if {abs($joint - $str_middle) < $best_distance} {
+    set best_distance [expr {abs($joint - $str_middle)}]
+    set closed_gap $gap
+    set stream_joint $joint
+  }
+}
+
+set row_y {}
+for {set row 0} {$row < 4} {incr row} {
+  set abutted [expr {$row >= $closed_gap}]
+  lappend row_y [expr {$column_y + ($row - $abutted) * $ram_pitch + $abutted * $abut_pitch}]
+}
+
+set front_east [expr {$core_margin + [snap_down [expr {$free_width * $front_share / $total_share}] 0.054]}]
+set x $front_east
+
+proc place_column {lane orientation x} {
+  for {set row 0} {$row < 4} {incr row} {
+    set ram [lindex $::model_rams [expr {4 * $lane + $row}]]
+    place_macro -macro_name [$ram getName] -orientation $orientation -exact \
+      -location [list $x [lindex $::row_y $row]]
+  }
+}
+
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set pair_lanes  [expr {min(2, $lanes - 2 * $pair)}]
+  set logic_width [snap_down [expr {$free_width * [lindex $pair_share $pair] / $total_share}] 0.054]
+  if {$pair == $pairs - 1} {
+    set logic_width [expr {$core_margin + $core_width - $x - $pair_lanes * $ram_width}]
+  }
+  set lane [expr {2 * $pair}]
+  if {$pair_lanes == 2} {
+    place_column $lane MY $x
+    set x [expr {$x + $ram_width}]
+    incr lane
+  }
+  set x [expr {$x + $logic_width}]
+  place_column $lane R0 $x
+  set x [expr {$x + $ram_width}]
+}
+
+# ------------------------------------------------------------
 # Stream memory
 # ------------------------------------------------------------
 
-# Back to back with the first lane's column, its pins facing the
-# port registers and the splitter beside the stream ports.
-set stream_width  [microns [[$stream_ram getMaster] getWidth]]
-set stream_height [microns [[$stream_ram getMaster] getHeight]]
+# Back to back with the first lane's column, centred on the joint of
+# its abutted memories, its pins facing the port registers and the
+# splitter beside the stream ports.
 set stream_x [expr {$front_east - $stream_width}]
-set stream_y [snap_down [expr {max($core_margin, $str_middle - $stream_height / 2)}] 0.048]
+set stream_y [snap_down [expr {max($core_margin, $stream_joint - $stream_height / 2)}] 0.048]
 place_macro -macro_name [$stream_ram getName] -orientation R0 -exact -location [list $stream_x $stream_y]
 
 foreach ram [concat $model_rams $stream_rams] {
