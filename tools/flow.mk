@@ -49,13 +49,17 @@ layout-images:
 # ------------------------------------------------------------
 
 # The routed slice's LEF and timing models replace those of the
-# placement, one corner a session.
+# placement, one corner a session. The stamp keeps the views' sums, so
+# the top's floorplan redoes its work when they change.
+ROUTED_VIEWS := $(addprefix $(BUILD)/gdec_slice/,gdec_slice.lef \
+                $(foreach corner,slow typical fast,gdec_slice_$(corner).lib clock_latency_$(corner).txt))
+
 $(BUILD)/gdec_slice/route_views.done: $(BUILD)/gdec_slice/route.done flow/slice_route_views.tcl
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(call RUN_STAGE,flow/slice_route_views.tcl,$(BUILD)/gdec_slice/route_views_$$corner.log) \
 	    > /dev/null || { tail -20 $(BUILD)/gdec_slice/route_views_$$corner.log; exit 1; }; \
 	done
-	touch $@
+	sha1sum $(ROUTED_VIEWS) > $@
 
 .PHONY: route-views-slice
 route-views-slice: $(BUILD)/gdec_slice/route_views.done
