@@ -49,6 +49,7 @@ module gdec_tb;
   localparam int    CORE_RESET_MIN = 16;
   localparam int    AHB_RESET_MIN  = 4;
   localparam int    WORKLOAD_SPAN  = 4000;
+  localparam int    LANE_RATE_GOAL = 3960;
   localparam int    IDLE_LIMIT     = 4000;
   localparam int    WATCHDOG       = 400000;
   localparam string CASE_ROOT      = "tests/cases";
@@ -66,6 +67,7 @@ module gdec_tb;
   real         period_ns = period_from_plusarg();
   logic [31:0] random_state;
   int          errors = 0;
+  int          lane_count = 0;
 
   // ------------------------------------------------------------
   // Clocks, resets and the design
@@ -387,6 +389,7 @@ module gdec_tb;
     $readmemh({CASE_ROOT, "/lanes.hex"}, lanes);
     reg_expect(REG_ID, GDEC_ID, "ID");
     reg_expect(REG_CONFIG, {24'd0, lanes[0], 4'd4}, "CONFIG");
+    lane_count = int'(lanes[0]);
   endtask
 
   // ------------------------------------------------------------
@@ -863,9 +866,10 @@ module gdec_tb;
 
   // Sustained decode at K = 8 on every slice
   task automatic test_workload();
-    int from_cycle;
-    int to_cycle;
-    int vertices;
+    int     from_cycle;
+    int     to_cycle;
+    int     vertices;
+    longint rate;
 
     power_up();
     l2_nominal();
@@ -880,6 +884,12 @@ module gdec_tb;
     report_rate("symbols_per_kcycle", WORKLOAD_SPAN);
     u_vertex.window(4'hF, from_cycle, to_cycle, vertices);
     $display("FIGURE rready_low_cycles %0d", u_memory.rready_low_between(from_cycle, to_cycle));
+
+    // Throughput goal
+    rate = (longint'(vertices) * longint'(symbols_per_vertex(2'b11)) * 1000) / longint'(to_cycle - from_cycle);
+    if (rate < longint'(LANE_RATE_GOAL * lane_count))
+      fail($sformatf("workload gives %0d symbols per thousand cycles, the goal is %0d", rate,
+                     LANE_RATE_GOAL * lane_count));
   endtask
 
   // K = 4 and K = 6, where the vertex port bounds the rate, and every
@@ -1093,6 +1103,21 @@ module gdec_tb;
       settle_slice(0, 1'b1, "a START as soon as CORE_READY rose");
       if (u_vertex.received[0] == 0)
         fail("START refused as soon as CORE_READY rose");
+    end
+
+    // rst_n as a lane fault ends the stream, then clean streams
+    load_case("err5");
+    if (case_ok) begin
+      arm_case();
+      start_case();
+      wait_complete(20000);
+      core_reset_assert();
+      disarm_all();
+      core_reset_release(CORE_RESET_MIN);
+      wait_core_ready();
+      for (int s = 0; s < 4; s++)
+        reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0073, 32'h0, 40,
+                 $sformatf("slice %0d STATUS after rst_n that followed a lane fault", s));
     end
 
     run_case("odd4", 20000);
