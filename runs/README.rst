@@ -28,6 +28,8 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 04   gdec        4      route       +68.9     0         +7.3      0         0    n/a
 05   gdec_slice  3      placement   +31.8     0         n/a       n/a       n/a  10,656
 05   gdec        3      placement   -225.9    -604.3    n/a       n/a       n/a  n/a
+06   gdec_slice  3      route       +30.2     0         +5.5      0         0    n/a
+06   gdec        3      route       +83.6     0         +6.5      0         0    n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -43,4 +45,5 @@ Run  Record                                             Decided
 03   03_slice_clock_tree_memory_advance.rst             Register files kept on the tree
 04   04_four_lane_route_and_htree.rst                   Trunk and H-tree, slice views after CTS
 05   05_three_lane_placement.rst                        Placement of the current netlist
+06   06_three_lane_route.rst                            Column passages, routed slice views
 ===  =================================================  ==========================================
