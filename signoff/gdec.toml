@@ -155,6 +155,11 @@ names  = ["axi_arlen", "axi_arsize", "axi_arburst"]
 reason = "every burst is INCR of four 256-bit beats, so AXI's length, size and burst type are fixed"
 
 [[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]"]
+reason = "every burst reads one 128-byte line, so the byte address is 128-byte aligned and its low seven bits are zero"
+
+[[allow]]
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "the register file takes a transfer whenever HTRANS[1] is set, so NONSEQ and SEQ, and IDLE and BUSY, are answered alike"
