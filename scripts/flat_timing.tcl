@@ -1,0 +1,551 @@
+# ============================================================
+# flat_timing.tcl : flat timing of the spine and four slices
+# ============================================================
+
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set start_time [clock seconds]
+
+# The routed netlists, their extracted wires and the top's constraints,
+# unless named otherwise
+set top_netlist   [setting FLAT_TOP_NETLIST   build/gdec/5_route.v]
+set top_spef      [setting FLAT_TOP_SPEF      build/gdec/5_route.spef]
+set slice_netlist [setting FLAT_SLICE_NETLIST build/gdec_slice/5_route.v]
+set slice_spef    [setting FLAT_SLICE_SPEF    build/gdec_slice/5_route.spef]
+set constraints   [setting FLAT_CONSTRAINTS   constraints/gdec_func.sdc]
+set summary_file  [setting FLAT_REPORT        build/gdec/flat_timing.rpt]
+set paths_file    [file rootname $summary_file]_paths.rpt
+
+set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
+set corner_of   {slow SS fast FF}
+
+# ------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------
+
+set summary  {}
+set failures {}
+set paths    {}
+
+proc note {line} {
+  lappend ::summary $line
+}
+
+proc fail {reason} {
+  lappend ::failures $reason
+}
+
+proc heading {title} {
+  note ""
+  note $title
+  note [string repeat - [string length $title]]
+}
+
+proc ps {seconds} {
+  return [format %+.1f [expr {$seconds * 1e12}]]
+}
+
+proc peak_memory {} {
+  set channel [open /proc/self/status]
+  set text [read $channel]
+  close $channel
+  if {[regexp {VmHWM:\s+([0-9]+) kB} $text -> kilobytes]} {
+    return [format "%.1f GB" [expr {$kilobytes / 1048576.0}]]
+  }
+  return unknown
+}
+
+proc finish {} {
+  set channel [open $::summary_file w]
+  foreach line $::summary {
+    puts $channel $line
+  }
+  puts $channel ""
+  puts $channel "Failures"
+  puts $channel "--------"
+  if {![llength $::failures]} {
+    puts $channel "none"
+  }
+  foreach reason $::failures {
+    puts $channel $reason
+  }
+  puts $channel ""
+  puts $channel [format "Run time %d s, peak memory %s" [expr {[clock seconds] - $::start_time}] [peak_memory]]
+  set verdict [expr {[llength $::failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
+  puts $channel $verdict
+  close $channel
+
+  set channel [open $::paths_file w]
+  puts -nonewline $channel [join $::paths \n]
+  close $channel
+
+  puts $verdict
+  exit [expr {[llength $::failures] ? 1 : 0}]
+}
+
+note "Flat timing of gdec with u_slice0 to u_slice3 linked from the slice's netlist"
+note ""
+note [format "%-16s %s" "Top netlist"       $top_netlist]
+note [format "%-16s %s" "Top parasitics"    $top_spef]
+note [format "%-16s %s" "Slice netlist"     $slice_netlist]
+note [format "%-16s %s, once for each slice" "Slice parasitics" $slice_spef]
+note [format "%-16s %s" "Constraints"       $constraints]
+
+# Inputs
+foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $constraints] {
+  if {![file readable $file] || [file size $file] == 0} {
+    fail "input missing or empty: $file"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+
+# ------------------------------------------------------------
+# Design
+# ------------------------------------------------------------
+
+set_thread_count 8
+source flow/cts_corners.tcl
+
+read_verilog $slice_netlist
+read_verilog $top_netlist
+link_design -hier gdec
+
+# A slice that its netlist did not fill is an empty box and times nothing
+foreach slice $slice_names {
+  if {![llength [get_cells -quiet $slice]]} {
+    fail "instance $slice not found"
+  } elseif {![llength [get_cells -quiet $slice/*]]} {
+    fail "instance $slice holds no cells"
+  }
+}
+if {[llength $failures]} {
+  finish
+}
+
+# Parasitics, the slice's once under each instance
+foreach scene {slow fast} {
+  read_spef -corner $scene $top_spef
+  foreach slice $slice_names {
+    read_spef -corner $scene -path $slice $slice_spef
+  }
+}
+
+# ------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------
+
+# Every object query and exception on the SDC's own lines is kept, so
+# that each can be checked against the flat design. Queries that the
+# sourced arrival procedures make are not counted.
+set constraint_calls {}
+
+proc watch {command kind} {
+  rename ::$command ::watched_$command
+  proc ::$command {args} [string map [list @COMMAND@ $command @KIND@ $kind] {
+    set result [uplevel 1 [list ::watched_@COMMAND@ {*}$args]]
+    if {[info level] == 1 || [string match *read_sdc [lindex [info level -1] 0]]} {
+      lappend ::constraint_calls [list @KIND@ @COMMAND@ $args [llength $result]]
+    }
+    return $result
+  }]
+}
+
+proc unwatch {command} {
+  rename ::$command {}
+  rename ::watched_$command ::$command
+}
+
+set queries    {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set exceptions {set_false_path set_max_delay set_min_delay set_multicycle_path}
+foreach command $queries {
+  watch $command query
+}
+foreach command $exceptions {
+  watch $command exception
+}
+
+set ::clock_tree_built 1
+read_sdc $constraints
+
+foreach command [concat $queries $exceptions] {
+  unwatch $command
+}
+set_propagated_clock [all_clocks]
+
+# The top's constraints time the slices by their views and so leave out
+# the slice's 10% derate on the register files, which have a typical
+# view only. It is set here as the slice's constraints set it.
+set register_files [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeregfile_128x64}]
+if {![llength $register_files]} {
+  fail "register file Liberty cells not found for their derate"
+}
+set_timing_derate -cell_delay -early 0.90 $register_files
+set_timing_derate -cell_delay -late  1.10 $register_files
+
+# ------------------------------------------------------------
+# Constraints against the flat design
+# ------------------------------------------------------------
+
+heading "Constraints"
+
+proc readable {values} {
+  set names {}
+  foreach value $values {
+    if {[catch {get_full_name $value} name] && [catch {get_name $value} name]} {
+      set name $value
+    }
+    lappend names $name
+  }
+  return $names
+}
+
+set query_count 0
+set exception_count 0
+foreach call $constraint_calls {
+  lassign $call kind command arguments count
+  if {$kind eq "query"} {
+    incr query_count
+    if {!$count} {
+      note "matches nothing: $command $arguments"
+      fail "constraint query matches nothing: $command $arguments"
+    }
+    continue
+  }
+
+  # An exception must still cover some path, unconstrained ones included,
+  # because a false path leaves its paths untimed.
+  incr exception_count
+  set options {}
+  set shown $command
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    set word [lindex $arguments $index]
+    if {$word in {-from -through -to}} {
+      incr index
+      lappend options $word [lindex $arguments $index]
+      lappend shown $word [readable [lindex $arguments $index]]
+    } else {
+      lappend shown $word
+    }
+  }
+  set covered [llength [find_timing_paths -path_delay max -unconstrained {*}$options -group_path_count 1]]
+  note [format "%-9s %s" [expr {$covered ? "covers" : "NO PATH"}] $shown]
+  if {!$covered} {
+    fail "exception covers no path: $shown"
+  }
+}
+note "$query_count object queries on the constraints' own lines, each checked for a match"
+note "$exception_count exceptions, each checked for a path"
+note "Register files derated by 0.90 early and 1.10 late, as the slice's constraints do"
+
+# Port budgets count from the flip-flop nearest the mean clock arrival.
+# With the slices flat the mean takes in their flip-flops too, where the
+# top alone took only the spine's, so the shift is reported.
+proc edge_arrivals {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set found {}
+  foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    dict set found $clock [expr {($early + $late) / 2.0}]
+  }
+  return $found
+}
+
+# Spine flip-flops, clock gates and register files aside
+set spine_flops {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match u_slice* [get_full_name $pin]]} {
+    continue
+  }
+  set master [get_property [get_lib_cells -of_objects [$pin instance]] name]
+  if {![string match ICG* $master] && ![string match fakeregfile* $master]} {
+    lappend spine_flops $pin
+  }
+}
+foreach scene {slow fast} {
+  foreach pin $spine_flops {
+    dict for {clock arrival} [edge_arrivals $pin $scene] {
+      lappend spine_arrivals($clock,$scene) $arrival
+    }
+  }
+}
+
+foreach clock {clk hclk} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  if {[catch {get_full_name $reference} reference_name]} {
+    note "$clock: no reference flip-flop for the port budgets"
+    fail "no reference flip-flop for the port budgets of $clock"
+    continue
+  }
+  note "$clock port budgets count from $reference_name"
+  foreach scene {slow fast} {
+    set corner [dict get $corner_of $scene]
+    set found [edge_arrivals $reference $scene]
+    if {![dict exists $found $clock] || ![info exists spine_arrivals($clock,$scene)]} {
+      note "  $corner: arrival not read"
+      fail "$clock arrival at the port budget reference not read at $corner"
+      continue
+    }
+    set arrival [dict get $found $clock]
+    set arrivals $spine_arrivals($clock,$scene)
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    note [format "  %s: arrival %.1f ps, mean of the spine's %d flip-flops %.1f ps, shift %+.1f ps" \
+      $corner $arrival [llength $arrivals] $mean [expr {$arrival - $mean}]]
+  }
+}
+
+# ------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------
+
+heading "Parasitics"
+
+# A driver with no load has no wire to extract, so only loaded drivers
+# without parasitics fail.
+proc has_load {name} {
+  set object [get_pins -quiet $name]
+  if {![llength $object]} {
+    set object [get_ports -quiet $name]
+  }
+  if {![llength $object] || [catch {get_nets -quiet -of_objects $object} net]} {
+    return 1
+  }
+  if {![llength $net]} {
+    return 0
+  }
+
+  # Pins of a net are listed down the hierarchy but not up, so a net
+  # that is also a port of its module counts as loaded.
+  set net_name [get_full_name $net]
+  if {[string first / $net_name] >= 0 && [llength [get_pins -quiet $net_name]]} {
+    return 1
+  }
+  if {[catch {concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]} members]} {
+    return 1
+  }
+  set own [get_full_name $object]
+  foreach member $members {
+    if {[get_full_name $member] ne $own} {
+      return 1
+    }
+  }
+  return 0
+}
+
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set kind ""
+array set listed {none {} partly {}}
+array set stated {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found ([0-9]+) unannotated drivers} $line -> count]} {
+    set kind none
+    set stated(none) $count
+  } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line -> count]} {
+    set kind partly
+    set stated(partly) $count
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$kind ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    lappend listed($kind) $name
+  } else {
+    fail "parasitic annotation report line not understood: $line"
+  }
+}
+foreach kind {none partly} {
+  set label [expr {$kind eq "none" ? "without parasitics" : "with parasitics in part"}]
+  if {![info exists stated($kind)]} {
+    fail "parasitic annotation report gives no count of drivers $label"
+    continue
+  }
+  if {$stated($kind) != [llength $listed($kind)]} {
+    fail "parasitic annotation report counts $stated($kind) drivers $label but lists [llength $listed($kind)]"
+  }
+  set loaded {}
+  foreach name $listed($kind) {
+    if {[has_load $name]} {
+      lappend loaded $name
+    }
+  }
+  note [format "Drivers %s: %d, of which %d drive a load" $label [llength $listed($kind)] [llength $loaded]]
+  foreach name [lrange $loaded 0 19] {
+    note "  $name"
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] loaded drivers $label, first [lindex $loaded 0]"
+  }
+}
+
+# ------------------------------------------------------------
+# Constraint coverage
+# ------------------------------------------------------------
+
+heading "Constraint coverage (check_setup)"
+
+# An input port that reads nothing is no endpoint of any path, so it is
+# shown and not failed. Every other line that check_setup gives fails.
+with_output_to_variable coverage {check_setup -verbose}
+set category ""
+set coverage_lines 0
+foreach line [split $coverage \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  incr coverage_lines
+  if {[regexp {^Warning: (.*)$} $line -> category]} {
+    note $line
+    continue
+  }
+  if {$category ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set port [get_ports -quiet $name]
+    if {[string match "*unconstrained endpoint*" $category] && [llength $port] \
+        && [get_property $port direction] eq "input" && ![has_load $name]} {
+      note "  $name (input port that reads nothing, no endpoint)"
+    } else {
+      note "  $name"
+      fail "check_setup: $category $name"
+    }
+    continue
+  }
+  note $line
+  fail "check_setup line not understood: $line"
+}
+if {!$coverage_lines} {
+  note "clean"
+}
+
+# ------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------
+
+heading "Slack by corner and capturing clock (ps)"
+
+proc worst_path {arguments} {
+  return [lindex [find_timing_paths {*}$arguments -group_path_count 1 -sort_by_slack] 0]
+}
+
+proc failing_total {arguments} {
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths {*}$arguments -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if {[$path slack] < 0} {
+      set total [expr {$total + [$path slack]}]
+      incr count
+    }
+  }
+  return [list $total $count]
+}
+
+# The specification's uncertainty, which every printed path must carry
+set uncertainty(setup) -25.0
+set uncertainty(hold)   10.0
+
+proc path_report {title arguments check} {
+  with_output_to_variable text [list report_checks {*}$arguments -format full_clock_expanded \
+    -fields {slew cap} -digits 1]
+  lappend ::paths [string repeat = 72] $title [string repeat = 72] $text
+  set found [regexp -all -inline -line {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock uncertainty$} $text]
+  if {![llength $found]} {
+    fail "$title: no clock uncertainty read"
+  }
+  foreach {line value} $found {
+    if {$value != $::uncertainty($check)} {
+      fail "$title: clock uncertainty $value ps, the specification's is $::uncertainty($check) ps"
+    }
+  }
+}
+
+# Whole design, then by capturing clock
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+note [format "%-6s %-6s %-6s %10s %12s %9s" Corner Check Clock WNS TNS Failing]
+foreach scene {slow fast} {
+  set corner [dict get $corner_of $scene]
+  foreach {delay check} {max setup min hold} {
+    foreach clock [concat all $clocks] {
+      set arguments [list -path_delay $delay -scenes $scene]
+      if {$clock ne "all"} {
+        lappend arguments -to [get_clocks $clock]
+      }
+      set worst [worst_path $arguments]
+      if {$worst eq ""} {
+        note [format "%-6s %-6s %-6s %10s" $corner $check $clock "no path"]
+        fail "no $check path captured by $clock at $corner"
+        continue
+      }
+      lassign [failing_total $arguments] total count
+      note [format "%-6s %-6s %-6s %10s %12s %9d" $corner $check $clock [ps [$worst slack]] [ps $total] $count]
+      if {$count} {
+        set scope [expr {$clock eq "all" ? "all clocks" : "clock $clock"}]
+        fail "$check at $corner, $scope: WNS [ps [$worst slack]] ps, TNS [ps $total] ps on $count endpoints"
+      }
+      if {$clock eq "all"} {
+        path_report "Worst $check path at $corner" $arguments $check
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------
+# Boundaries between the spine and the slices
+# ------------------------------------------------------------
+
+heading "Boundaries between the spine and each slice (ps)"
+
+# A boundary path starts at a register on one side, leaves or enters the
+# slice through its pins and ends at a register on the other side.
+set launch(spine)  {}
+set capture(spine) {}
+foreach slice $slice_names {
+  set launch($slice)  {}
+  set capture($slice) {}
+}
+foreach {pins side} [list [all_registers -clock_pins] launch [all_registers -data_pins] capture] {
+  foreach pin $pins {
+    set owner spine
+    regexp {^(u_slice[0-9]+)/} [get_full_name $pin] -> owner
+    if {[info exists launch($owner)]} {
+      lappend ${side}($owner) $pin
+    }
+  }
+}
+
+note [format "%-9s %-15s %9s %9s %9s %9s" Slice Direction Endpoints "Setup SS" "Hold FF" "Hold SS"]
+foreach slice $slice_names {
+  set inputs  [get_pins -of_objects [get_cells $slice] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
+  foreach {direction from through to} [list \
+      "spine to slice" $launch(spine)  $inputs  $capture($slice) \
+      "slice to spine" $launch($slice) $outputs $capture(spine)] {
+    set selection [list -from $from -through $through -to $to]
+    set endpoints [llength [find_timing_paths -path_delay max -scenes slow {*}$selection \
+      -group_path_count 1000000 -endpoint_path_count 1]]
+    set figures {}
+    foreach {scene delay check label} {slow max setup "setup SS" fast min hold "hold FF" slow min hold "hold SS"} {
+      set arguments [concat [list -path_delay $delay -scenes $scene] $selection]
+      set worst [worst_path $arguments]
+      if {$worst eq ""} {
+        lappend figures "none"
+        fail "$slice, $direction: no $label path"
+        continue
+      }
+      lappend figures [ps [$worst slack]]
+      if {[$worst slack] < 0} {
+        fail "$slice, $direction: $label slack [ps [$worst slack]] ps"
+      }
+      path_report "$slice, $direction, worst $label path" $arguments $check
+    }
+    note [format "%-9s %-15s %9d %9s %9s %9s" $slice $direction $endpoints {*}$figures]
+    if {!$endpoints} {
+      fail "$slice, $direction: no boundary path found"
+    }
+  }
+}
+
+note ""
+note "Corners SS (slow) and FF (fast), each with the constraints' 5% OCV derates"
+note "and the specification's uncertainty, 25 ps setup and 10 ps hold. The register"
+note "files are timed by their typical view, so figures that rest on them are"
+note "estimates. Worst paths: $paths_file"
+
+finish
