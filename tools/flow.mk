@@ -109,3 +109,21 @@ clock-report-slice:
 clock-report-top:
 	CLOCK_LEVEL=gdec $(call RUN_STAGE,scripts/report_clock.tcl,$(BUILD)/gdec/clock_report.log) \
 	  | grep -A200 '^figure'
+
+# ------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------
+
+# The top with its four slices linked from the routed netlists and
+# parasitics, at SS and FF. A run that ends without a verdict fails.
+FLAT_REPORT ?= $(BUILD)/gdec/flat_timing.rpt
+FLAT_LOG    ?= $(BUILD)/gdec/flat_timing.log
+
+.PHONY: flat-timing
+flat-timing:
+	rm -f $(FLAT_REPORT)
+	FLAT_REPORT=$(FLAT_REPORT) $(call RUN_STAGE,scripts/flat_timing.tcl,$(FLAT_LOG)) > /dev/null || true
+	tail -1 $(FLAT_REPORT) 2>/dev/null | grep -q '^FLAT TIMING' \
+	  || echo 'FLAT TIMING FAIL: the run ended without a verdict, see $(FLAT_LOG)' >> $(FLAT_REPORT)
+	cat $(FLAT_REPORT)
+	tail -1 $(FLAT_REPORT) | grep -qx 'FLAT TIMING PASS'
