@@ -30,6 +30,7 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 05   gdec        3      placement   -225.9    -604.3    n/a       n/a       n/a  n/a
 06   gdec_slice  3      route       +30.2     0         +5.5      0         0    n/a
 06   gdec        3      route       +83.6     0         +6.5      0         0    n/a
+07   gdec flat   3      route       +30.2     0         +0.6      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -46,4 +47,5 @@ Run  Record                                             Decided
 04   04_four_lane_route_and_htree.rst                   Trunk and H-tree, slice views after CTS
 05   05_three_lane_placement.rst                        Placement of the current netlist
 06   06_three_lane_route.rst                            Column passages, routed slice views
+07   07_flat_timing.rst                                 Flat slack positive, reset constraint open
 ===  =================================================  ==========================================
