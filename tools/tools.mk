@@ -53,9 +53,16 @@ SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) $(3)
 # Equivalence
 # ------------------------------------------------------------
 
-# A level's netlist against its RTL: level, netlist, clocks, resets and
-# their levels, inputs held, black boxes
-PROVE_EQUAL = tools/equiv.sh $(1) $(2) $(BUILD)/$(1)/synth_files.txt '$(3)' '$(4)' '$(5)' '$(6)'
+EQUIV_THREADS   := 4
+EQUIV_BUDGET_S  := 600
+EQUIV_MEMORY_GB := 8
+
+# A level's netlist against its RTL: level, netlist, clocks, inputs held,
+# black boxes. PROVE_FAULT changes one gate of the netlist first and passes
+# only when the difference is found.
+EQUIV_SETTINGS = EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_MEMORY_GB=$(EQUIV_MEMORY_GB)
+PROVE_EQUAL    = $(EQUIV_SETTINGS) tools/equiv.sh $(1) $(2) $(BUILD)/$(1)/synth_files.txt '$(3)' '$(4)' '$(5)'
+PROVE_FAULT    = $(EQUIV_SETTINGS) tools/equiv.sh --fault $(1) $(2) $(BUILD)/$(1)/synth_files.txt '$(3)' '$(4)' '$(5)'
 
 # ------------------------------------------------------------
 # Versions, for the content stamps
