@@ -195,9 +195,19 @@ NETLIST_gdec       = $(lastword $(wildcard $(BUILD)/gdec/synth.v $(BUILD)/gdec/5
 .PHONY: equiv equiv-slice equiv-top
 equiv: equiv-slice equiv-top
 equiv-slice:
-	$(call PROVE_EQUAL,gdec_slice,$(NETLIST_gdec_slice),clk,rst_n: 0,scan_en: 0,)
+	$(call PROVE_EQUAL,gdec_slice,$(NETLIST_gdec_slice),clk,scan_en: 0,)
 equiv-top:
-	$(call PROVE_EQUAL,gdec,$(NETLIST_gdec),clk hclk,rst_n: 0$(comma) hresetn: 0,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
+	$(call PROVE_EQUAL,gdec,$(NETLIST_gdec),clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
+
+# The same checks on a copy of the netlist with one gate changed, which
+# must be found different. They show that the checks can fail, and are not
+# run in CI.
+.PHONY: equiv-fault equiv-fault-slice equiv-fault-top
+equiv-fault: equiv-fault-slice equiv-fault-top
+equiv-fault-slice:
+	$(call PROVE_FAULT,gdec_slice,$(NETLIST_gdec_slice),clk,scan_en: 0,)
+equiv-fault-top:
+	$(call PROVE_FAULT,gdec,$(NETLIST_gdec),clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
 
 # ------------------------------------------------------------
 # Reference model

@@ -46,4 +46,5 @@ Run  Record                                             Decided
 04   04_four_lane_route_and_htree.rst                   Trunk and H-tree, slice views after CTS
 05   05_three_lane_placement.rst                        Placement of the current netlist
 06   06_three_lane_route.rst                            Column passages, routed slice views
+07   07_equivalence_of_routed_netlists.rst              Equivalence check without reset, in CI
 ===  =================================================  ==========================================
