@@ -48,4 +48,5 @@ Run  Record                                             Decided
 05   05_three_lane_placement.rst                        Placement of the current netlist
 06   06_three_lane_route.rst                            Column passages, routed slice views
 07   07_flat_timing.rst                                 Flat slack positive, reset constraint open
+09   09_equivalence_of_routed_netlists.rst              Equivalence check without reset, in CI
 ===  =================================================  ==========================================
