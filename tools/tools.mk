@@ -49,6 +49,10 @@ SIM_THREADS := 2
 # One run of the bench on the RTL: files, top, plusargs
 SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) $(3)
 
+# A scan flush of a netlist, in four states. The memory models' checks
+# are dropped, because shifting drives their ports with the pattern.
+SCAN_SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) --no-assert --timescale 1ns/1ps $(1) --top $(2) $(3)
+
 # ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
