@@ -208,6 +208,65 @@ model:
 	python3 model/gdec_model.py --self-test
 
 # ------------------------------------------------------------
+# Scan flush and unknown outputs after reset
+# ------------------------------------------------------------
+
+# Cell models for the routed netlists come from the kit's Liberty
+# functions. The clock gate has none there and is taken from models/.
+SCAN_BUILD   := $(BUILD)/scan
+SCAN_CELLS   := $(SCAN_BUILD)/cells.v
+SCAN_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_LIBERTY := $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour,LVT SLVT,$(lastword \
+                  $(sort $(wildcard $(SCAN_LIBRARY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))))
+SCAN_TIMEOUT := 1800
+
+# A fault put into the simulated copy after the trace, as CHAIN:open
+# or CHAIN:tie, shows that the flush fails on a broken link
+SCAN_FAULT ?=
+
+$(SCAN_CELLS): $(SCAN_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -p '$(foreach library,$^,read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@'
+
+.PHONY: scan-flush scan-flush-slice scan-flush-top
+scan-flush: scan-flush-slice scan-flush-top
+
+scan-flush-slice: $(SCAN_CELLS)
+	python3 scripts/scan_flush.py trace --top gdec_slice --netlist $(BUILD)/gdec_slice/5_route.v \
+	  --cells $(SCAN_CELLS) $(MODELS) --out $(SCAN_BUILD)/gdec_slice $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATE,$(SCAN_CELLS) $(MODELS) $(SCAN_BUILD)/gdec_slice/netlist.v \
+	  tb/scan/scan_flush_check.sv tb/scan/scan_slice_tb.sv,scan_slice_tb,+chains=$(SCAN_BUILD)/gdec_slice/chains.hex) \
+	  > $(SCAN_BUILD)/gdec_slice/flush.log 2>&1 || status=$$?; \
+	python3 scripts/scan_flush.py verdict --out $(SCAN_BUILD)/gdec_slice --status $$status
+
+scan-flush-top: $(SCAN_CELLS)
+	python3 scripts/scan_flush.py trace --top gdec --netlist $(BUILD)/gdec/5_route.v \
+	  --block gdec_slice --block-netlist $(BUILD)/gdec_slice/5_route.v --clocks 19:hclk \
+	  --cells $(SCAN_CELLS) $(MODELS) --out $(SCAN_BUILD)/gdec $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATE,$(SCAN_CELLS) $(MODELS) $(SCAN_BUILD)/gdec/netlist.v \
+	  tb/scan/scan_flush_check.sv tb/scan/scan_top_tb.sv,scan_top_tb,+chains=$(SCAN_BUILD)/gdec/chains.hex) \
+	  > $(SCAN_BUILD)/gdec/flush.log 2>&1 || status=$$?; \
+	python3 scripts/scan_flush.py verdict --out $(SCAN_BUILD)/gdec --status $$status
+
+# The top's RTL in four states from its unknown start, with both resets
+# at their minimum length
+XCHECK_FILES := $(TOP_RTL) $(MODELS) tb/xcheck/xcheck_l2.sv tb/xcheck/gdec_xcheck_tb.sv
+
+# +force_x=N drives vtx_valid unknown for one cycle, to see the check fail
+XCHECK_ARGS ?=
+
+.PHONY: xcheck
+xcheck:
+	@mkdir -p $(SCAN_BUILD)
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SIMULATE,$(XCHECK_FILES),gdec_xcheck_tb,$(XCHECK_ARGS)) \
+	  > $(SCAN_BUILD)/xcheck.log 2>&1 || status=$$?; \
+	grep -E '^(X |FAIL|slice|VERTICES|[0-9]+ checks|XCHECK)' $(SCAN_BUILD)/xcheck.log || true; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(SCAN_BUILD)/xcheck.log)" = "XCHECK PASS" ]
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
