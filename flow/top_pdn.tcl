@@ -24,17 +24,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The spine's rows take M1 and M2 rails and M5 straps as in a slice.
 # M6 and M7 straps reach down to them and to the slices' M5 pins, and
-# the M8 and M9 mesh above takes the bumps. The cut pitches keep the
-# via arrays from M6 up to the kit's cut spacing.
+# the M8 and M9 mesh above takes the bumps. A slice draws about 150 mW
+# on 0.02 mm2 in the sign-off power run, so the mesh over it is
+# dense: M6 pairs every 6.48 um, a multiple of the slice pins' 2.16 um
+# pieces, M7 every 10.8 um and M8 and M9 every 21.6 um. The cut
+# pitches keep the via arrays from M6 up to the kit's cut spacing.
 define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.12  -pitch 4.32  -offset 1.08
-add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.288 -pitch 10.8  -offset 2.16
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6  -offset 4.32
-add_pdn_stripe -grid block -layer M8 -width 1.6   -spacing 1.6   -pitch 43.2  -offset 8.64
-add_pdn_stripe -grid block -layer M9 -width 1.6   -spacing 1.6   -pitch 43.2  -offset 8.64
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.288 -pitch 6.48  -offset 2.16
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8  -offset 4.32
+add_pdn_stripe -grid block -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.32
+add_pdn_stripe -grid block -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.32
 
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}

@@ -49,4 +49,5 @@ Run  Record                                             Decided
 06   06_three_lane_route.rst                            Column passages, routed slice views
 07   07_flat_timing.rst                                 Flat slack positive, reset constraint open
 09   09_equivalence_of_routed_netlists.rst              Equivalence check without reset, in CI
+10   10_first_whole_signoff.rst                         Slice pins in pieces, denser top mesh
 ===  =================================================  ==========================================
