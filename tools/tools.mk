@@ -49,6 +49,11 @@ SIM_THREADS := 2
 # One run of the bench on the RTL: files, top, plusargs
 SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) $(3)
 
+# The same from a random two-state start of every instance of one module:
+# files, top, plusargs, module, seed
+SIMULATE_RANDOM = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) \
+                  --two-state=random:$(5) --two-state-module $(4) $(3)
+
 # ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
