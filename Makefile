@@ -154,19 +154,40 @@ bench:
 	failed=0; \
 	while read -r run; do \
 	  log=$(BUILD)/bench/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
-	  $(call SIMULATE,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || true; \
-	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	  status=0; \
+	  $(call SIMULATE,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done < $(BUILD)/bench/runs.txt; \
 	exit $$failed
 
+# The reset run from random two-state starts of the design, both resets
+# at their minimum length, one start state and one bench seed a run
+DESIGN_TOP   := $(call json_value,design.json,top)
+RANDOM_SEEDS := 1 2 3 4 5 6
+
+.PHONY: bench-random
+bench-random:
+	@mkdir -p $(BUILD)/bench
+	failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(BUILD)/bench/random_start_$$seed.log; \
+	  status=0; \
+	  $(call SIMULATE_RANDOM,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),+test=reset_min +seed=$$seed +period_ns=0.8333,$(DESIGN_TOP),$$seed) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  random start $$seed"; \
+	  else echo "FAIL  random start $$seed ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # ------------------------------------------------------------
-# Test command: design descriptions, bench and mutants, at both levels
+# Test command: design descriptions, bench and mutants, at both levels,
+# and the reset run from random start states
 # ------------------------------------------------------------
 
 CHECK_GROUPS := lock,design,bench,mutants
 
 .PHONY: check check-slice check-top
-check: check-slice check-top
+check: check-slice check-top bench-random
 check-slice:
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_slice
 check-top:

@@ -144,6 +144,19 @@ module gdec_tb;
   always @(posedge clk)
     cycle <= cycle + 32'd1;
 
+  // The design's assertions are disabled by internal copies of the resets,
+  // which hold any value until the resets reach them. They are switched off
+  // from the start until both resets have been sampled low for their
+  // minimum length, which carries the reset to every register.
+  initial begin
+    $assertoff;
+    fork
+      repeat (CORE_RESET_MIN) @(posedge clk iff rst_n === 1'b0);
+      repeat (AHB_RESET_MIN) @(posedge hclk iff hresetn === 1'b0);
+    join
+    $asserton;
+  end
+
   gdec dut (
     .clk           (clk),
     .rst_n         (rst_n),
