@@ -80,6 +80,7 @@
       "+test=stalls",
       "+test=latency",
       "+test=errors",
+      "+test=faults",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_min",

@@ -112,6 +112,7 @@ module gdec_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
 
+  logic         scan_mode = 1'b0;
   logic [19:0]  scan_out;
 
   initial begin
@@ -193,7 +194,7 @@ module gdec_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (20'h0),
     .scan_out      (scan_out)
   );
@@ -1039,6 +1040,24 @@ module gdec_tb;
     run_case("odd1", 20000);
   endtask
 
+  // Lane faults on every lane of every slice, a lane fault ranked before a
+  // header error or the end header, and parts of lanes without a vertex
+  task automatic test_faults();
+    string names [9] = '{"lane4a", "lane4b", "lane4c", "lane5a", "lane5b", "lane5c", "faulth", "faulte", "lanee"};
+
+    power_up();
+    foreach (names[i]) begin
+      if (i % 3 == 1) begin
+        u_memory.configure(40, 160, 90, 80, 1'b1);
+        u_vertex.set_ready(READY_RANDOM, 70, 1, 1);
+      end else begin
+        l2_nominal();
+        u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+      end
+      run_case(names[i], 20000);
+    end
+  endtask
+
   // rst_n alone in mid-traffic, and starts around its release
   task automatic test_reset_core();
     power_up();
@@ -1131,6 +1150,24 @@ module gdec_tb;
       for (int s = 0; s < 4; s++)
         reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0073, 32'h0, 40,
                  $sformatf("slice %0d STATUS after rst_n that followed a lane fault", s));
+    end
+
+    // With scan_mode high, rst_n passes the synchronizer by. A stream cut
+    // by it ends as in functional mode, and the next one runs.
+    load_case("odd1");
+    if (case_ok) begin
+      arm_case();
+      start_case();
+      wait_traffic(20);
+      scan_mode = 1'b1;
+      core_reset_assert();
+      disarm_all();
+      reg_poll(REG_CORE_STATUS, 32'h1, 32'h0, 40, "CORE_STATUS while rst_n is low in scan mode");
+      core_reset_release(CORE_RESET_MIN);
+      wait_cycles(4);
+      scan_mode = 1'b0;
+      wait_core_ready();
+      reg_poll(slice_reg(0, SLICE_STATUS), 32'h0000_0073, 32'h0, 40, "slice 0 STATUS after rst_n in scan mode");
     end
 
     run_case("odd4", 20000);
@@ -1352,6 +1389,7 @@ module gdec_tb;
       "stalls":     test_stalls();
       "latency":    test_latency();
       "errors":     test_errors();
+      "faults":     test_faults();
       "reset_core": test_reset_core();
       "reset_ahb":  test_reset_ahb();
       "reset_min":  test_reset_min();

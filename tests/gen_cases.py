@@ -170,13 +170,16 @@ def flatten_vertices(encoder):
 # Expectations
 # ============================================================
 
-def expect(case, lanes, error=model.ERROR_NONE):
+# With one_lane set, the stream differs from a valid one in a single lane's
+# parts, so only one error code can arise. The model's remaining doubt is
+# how much of the failing meshlet comes out, which the minimum prefix covers.
+def expect(case, lanes, error=model.ERROR_NONE, one_lane=False):
     if case.lines == 0:
         return model.DecodeResult()
     result = model.decode_stream(case.words, case.lines, case.layout, lanes, case.available)
     if result.error != error:
         raise AssertionError(f"decoded error {result.error}, wanted {error}")
-    if result.ambiguous:
+    if result.ambiguous and not one_lane:
         raise AssertionError("error position depends on timing")
 
     inputs = [model.expected_word(vertex, case.layout) for vertex in case.vertices]
@@ -432,6 +435,121 @@ def build_response(lanes, response, fraction):
     return build
 
 
+# ============================================================
+# Lane faults on every lane of every slice
+# ============================================================
+
+# Slice s breaks lane (s + shift) mod LANES, so three shifts reach every
+# lane of every slice.
+def fault_case(seed, lanes, shift, build, error):
+    slices = []
+    for index in range(SLICES):
+        case = build(seed + index, (index + shift) % lanes)
+        expect(case, lanes, error, one_lane=True)
+        slices.append(case)
+    return slices
+
+
+# The last word of the lane's part in a meshlet moved to the next one
+def moved_word(lanes, meshlet=3):
+    def build(seed, lane):
+        encoder, meshlets = faulty_stream(seed, lanes)
+        meshlets[meshlet + 1].parts[lane].insert(0, meshlets[meshlet].parts[lane].pop())
+        return faulty_slice(encoder, model.lay_out(meshlets))
+    return build
+
+
+# A zero word added to the lane's part in a meshlet
+def extra_word(lanes, meshlet=3):
+    def build(seed, lane):
+        encoder, meshlets = faulty_stream(seed, lanes)
+        meshlets[meshlet].parts[lane].append(0)
+        assert 1 + sum(len(part) for part in meshlets[meshlet].parts) <= model.MAX_WORDS
+        return faulty_slice(encoder, model.lay_out(meshlets))
+    return build
+
+
+# A lane fault in meshlet 3 and a header error in meshlet 4. The format
+# ranks the lane fault first, although the header is parsed long before.
+def fault_then_header(lanes):
+    plan = [(moved_word, 1, model.ERROR_VERTEX_COUNT),
+            (extra_word, 2, model.ERROR_MESHLET_WORDS),
+            (extra_word, 0, model.ERROR_LENGTH),
+            (extra_word, 1, model.ERROR_VERTEX_COUNT)]
+
+    def build(seed, index):
+        fault, lane, header_error = plan[index]
+        encoder, meshlets = faulty_stream(seed, lanes)
+        if fault is moved_word:
+            meshlets[4].parts[lane].insert(0, meshlets[3].parts[lane].pop())
+        else:
+            meshlets[3].parts[lane].append(0)
+        lengths = [len(part) for part in meshlets[4].parts]
+        lines = None
+        if header_error == model.ERROR_VERTEX_COUNT:
+            meshlets[4].header = model.header_word(65 + seed % 63, lengths)
+        elif header_error == model.ERROR_MESHLET_WORDS:
+            wide = [model.MAX_WORDS // lanes + (lane < model.MAX_WORDS % lanes) for lane in range(lanes)]
+            meshlets[4].header = model.header_word(meshlets[4].count, wide)
+        words = model.lay_out(meshlets)
+        if header_error == model.ERROR_LENGTH:
+            positions = model.header_positions(meshlets)
+            lines = (positions[5] - 1) // model.LINE_WORDS
+            assert positions[4] < model.LINE_WORDS * lines
+        elif header_error == model.ERROR_MESHLET_WORDS:
+            lines = line_count(words) + 4
+        return faulty_slice(encoder, words, lines)
+    return build
+
+
+def fault_then_header_case(seed, lanes):
+    build = fault_then_header(lanes)
+    codes = [model.ERROR_CHUNK_BEYOND, model.ERROR_PART_UNUSED, model.ERROR_PART_UNUSED, model.ERROR_PART_UNUSED]
+    slices = []
+    for index in range(SLICES):
+        case = build(seed + index, index)
+        expect(case, lanes, codes[index], one_lane=True)
+        slices.append(case)
+    return slices
+
+
+# A part too long in the last meshlet, so the end header follows the fault
+def fault_before_end_case(seed, lanes):
+    return fault_case(seed, lanes, 1, extra_word(lanes, meshlet=5), model.ERROR_PART_UNUSED)
+
+
+# Lanes without a vertex in a meshlet, whose parts the splitter checks from
+# the header: slice 0 gives lane 2 one start word in the first meshlet
+# (error 4), slice 1 three (error 5), and slices 2 and 3 give the last lane
+# a word in a later meshlet of one or two vertices (error 5).
+def empty_lane_case(seed, lanes):
+    def build(seed, index):
+        generator = random.Random(seed)
+        sizes = [1 if index < 2 else 48, 48, 48, (1, 2)[index % 2] if index >= 2 else 48, 48]
+        encoder = model.StreamEncoder(3, lanes)
+        for size in sizes:
+            encoder.add_fitting(surface_patch(generator, size))
+        meshlets = encoder.finish()
+        last = lanes - 1
+        if index == 0:
+            assert len(meshlets[0].parts[last]) == 2
+            meshlets[0].parts[last].pop()
+        elif index == 1:
+            meshlets[0].parts[last].append(0)
+        else:
+            assert not meshlets[3].parts[last]
+            meshlets[3].parts[last].append(0)
+        return faulty_slice(encoder, model.lay_out(meshlets))
+
+    codes = [model.ERROR_CHUNK_BEYOND, model.ERROR_PART_UNUSED, model.ERROR_PART_UNUSED, model.ERROR_PART_UNUSED]
+    slices = []
+    for index in range(SLICES):
+        case = build(seed + index, index)
+        expect(case, lanes, codes[index], one_lane=True)
+        slices.append(case)
+    return slices
+
+
 def empty_case(seed, lanes):
     return error_case(seed, lanes, 1, lambda _: SliceCase([0], 1, 3), model.ERROR_NONE)
 
@@ -458,6 +576,16 @@ CASES = [
     ("errs",     "SLVERR on a beat in mid-stream (error 6, prefix only)"),
     ("errd",     "DECERR on an early beat (error 6, prefix only)"),
     ("empty",    "End header as the first word on slice 1"),
+    ("lane4a",   "Chunk beyond the parts in meshlet 3 of every slice, slice s on lane s mod 3 (error 4)"),
+    ("lane4b",   "As lane4a, slice s on lane (s + 1) mod 3"),
+    ("lane4c",   "As lane4a, slice s on lane (s + 2) mod 3"),
+    ("lane5a",   "Part too long in meshlet 3 of every slice, slice s on lane s mod 3 (error 5)"),
+    ("lane5b",   "As lane5a, slice s on lane (s + 1) mod 3"),
+    ("lane5c",   "As lane5a, slice s on lane (s + 2) mod 3"),
+    ("faulth",   "Lane fault in meshlet 3 followed by a header error (1, 2 or 3) in meshlet 4, on every slice"),
+    ("faulte",   "Part too long in the last meshlet, just before the end header, on every slice (error 5)"),
+    ("lanee",    "Parts of lanes without a vertex: one or three start words in meshlet 0, a word in a later "
+                 "meshlet (error 4 or 5)"),
 ]
 
 
@@ -480,6 +608,15 @@ def build_cases(lanes):
         "errs":     error_case(1500, lanes, 3, build_response(lanes, 2, 0.5), model.ERROR_READ_RESPONSE),
         "errd":     error_case(1600, lanes, 0, build_response(lanes, 3, 0.15), model.ERROR_READ_RESPONSE),
         "empty":    empty_case(1700, lanes),
+        "lane4a":   fault_case(1800, lanes, 0, moved_word(lanes), model.ERROR_CHUNK_BEYOND),
+        "lane4b":   fault_case(1810, lanes, 1, moved_word(lanes), model.ERROR_CHUNK_BEYOND),
+        "lane4c":   fault_case(1820, lanes, 2, moved_word(lanes), model.ERROR_CHUNK_BEYOND),
+        "lane5a":   fault_case(1900, lanes, 0, extra_word(lanes), model.ERROR_PART_UNUSED),
+        "lane5b":   fault_case(1910, lanes, 1, extra_word(lanes), model.ERROR_PART_UNUSED),
+        "lane5c":   fault_case(1920, lanes, 2, extra_word(lanes), model.ERROR_PART_UNUSED),
+        "faulth":   fault_then_header_case(2000, lanes),
+        "faulte":   fault_before_end_case(2100, lanes),
+        "lanee":    empty_lane_case(2200, lanes),
     }
 
 
