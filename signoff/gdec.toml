@@ -158,3 +158,13 @@ reason = "every burst is INCR of four 256-bit beats, so AXI's length, size and b
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "the register file takes a transfer whenever HTRANS[1] is set, so NONSEQ and SEQ, and IDLE and BUSY, are answered alike"
+
+# ------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------
+
+# A lane's meshlet entry without vertices in the run phase
+[[coverage.exclude]]
+module = "gdec_lane_issue"
+text   = ["if (head.vertices == 7'd0) begin"]
+reason = "the splitter gives a lane no part words in a later meshlet where it has no vertex, and the lane drops such an entry before its queue, so the only entry without vertices that is not the end of the stream is the first, which the first phase takes"

@@ -60,3 +60,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan; the RTL ties scan_out low"
+
+# ------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------
+
+# A lane's meshlet entry without vertices in the run phase
+[[coverage.exclude]]
+module = "gdec_lane_issue"
+text   = ["if (head.vertices == 7'd0) begin"]
+reason = "the splitter gives a lane no part words in a later meshlet where it has no vertex, and the lane drops such an entry before its queue, so the only entry without vertices that is not the end of the stream is the first, which the first phase takes"
