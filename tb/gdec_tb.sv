@@ -112,6 +112,7 @@ module gdec_tb;
   logic [31:0]  ahb_hrdata;
   logic         ahb_hresp;
 
+  logic         scan_mode = 1'b0;
   logic [19:0]  scan_out;
 
   initial begin
@@ -143,6 +144,19 @@ module gdec_tb;
 
   always @(posedge clk)
     cycle <= cycle + 32'd1;
+
+  // The design's assertions are disabled by internal copies of the resets,
+  // which hold any value until the resets reach them. They are switched off
+  // from the start until both resets have been sampled low for their
+  // minimum length, which carries the reset to every register.
+  initial begin
+    $assertoff;
+    fork
+      repeat (CORE_RESET_MIN) @(posedge clk iff rst_n === 1'b0);
+      repeat (AHB_RESET_MIN) @(posedge hclk iff hresetn === 1'b0);
+    join
+    $asserton;
+  end
 
   gdec dut (
     .clk           (clk),
@@ -180,7 +194,7 @@ module gdec_tb;
     .ahb_hrdata    (ahb_hrdata),
     .ahb_hresp     (ahb_hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (20'h0),
     .scan_out      (scan_out)
   );
@@ -1026,6 +1040,24 @@ module gdec_tb;
     run_case("odd1", 20000);
   endtask
 
+  // Lane faults on every lane of every slice, a lane fault ranked before a
+  // header error or the end header, and parts of lanes without a vertex
+  task automatic test_faults();
+    string names [9] = '{"lane4a", "lane4b", "lane4c", "lane5a", "lane5b", "lane5c", "faulth", "faulte", "lanee"};
+
+    power_up();
+    foreach (names[i]) begin
+      if (i % 3 == 1) begin
+        u_memory.configure(40, 160, 90, 80, 1'b1);
+        u_vertex.set_ready(READY_RANDOM, 70, 1, 1);
+      end else begin
+        l2_nominal();
+        u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+      end
+      run_case(names[i], 20000);
+    end
+  endtask
+
   // rst_n alone in mid-traffic, and starts around its release
   task automatic test_reset_core();
     power_up();
@@ -1118,6 +1150,24 @@ module gdec_tb;
       for (int s = 0; s < 4; s++)
         reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0073, 32'h0, 40,
                  $sformatf("slice %0d STATUS after rst_n that followed a lane fault", s));
+    end
+
+    // With scan_mode high, rst_n passes the synchronizer by. A stream cut
+    // by it ends as in functional mode, and the next one runs.
+    load_case("odd1");
+    if (case_ok) begin
+      arm_case();
+      start_case();
+      wait_traffic(20);
+      scan_mode = 1'b1;
+      core_reset_assert();
+      disarm_all();
+      reg_poll(REG_CORE_STATUS, 32'h1, 32'h0, 40, "CORE_STATUS while rst_n is low in scan mode");
+      core_reset_release(CORE_RESET_MIN);
+      wait_cycles(4);
+      scan_mode = 1'b0;
+      wait_core_ready();
+      reg_poll(slice_reg(0, SLICE_STATUS), 32'h0000_0073, 32'h0, 40, "slice 0 STATUS after rst_n in scan mode");
     end
 
     run_case("odd4", 20000);
@@ -1339,6 +1389,7 @@ module gdec_tb;
       "stalls":     test_stalls();
       "latency":    test_latency();
       "errors":     test_errors();
+      "faults":     test_faults();
       "reset_core": test_reset_core();
       "reset_ahb":  test_reset_ahb();
       "reset_min":  test_reset_min();

@@ -53,6 +53,11 @@ SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) $(3)
 # are dropped, because shifting drives their ports with the pattern.
 SCAN_SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) --no-assert --timescale 1ns/1ps $(1) --top $(2) $(3)
 
+# The same from a random two-state start of every instance of one module:
+# files, top, plusargs, module, seed
+SIMULATE_RANDOM = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) \
+                  --two-state=random:$(5) --two-state-module $(4) $(3)
+
 # ------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------
