@@ -90,7 +90,10 @@ set_output_delay {*}$fabric_clock -min 0   [get_ports {scan_out[19]}]
 # AXI reset it also forces axi_arvalid, axi_rready and vtx_valid low through
 # a gate, because AXI wants ARVALID and RREADY low while ARESETn is low.
 # Both paths are bounded to one core period, outside delay of the port
-# included, and have no hold check.
+# included, and have no hold check. The port takes a zero input delay on
+# clk, because a path from a port without one is not timed at all and
+# the bound would hold nothing.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
