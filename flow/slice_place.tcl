@@ -30,6 +30,16 @@ stitch_scan_chains clk \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
 # ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Each port that switches meets a buffer beside its pin. buffer_ports
+# passes over scan_en, which the constraints hold at 0, so it gets one
+# of its own, named in full because insert_buffer fails without names.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
+
+# ------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------
 

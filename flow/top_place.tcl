@@ -36,6 +36,18 @@ stitch_scan_chains clk \
 stitch_scan_chains hclk {scan_in[19]} {scan_out[19]}
 
 # ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Each port that switches meets a buffer beside its pin. buffer_ports
+# passes over scan_en and scan_mode, which the constraints hold at 0,
+# so they get one each, named in full because insert_buffer fails
+# without names.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
+insert_buffer -net scan_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_mode_port -net_name scan_mode_buffered
+
+# ------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------
 
