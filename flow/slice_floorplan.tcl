@@ -4,6 +4,7 @@
 
 set_thread_count 8
 source flow/libraries.tcl
+source flow/checks.tcl
 
 read_verilog build/gdec_slice/synth.v
 link_design gdec_slice
@@ -400,6 +401,8 @@ tapcell \
   -halo_width_y   $halo_y
 
 report_design_area
+check_macros
 
 write_db  build/gdec_slice/1_floorplan.odb
 write_def build/gdec_slice/1_floorplan.def
+stage_verdict "slice floorplan"

@@ -5,9 +5,10 @@
 set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/checks.tcl
 
 read_db  build/gdec_slice/1_pdn.odb
-read_sdc constraints/gdec_slice_func.sdc
+read_constraints constraints/gdec_slice_func.sdc
 
 # ------------------------------------------------------------
 # Scan flip-flops
@@ -62,6 +63,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
+check_constraints
 
 write_db  build/gdec_slice/2_place.odb
 write_def build/gdec_slice/2_place.def
+stage_verdict "slice placement"

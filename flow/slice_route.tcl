@@ -5,10 +5,11 @@
 set stage_start [clock seconds]
 set_thread_count 8
 source flow/cts_corners.tcl
+source flow/checks.tcl
 
 read_db build/gdec_slice/3_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/gdec_slice_func.sdc
+read_constraints constraints/gdec_slice_func.sdc
 
 set block [ord::get_db_block]
 
@@ -72,13 +73,7 @@ detailed_route \
   -top_routing_layer    M5 \
   -verbose              1
 
-set markers 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
-puts "Router violations left: $markers"
+check_router_markers $drc_report
 runtime_report "detailed route" $route_start
 
 # ------------------------------------------------------------
@@ -116,4 +111,15 @@ foreach scene {slow fast} {
 }
 report_clock_skew -digits 1
 report_design_area
+
+# ------------------------------------------------------------
+# Acceptance
+# ------------------------------------------------------------
+
+check_macros
+check_supplies
+check_routed_nets
+check_constraints
+check_slack
 runtime_report "routing" $stage_start
+stage_verdict "slice routing"

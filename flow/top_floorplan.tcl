@@ -4,6 +4,7 @@
 
 set_thread_count 8
 source flow/libraries.tcl
+source flow/checks.tcl
 
 read_lef     build/gdec_slice/gdec_slice.lef
 read_liberty build/gdec_slice/gdec_slice_slow.lib
@@ -195,6 +196,8 @@ tapcell \
   -halo_width_y   $halo_y
 
 report_design_area
+check_macros
 
 write_db  build/gdec/1_floorplan.odb
 write_def build/gdec/1_floorplan.def
+stage_verdict "top floorplan"

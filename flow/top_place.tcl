@@ -5,12 +5,13 @@
 set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/checks.tcl
 
 read_lef     build/gdec_slice/gdec_slice.lef
 read_liberty build/gdec_slice/gdec_slice_slow.lib
 
 read_db  build/gdec/1_pdn.odb
-read_sdc constraints/gdec_func.sdc
+read_constraints constraints/gdec_func.sdc
 
 # ------------------------------------------------------------
 # Scan flip-flops
@@ -70,6 +71,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
+check_constraints
 
 write_db  build/gdec/2_place.odb
 write_def build/gdec/2_place.def
+stage_verdict "top placement"
