@@ -195,6 +195,13 @@ proc check_router_markers {report} {
   }
 }
 
+proc check_antenna_rules {} {
+  set violations [check_antennas]
+  if {$violations} {
+    fault "routing: $violations antenna violations"
+  }
+}
+
 # ------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------

@@ -43,6 +43,10 @@ repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
 
+# The kit's LEF gives no antenna rules, so this finds nothing on it, as
+# does the check after detailed routing.
+repair_antennas -ratio_margin 10
+
 estimate_parasitics -global_routing
 timing_summary "repair on global routes"
 
@@ -74,6 +78,7 @@ detailed_route \
   -verbose              1
 
 check_router_markers $drc_report
+check_antenna_rules
 runtime_report "detailed route" $route_start
 
 # ------------------------------------------------------------
