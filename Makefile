@@ -184,6 +184,17 @@ early-top: place-top
 	$(RUN_SIGNOFF) signoff/gdec.toml --early $(PLACED_gdec) --out $(BUILD)/signoff/early/gdec
 
 # ------------------------------------------------------------
+# Hold-buffer area and SLVT share of the routed levels
+# ------------------------------------------------------------
+
+.PHONY: check-cells check-cells-slice check-cells-top
+check-cells: check-cells-slice check-cells-top
+check-cells-slice:
+	python3 scripts/check_cells.py gdec_slice
+check-cells-top:
+	python3 scripts/check_cells.py gdec
+
+# ------------------------------------------------------------
 # Equivalence of the last netlist with the RTL
 # ------------------------------------------------------------
 
@@ -215,7 +226,7 @@ model:
 # slice and on the top, then the project's own checks
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-cells
 signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
