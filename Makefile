@@ -232,9 +232,38 @@ signoff-slice: flow-slice
 signoff-top: flow-top signoff-slice
 	$(RUN_SIGNOFF) signoff/gdec.toml
 
+# ------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------
+
+# GDS, the slice's abstract and timing views, netlists and extracted
+# wires of both levels, the constraints of each mode as they apply to
+# the routed layouts, and the H-tree script with its tap arrivals
+HANDOFF := $(BUILD)/handoff
+MODES   := func shift
+
+.PHONY: handoff
+handoff: flow-slice flow-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for level in gdec_slice gdec; do \
+	  cp $(BUILD)/$$level/final.gds   $(HANDOFF)/$$level.gds; \
+	  cp $(BUILD)/$$level/5_route.v    $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/5_route.spef $(HANDOFF)/$$level.spef; \
+	  for mode in $(MODES); do \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${level}_$$mode.sdc \
+	      $(call RUN_STAGE,scripts/handoff_sdc.tcl,$(BUILD)/$$level/handoff_$$mode.log) > /dev/null \
+	      || { tail -20 $(BUILD)/$$level/handoff_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	cp $(addprefix $(BUILD)/gdec_slice/gdec_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
+	cp flow/top_htree.tcl $(BUILD)/gdec/tap_arrivals_routed.rpt $(HANDOFF)/
+	cd $(HANDOFF) && sha1sum * > SHA1SUMS
+	ls $(HANDOFF)
+
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/signoff $(HANDOFF)
 
 # A variable's value, for scripts
 print-%:

@@ -7,26 +7,34 @@ Ludington-GDEC Integration Notes
 
 Ludington-GDEC is handed to chip integration as a hardened block, ``gdec``,
 that contains four placed copies of one hardened slice, ``gdec_slice``. Both
-levels are built by the repository's Makefile from a clean checkout, and the
-README gives the targets. The views are listed below.
+levels are built by the repository's Makefile from a clean checkout, and
+``make handoff`` collects the views in ``build/handoff/``. The views are
+listed below by file.
 
-=================  ============================  ====================================
-View               gdec                          gdec_slice
-=================  ============================  ====================================
-GDS                block, slices merged          slice
-LEF                abstract for the chip         abstract used by the block
-Liberty            SS, TT and FF                 SS, TT and FF
-Netlist            final, with scan              final, with scan
-SPEF               one, for every corner         one, for every corner
-SDC                func and shift modes          func and shift modes
-=================  ============================  ====================================
+=================  ==================================  ====================================
+View               gdec                                gdec_slice
+=================  ==================================  ====================================
+GDS                gdec.gds, slices merged             gdec_slice.gds
+LEF                not built                           gdec_slice.lef, used by the block
+Liberty            not built                           gdec_slice_slow.lib, _typical.lib
+                                                       and _fast.lib
+Netlist            gdec.v, routed, with scan           gdec_slice.v, routed, with scan
+SPEF               gdec.spef, for every corner         gdec_slice.spef, for every corner
+SDC                gdec_func.sdc, gdec_shift.sdc       gdec_slice_func.sdc,
+                                                       gdec_slice_shift.sdc
+=================  ==================================  ====================================
 
-The hand-off also holds the H-tree script with its report of the four tap
-arrivals, and flat timing across the spine and all four slices at the slow
-and fast corners. The kit has one set of extraction rules, so one SPEF
-serves every corner. The SRAM views are the kit's typical ones, so timing that
-rests on them is an estimate. The runs table records which run produced each
-view and its figures.
+The folder also holds the H-tree script (``top_htree.tcl``) with its report of
+the four tap arrivals on the routed block (``tap_arrivals_routed.rpt``), and
+the SHA-1 sum of every file (``SHA1SUMS``). The constraints of each mode are
+written out against the routed layout of their level. Their port delays count
+from a named register of that layout, so they are read without the sign-off
+helper that the repository's own constraints source. Times are in ps and
+loads in fF. Flat timing across the spine and all four slices is not yet part
+of the hand-off. The kit has one set of extraction rules, so one SPEF serves
+every corner. The SRAM views are the kit's typical ones, so timing that rests
+on them is an estimate. The runs table records which run produced each view
+and its figures.
 
 
 2 Clocks and resets
@@ -128,9 +136,30 @@ above to the top.
 
 The block places the two east slices R0 and the two west slices MY, so every
 copy faces the spine with the same pin order, and one set of port budgets
-serves all four. The budgets are given in the Ludington-GDEC Specification,
-section 10.3. The timing views are written one corner at a time, from
+serves all four. The timing views are written one corner at a time, from
 constraints without a driving cell on the clock port, so that no view carries
 another corner's clock to output or a driver's delay in its arcs. Hold
 across the slice boundaries is signed off by flat timing, not by the
 abstract.
+
+The port budgets are listed below. Each delay counts from the mean clock
+arrival at the slice's registers, and the written constraints name the
+register nearest that mean. The budgets are derived in the Ludington-GDEC
+Specification, section 10.3. In both modes the inputs are driven by a
+BUFx4_ASAP7_75t_L and each output drives 10 fF.
+
+======================================  =========  ===============  ===============
+Ports                                   Direction  func, max, min   shift, max, min
+======================================  =========  ===============  ===============
+rst_n, str_valid, str_data, vtx_ready   in         417 ps, 0 ps     5,000 ps, 0 ps
+cfg_start, cfg_abort, cfg_layout        in         417 ps, 0 ps     5,000 ps, 0 ps
+cfg_lines, scan_in                      in         417 ps, 0 ps     5,000 ps, 0 ps
+str_credit, vtx_valid, vtx_data         out        417 ps, 0 ps     5,000 ps, 0 ps
+vtx_last, vtx_abort, sts_*, scan_out    out        417 ps, 0 ps     5,000 ps, 0 ps
+scan_en                                 in         held at 0        held at 1
+clk                                     in         833.3 ps clock   10 ns clock
+======================================  =========  ===============  ===============
+
+Every port that switches meets one buffer beside its pin inside the slice,
+so the spine's station sees one buffer input and the slice's pin timing does
+not depend on the wire inside.
