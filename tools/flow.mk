@@ -33,7 +33,7 @@ check-floorplan-top:
 	python3 scripts/check_floorplan.py gdec
 
 # ------------------------------------------------------------
-# Pictures of the placed levels
+# Pictures of the placed and routed levels
 # ------------------------------------------------------------
 
 .PHONY: layout-images
@@ -43,6 +43,16 @@ layout-images:
 	IMAGE_DEF=$(BUILD)/gdec/2_place.def IMAGE_LEFS=$(BUILD)/gdec_slice/gdec_slice.lef \
 	  IMAGE_PNG=doc/images/gdec_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
+
+.PHONY: routed-images
+routed-images: $(BUILD)/gdec_slice/route.done $(BUILD)/gdec/route.done
+	IMAGE_VIEW=routing IMAGE_DEF=$(BUILD)/gdec_slice/5_route.def IMAGE_LEFS= \
+	  IMAGE_PNG=doc/images/gdec_slice_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
+	IMAGE_VIEW=routing IMAGE_DEF=$(BUILD)/gdec/5_route.def IMAGE_LEFS=$(BUILD)/gdec_slice/gdec_slice.lef \
+	  IMAGE_PNG=doc/images/gdec_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
+	ls -l doc/images/gdec_slice_routed.png doc/images/gdec_routed.png
 
 # ------------------------------------------------------------
 # Routed slice views
