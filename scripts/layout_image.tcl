@@ -1,9 +1,10 @@
 # ============================================================
-# layout_image.tcl : picture of a placed level from its DEF
+# layout_image.tcl : picture of a placed or routed level
 # ============================================================
 
-# The level's DEF, its extra LEF files and the picture's path come
-# from the environment, because the viewer takes no arguments.
+# The level's DEF, its extra LEF files, the picture's path and what it
+# shows (IMAGE_VIEW, placement or routing) come from the environment,
+# because the viewer takes no arguments.
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -25,5 +26,17 @@ set options {}
 foreach control {Nets/Power Nets/Ground Misc/Instances/Pins Misc/Instances/Names} {
   lappend options -display_option [list $control false]
 }
-lappend options -display_option {{Heat Maps/Placement Density} true}
-save_image -width 600 {*}$options $::env(IMAGE_PNG)
+set width 600
+
+# A routed level shows its signal and clock wires over the macros, and
+# the cells and fill are left out. Wires that dense compress poorly, so
+# the picture is narrower, to stay under 300 kB.
+if {[info exists ::env(IMAGE_VIEW)] && $::env(IMAGE_VIEW) eq "routing"} {
+  foreach control {Instances/StdCells/* Instances/Physical/*} {
+    lappend options -display_option [list $control false]
+  }
+  set width 420
+} else {
+  lappend options -display_option {{Heat Maps/Placement Density} true}
+}
+save_image -width $width {*}$options $::env(IMAGE_PNG)
