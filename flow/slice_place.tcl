@@ -5,9 +5,10 @@
 set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/checks.tcl
 
 read_db  build/gdec_slice/1_pdn.odb
-read_sdc constraints/gdec_slice_func.sdc
+read_constraints constraints/gdec_slice_func.sdc
 
 # ------------------------------------------------------------
 # Scan flip-flops
@@ -28,6 +29,16 @@ global_placement -timing_driven -density 0.68
 stitch_scan_chains clk \
   {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Each port that switches meets a buffer beside its pin. buffer_ports
+# passes over scan_en, which the constraints hold at 0, so it gets one
+# of its own, named in full because insert_buffer fails without names.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
 
 # ------------------------------------------------------------
 # Repair and legalization
@@ -52,6 +63,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
+check_constraints
 
 write_db  build/gdec_slice/2_place.odb
 write_def build/gdec_slice/2_place.def
+stage_verdict "slice placement"

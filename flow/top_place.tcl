@@ -5,12 +5,13 @@
 set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
+source flow/checks.tcl
 
 read_lef     build/gdec_slice/gdec_slice.lef
 read_liberty build/gdec_slice/gdec_slice_slow.lib
 
 read_db  build/gdec/1_pdn.odb
-read_sdc constraints/gdec_func.sdc
+read_constraints constraints/gdec_func.sdc
 
 # ------------------------------------------------------------
 # Scan flip-flops
@@ -36,6 +37,18 @@ stitch_scan_chains clk \
 stitch_scan_chains hclk {scan_in[19]} {scan_out[19]}
 
 # ------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------
+
+# Each port that switches meets a buffer beside its pin. buffer_ports
+# passes over scan_en and scan_mode, which the constraints hold at 0,
+# so they get one each, named in full because insert_buffer fails
+# without names.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_buffered
+insert_buffer -net scan_mode -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_mode_port -net_name scan_mode_buffered
+
+# ------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------
 
@@ -58,6 +71,8 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
+check_constraints
 
 write_db  build/gdec/2_place.odb
 write_def build/gdec/2_place.def
+stage_verdict "top placement"
