@@ -10,6 +10,9 @@ SHELL       := /bin/bash
 BUILD := build
 comma := ,
 
+# Plain make takes every level to its hand-off views
+.DEFAULT_GOAL := handoff
+
 include tools/tools.mk
 
 # ------------------------------------------------------------
@@ -313,10 +316,11 @@ xcheck:
 # ------------------------------------------------------------
 
 # Every level from its sources to GDS, then the sign-off command on the
-# slice and on the top, then the project's own checks
+# slice and on the top, then the project's own checks: floorplan, cells,
+# clock tree, flat timing, scan flush, unknown outputs and random starts
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
-	$(MAKE) check-floorplan check-cells
+	$(MAKE) check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random
 signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
