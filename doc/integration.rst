@@ -29,12 +29,12 @@ the four tap arrivals on the routed block (``tap_arrivals_routed.rpt``), and
 the SHA-1 sum of every file (``SHA1SUMS``). The constraints of each mode are
 written out against the routed layout of their level. Their port delays count
 from a named register of that layout, so they are read without the sign-off
-helper that the repository's own constraints source. Times are in ps and
-loads in fF. Flat timing across the spine and all four slices is not yet part
-of the hand-off. The kit has one set of extraction rules, so one SPEF serves
-every corner. The SRAM views are the kit's typical ones, so timing that rests
-on them is an estimate. The runs table records which run produced each view
-and its figures.
+command's procedures that the repository's own constraints source. Times are
+in ps and loads in fF. Flat timing across the spine and all four slices is not
+yet part of the hand-off. The kit has one set of extraction rules, so one SPEF
+serves every corner. The SRAM views are the kit's typical ones, so timing that
+rests on them is an estimate. The runs table records which run produced each
+view and its figures.
 
 
 2 Clocks and resets

@@ -4,8 +4,8 @@
 
 # The level, the mode and the file to write come from the environment.
 # The written file names the registers of the routed layout that the
-# port budgets count from, so it reads without the sign-off helper that
-# the committed constraints source.
+# port budgets count from, so it reads without the sign-off command's
+# procedures that the committed constraints source.
 set level  $::env(HANDOFF_LEVEL)
 set mode   $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_SDC)
