@@ -30,6 +30,8 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 05   gdec        3      placement   -225.9    -604.3    n/a       n/a       n/a  n/a
 06   gdec_slice  3      route       +30.2     0         +5.5      0         0    n/a
 06   gdec        3      route       +83.6     0         +6.5      0         0    n/a
+08   gdec_slice  3      route       +13.5     0         +6.1      0         0    10,907
+08   gdec        3      route       +67.4     0         +7.5      0         0    8,857
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -46,4 +48,5 @@ Run  Record                                             Decided
 04   04_four_lane_route_and_htree.rst                   Trunk and H-tree, slice views after CTS
 05   05_three_lane_placement.rst                        Placement of the current netlist
 06   06_three_lane_route.rst                            Column passages, routed slice views
+08   08_port_buffers_and_stage_checks.rst               Port buffers, stages end on a fault
 ===  =================================================  ==========================================
