@@ -31,6 +31,8 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 06   gdec_slice  3      route       +30.2     0         +5.5      0         0    n/a
 06   gdec        3      route       +83.6     0         +6.5      0         0    n/a
 07   gdec flat   3      route       +30.2     0         +0.6      n/a       n/a  n/a
+08   gdec_slice  3      route       +13.5     0         +6.1      0         0    10,907
+08   gdec        3      route       +67.4     0         +7.5      0         0    8,857
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -48,6 +50,7 @@ Run  Record                                             Decided
 05   05_three_lane_placement.rst                        Placement of the current netlist
 06   06_three_lane_route.rst                            Column passages, routed slice views
 07   07_flat_timing.rst                                 Flat slack positive, reset constraint open
+08   08_port_buffers_and_stage_checks.rst               Port buffers, stages end on a fault
 09   09_equivalence_of_routed_netlists.rst              Equivalence check without reset, in CI
 10   10_first_whole_signoff.rst                         Slice pins in pieces, denser top mesh
 ===  =================================================  ==========================================
