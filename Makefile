@@ -187,7 +187,7 @@ bench-random:
 # and the reset run from random start states
 # ------------------------------------------------------------
 
-CHECK_GROUPS := lock,design,bench,mutants
+CHECK_GROUPS := lock,design,bench,mutants,coverage
 
 .PHONY: check check-slice check-top
 check: check-slice check-top bench-random
