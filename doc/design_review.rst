@@ -66,7 +66,7 @@ first review and rows 11 to 16 from the second.
 |     | symbol goal cannot hold for them.        |          | port-bound rates.                  |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | 10  | An SRAM clock advance of 40 ps built     | medium   | The advance is set for the fast    | Slice and flat timing  |
-|     | from buffers is about 21 ps at the fast  |          | corner, at least 45 ps there.      | at FF (to come),       |
+|     | from buffers is about 21 ps at the fast  |          | corner, at least 45 ps there.      | at FF (runs 07, 11),   |
 |     | corner, 15 ps short of hold on about     |          |                                    | hold-buffer area       |
 |     | 9,600 SRAM inputs.                       |          |                                    |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
@@ -81,8 +81,8 @@ first review and rows 11 to 16 from the second.
 |     | ends without an end header.              |          |                                    |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | 13  | I/O delays counted from the clk pin      | high     | Settled. I/O delays count from the | Block and flat timing  |
-|     | leave an output no time after about 450  |          | mean clock arrival at the port     | at SS and FF (to come) |
-|     | ps of insertion and 420 ps outside.      |          | registers, and the integration     |                        |
+|     | leave an output no time after about 450  |          | mean clock arrival at the port     | at SS and FF (runs 07, |
+|     | ps of insertion and 420 ps outside.      |          | registers, and the integration     | 10, 11)                |
 |     |                                          |          | notes give that latency.           |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | 14  | An aborted meshlet has no end marker, so | medium   | A closing record (vtx_abort) ends  | errors                 |
@@ -104,3 +104,29 @@ slice pin count against its M4 edge, the insertion budget, the slow-corner
 delays of lane stages C2 and C3, the forwarding distances at K = 4, 6 and 8,
 the I/O budgets, and the cell counts against the capacity of the sign-off
 runs.
+
+2 Runs that cover findings 3, 4 and 10
+======================================
+
+The table below names the runs that cover the three findings on throughput,
+latency and register-file hold, with their figures. Bench figures come from
+the workload and latency runs of the testbench, which the sign-off command's
+bench check repeats at both levels. Runs are those of the runs table.
+
++---------+-------------------------------+------------------------------------------------------------+
+| Finding | Run                           | Figure                                                     |
++=========+===============================+============================================================+
+| 3       | Bench run test=workload, in   | 11,987 symbols per thousand cycles at LANES = 3 against    |
+|         | sign-off runs 10 and 11       | the specification's 11,880, and no cycle with axi_rready   |
+|         |                               | low in the measured window                                 |
++---------+-------------------------------+------------------------------------------------------------+
+| 4       | Bench run test=latency, in    | 11,987, 11,987 and 11,969 symbols per thousand cycles at   |
+|         | sign-off runs 10 and 11       | 150, 200 and 300 cycles of L2 latency                      |
++---------+-------------------------------+------------------------------------------------------------+
+| 10      | Routed slice (run 11), flat   | Register-file clock advance 45.6 to 60.2 ps at FF; slice   |
+|         | timing (run 11), clock report | hold +6.1 ps at FF after extraction, flat hold +6.1 ps at  |
+|         | and cell check                | FF; hold buffers 2.48% of the slice's cell area            |
++---------+-------------------------------+------------------------------------------------------------+
+
+The register files have a typical timing view only, so the hold figures at
+their inputs are estimates.

@@ -33,6 +33,11 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 07   gdec flat   3      route       +30.2     0         +0.6      n/a       n/a  n/a
 08   gdec_slice  3      route       +13.5     0         +6.1      0         0    10,907
 08   gdec        3      route       +67.4     0         +7.5      0         0    8,857
+10   gdec_slice  3      sign-off    +34.0     0         +5.2      0         0    10,944
+10   gdec        3      sign-off    +87.8     0         +6.4      0         0    8,832
+11   gdec_slice  3      sign-off    +17.7     0         +6.1      0         0    10,907
+11   gdec        3      sign-off    +103.7    0         +7.1      0         0    8,872
+11   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -53,4 +58,12 @@ Run  Record                                             Decided
 08   08_port_buffers_and_stage_checks.rst               Port buffers, stages end on a fault
 09   09_equivalence_of_routed_netlists.rst              Equivalence check without reset, in CI
 10   10_first_whole_signoff.rst                         Slice pins in pieces, denser top mesh
+11   11_second_whole_signoff.rst                        Slice PASS, top OPEN on the locked goal
 ===  =================================================  ==========================================
+
+3. Recorded sign-off figures
+============================
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
+each level. The sign-off command writes it when run with ``--record`` and
+compares later runs with it in its record check. It was written by run 11.
