@@ -76,6 +76,12 @@ Four-state run                            no unknown control output
 Equivalence with the RTL                  both levels proved equal
 ========================================  ====================================
 
+The clock report was also seen to fail on bad inputs. With a copy of the
+top's netlist in which u_slice1's tap buffer (BUFx8_ASAP7_75t_SL) was swapped
+for a delay cell (HB4xp67_ASAP7_75t_SL), the tap arrivals spread by 33.4 ps
+at SS against the 15 ps limit, and the report ended in CLOCK REPORT FAIL. With
+a missing SPEF it reported the input as unread and failed.
+
 3. Not checked
 ==============
 
