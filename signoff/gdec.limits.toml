@@ -66,7 +66,13 @@ output_ns = [0.0, 1.100]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
-# Sustained decode rate of the workload, 99% of the planned 16 symbols a cycle
+# Sustained decode rate of the workload: 99% of 12 symbols a cycle, since
+# trial synthesis set LANES to 3 (3,960 a thousand cycles for each lane)
 [[goal]]
 figure = "bench_symbols_per_kcycle"
-min    = 15840
+min    = 11880
+
+# Outline at RTL freeze, 340.416 x 300.240 um
+[[goal]]
+figure = "die_area_um2"
+max    = 102210

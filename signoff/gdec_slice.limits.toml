@@ -31,3 +31,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze, 141.264 x 142.560 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 20140
