@@ -317,10 +317,11 @@ xcheck:
 
 # Every level from its sources to GDS, then the sign-off command on the
 # slice and on the top, then the project's own checks: floorplan, cells,
-# clock tree, flat timing, scan flush, unknown outputs and random starts
+# clock tree, flat timing, scan flush, unknown outputs, random starts and
+# the equivalence of each routed netlist with its RTL
 .PHONY: signoff signoff-slice signoff-top
 signoff: signoff-slice signoff-top
-	$(MAKE) check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random
+	$(MAKE) check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random equiv
 signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
