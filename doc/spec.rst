@@ -16,23 +16,20 @@ of 1.2 GHz (833.3 ps).
 
 Four identical slices are hardened once and placed four times, in pairs on
 either side of a central spine. The spine is the logic of the top level. The
-two levels are listed below, named as their sign-off configurations are.
+two levels are listed below, named as their sign-off configurations are, with
+their synthesized and placed cell counts (run 11). The counts leave out the
+register files and the slices.
 
-============  ==========  ====================  ===============  ==========================================
-Level         Top module  Placed as             Planned cells    Macros
-============  ==========  ====================  ===============  ==========================================
-gdec_slice    gdec_slice  u_slice0 to u_slice3  70,000           16 fakeregfile_64x64, 1 fakeregfile_128x64
-gdec          gdec        top                   25,000 (spine)   4 gdec_slice
-============  ==========  ====================  ===============  ==========================================
+============  ==========  ====================  ===========  ========  ==========================================
+Level         Top module  Placed as             Synthesized  Placed    Macros
+============  ==========  ====================  ===========  ========  ==========================================
+gdec_slice    gdec_slice  u_slice0 to u_slice3  63,464       70,377    12 fakeregfile_64x64, 1 fakeregfile_128x64
+gdec          gdec        top                   47,519       55,064    4 gdec_slice
+============  ==========  ====================  ===========  ========  ==========================================
 
-The sizing parameter is ``LANES``, the number of decode lanes in a slice. It is
-planned at 4 and may be set to 2, 3 or 4 after the first synthesis, to bring a
-slice nearest 70,000 cells. The slices are instantiated without a parameter
-override, so ``LANES`` is the default of ``gdec_slice``. Each lane owns four
-model macros, so a slice holds 4 x ``LANES`` + 1 SRAMs. The first synthesis
-gave 79,850 cells a slice at ``LANES`` = 4 and 63,477 at ``LANES`` = 3, so
-``LANES`` is 3 (runs table, run 01). A slice then holds 13 SRAMs and the block
-52. The stream format depends on ``LANES``.
+The block therefore holds 301,375 synthesized cells and 336,572 placed cells,
+with 52 register files. The placed counts include the buffers that placement
+and repair add, the clock trees, and the tap and end cells.
 
 The SRAMs are the kit's two-port register files. Each has one synchronous read
 port (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``) and one synchronous
@@ -41,8 +38,51 @@ Read data appears 218 ps after the read clock edge and is held until the next
 read. Setup and hold at the inputs are 50 ps each. The kit ships a typical view
 only, so every figure that rests on SRAM timing is an estimate.
 
-The block holds about 305,000 cells. The cell counts here and the sizes in
-section 9 are planned values, and the runs table holds the measured ones.
+1.1 Lanes
+---------
+
+The sizing parameter is ``LANES``, the number of decode lanes in a slice. The
+plan put a slice at about 70,000 cells with four lanes and allowed 2 to 4
+lanes after trial synthesis. The slices are instantiated without a parameter
+override, so ``LANES`` is the default of ``gdec_slice``. The trial synthesis
+of the slice is summarized below (run 01). Its counts include the register
+files.
+
+=====  ======  ==========  ==================
+LANES  Cells   Flip-flops  Against 70,000
+=====  ======  ==========  ==================
+4      79,850  18,025      +14.1%
+3      63,477  14,926      -9.3%
+2      47,062  11,871      -32.8%
+=====  ======  ==========  ==================
+
+``LANES`` is 3, the value nearest the plan. The sizes that follow from it are
+listed below. The stream format depends on ``LANES`` too.
+
+======================================  ========================================
+Quantity                                At LANES = 3
+======================================  ========================================
+Model macros in a slice                 4 x LANES = 12
+Register files in a slice               12 + 1 stream buffer = 13
+Register files in the block             4 x 13 = 52
+Peak decode rate                        4 x LANES = 12 symbols a cycle
+Throughput goal                         3,960 x LANES = 11,880 symbols per
+                                        thousand cycles, 99% of the peak
+======================================  ========================================
+
+1.2 Spine size
+--------------
+
+The spine was planned at about 25,000 cells and synthesizes to 47,519 (run
+11), within the sign-off ceiling of 50,000. The difference is the four
+eight-beat read FIFOs of section 5.1, which hold 8,192 bits in flip-flops.
+Because the kit has no flip-flop with an enable, each stored bit also takes a
+load multiplexer and an inverter on its inverted output. Synthesized alone
+with the project's synthesis script, one FIFO with its serializer is 7,214
+cells, 2,060 of them flip-flops, and 1,073.5 um2. The four FIFOs therefore take
+about 28,900 cells and 4,290 um2 of the spine's 47,519 cells and 7,086 um2.
+This share is an estimate, because the block is synthesized flat and its
+boundaries are optimized across.
 
 
 2 Stream format
@@ -335,8 +375,9 @@ C5     Renormalization, chunk refill, next context address, adapted word out
 
 The next context address is formed in C5 from the channel of the state's next
 symbol and the bucket of the class just decoded, and enters C0 in the next
-cycle. At the slow corner C2 and C3 are planned at about 630 and 660 ps
-against the 808 ps left after setup uncertainty.
+cycle. In the routed slice the worst setup path at the slow corner lies in
+lane 0's adaptation, from ``word_c4`` to ``word_c5`` (run 08), and the slice
+keeps 17.7 ps of setup slack (run 11).
 
 The adapted word of slot n is registered at the end of C4 and written at the
 edge that ends C5. The same context is read again K slots later at the
@@ -505,55 +546,54 @@ Interface, section 5, gives what each reset does alone and its minimum length.
 
 A lane retires one symbol a cycle, so a slice offers ``LANES`` / K vertices a
 cycle and the block 4 x ``LANES`` / K. The vertex port passes two vertices a
-cycle and reconstruction one vertex a cycle in each slice. The rates at the
-planned ``LANES`` = 4 are listed below. At the built ``LANES`` = 3 the lanes
-offer 1.5 vertices a cycle at K = 8 (12 symbols a cycle, bound by the lanes),
-2 at K = 6 (12 symbols, lanes and port alike) and 3 at K = 4 (8 symbols, bound
-by the port).
+cycle and reconstruction one vertex a cycle in each slice. The rates at
+``LANES`` = 3 are listed below, with the rates that the workload measured on
+each layout (run 11).
 
-===  ==============  =====================  ===================  ==================  =====
-K    Layout          Lanes offer            Port passes          Block rate          Bound
-===  ==============  =====================  ===================  ==================  =====
-8    both            2 vertices a cycle     2 vertices a cycle   16 symbols a cycle  lanes
-6    one of the two  2.67 vertices a cycle  2 vertices a cycle   12 symbols a cycle  port
-4    neither         4 vertices a cycle     2 vertices a cycle   8 symbols a cycle   port
-===  ==============  =====================  ===================  ==================  =====
+===  ==============  =====================  ===================  ==================  ==============  =================
+K    Layout          Lanes offer            Port passes          Block rate          Bound           Measured (kcycle)
+===  ==============  =====================  ===================  ==================  ==============  =================
+8    both            1.5 vertices a cycle   2 vertices a cycle   12 symbols a cycle  lanes           11,987
+6    one of the two  2 vertices a cycle     2 vertices a cycle   12 symbols a cycle  lanes and port  11,771
+4    neither         3 vertices a cycle     2 vertices a cycle   8 symbols a cycle   port            8,000
+===  ==============  =====================  ===================  ==================  ==============  =================
 
-At K = 8 and about 64 stream bits a vertex, a slice reads 32 stream bits a
-cycle and the block 128 bits of AXI data a cycle, half the read channel. A
-slice that runs alone is bound by its lanes, up to one vertex a cycle at
+At K = 8 and about 64 stream bits a vertex, a slice reads 24 stream bits a
+cycle and the block 96 bits of AXI data a cycle, 38% of the read channel. A
+slice that runs alone is bound by its lanes, up to 0.75 vertices a cycle at
 K = 4.
 
 8.2 L2 latency cover
 --------------------
 
 A slice keeps its full rate while the stream buffer covers the words in
-flight in the credit loop. At 32 stream bits a cycle a slice consumes half a
-word a cycle. The 128 words of the buffer are shared out as listed below.
+flight in the credit loop. At 24 stream bits a cycle a slice consumes 0.375
+words a cycle. The 128 words of the buffer are shared out as listed below.
 
 ============================================================  ==========
 Use of the stream buffer                                      Words
 ============================================================  ==========
 Credit step, words freed but not yet requested                15
-Spread between the slowest and the fastest lane               16
-Read-ahead, one word waiting in each lane                     4
-Serialization, a wait of up to 16 cycles for a burst          8
-Words in flight in the credit loop                            85
+Spread between the slowest and the fastest lane               12
+Read-ahead, one word waiting in each lane                     3
+Serialization, a wait of up to 16 cycles for a burst          6
+Words in flight in the credit loop                            92
 Total                                                         128
 ============================================================  ==========
 
-The spread allows four rounds, because the part lengths of one meshlet differ
-by a few words and a lane runs ahead of the slowest only by the vertices its
-output holds. At half a word a cycle, 85 words cover a round trip of 170
-cycles. The fixed part of the round trip is 14 cycles. Six are on the request
-side (the slice's credit register, the station, the credit count, the burst
-choice, the south station and the AR port register), and eight are on the
-data side (the R input register, the beat FIFO, the serializer, the station,
-the slice's port register, the buffer write, the buffer read and the lane's
-word register). A slice therefore keeps its full rate up to an L2 latency of
-156 cycles, counted from the AR handshake to the first beat of the burst. At
-b stream bits a cycle the limit is 85 x 64 / b - 14 cycles, so slower streams
-cover more. The sustained workload runs its L2 model at 100 cycles.
+The spread allows four rounds of three words, because the part lengths of one
+meshlet differ by a few words and a lane runs ahead of the slowest only by the
+vertices its output holds. At 0.375 words a cycle, 92 words cover a round trip
+of 245 cycles. The fixed part of the round trip is 14 cycles. Six are on the
+request side (the slice's credit register, the station, the credit count, the
+burst choice, the south station and the AR port register), and eight are on
+the data side (the R input register, the beat FIFO, the serializer, the
+station, the slice's port register, the buffer write, the buffer read and the
+lane's word register). A slice therefore keeps its full rate up to an L2
+latency of about 230 cycles, counted from the AR handshake to the first beat
+of the burst. Slower streams cover more. The sustained workload runs its L2
+model at 100 cycles. At 150 and 200 cycles it measured 11,987 symbols per
+thousand cycles, as at 100, and at 300 cycles 11,969 (run 11).
 
 8.3 Throughput goal
 -------------------
@@ -561,78 +601,177 @@ cover more. The sustained workload runs its L2 model at 100 cycles.
 The sustained workload decodes K = 8 streams on all four slices. It counts
 the symbols retired per thousand cycles between the first and the last vertex
 of a steady window of at least 4,000 cycles. The goal is at least
-3,960 x ``LANES`` symbols per thousand cycles, which is 15,840 at ``LANES`` = 4
-and 11,880 at the built ``LANES`` = 3, 99% of the lanes' peak. The workload's
-meshlets hold the largest multiple of ``LANES`` vertices up to 64, so that no
-lane carries more vertices than another. At K = 6 and 4 the port bounds the
-rate at 12 and 8 symbols a cycle, and those layouts are not held to the goal.
+3,960 x ``LANES`` symbols per thousand cycles, which is 11,880 at
+``LANES`` = 3, 99% of the lanes' peak. The workload measured 11,987 (run 11).
+The workload's meshlets hold 63 vertices, the largest multiple of ``LANES``
+up to 64, so that no lane carries more vertices than another. At K = 6 the
+lanes and the port both bound the rate at 12 symbols a cycle, and at K = 4 the
+port bounds it at 8. Those layouts are not held to the goal.
 
 
 9 Floorplan
 ===========
 
-9.1 Sizes
----------
+The outlines below were derived from the synthesized netlists and are frozen
+as part of the specification. The limits files hold them as die areas of at
+most 20,140 um2 for a slice and 102,210 um2 for the block. Every position in
+this section was read from the floorplan and routed layouts of run 11.
 
-A slice is sized from its cells and its SRAMs at 63% utilization, as listed
+9.1 Slice outline
+-----------------
+
+The floorplan script sizes the slice from its netlist at 63% utilization.
+Heights step by 2.16 um, a whole number of rows (0.270 um) and of M4 tracks
+(0.048 um), so the macros' pins land on tracks. Widths step by 0.432 um, a
+whole number of sites (0.054 um) and of M5 tracks. The derivation is given
 below.
 
-================================================  ================
-Item                                              Area
-================================================  ================
-Cells, 70,000 at about 0.115 um2                  8,050 um2
-Model macros, 16 x 8.36 x 28.0 um                 3,745 um2
-Stream buffer, 8.36 x 33.6 um                     281 um2
-Total                                             12,076 um2
-Outline at 63% utilization                        19,170 um2
-================================================  ================
+================================================  =====================
+Item                                              Value
+================================================  =====================
+Standard cells of the netlist (63,464)            9,204.2 um2
+Model macros, 12 x 8.36 x 28.0 um                 2,809.0 um2
+Stream buffer, 8.36 x 33.6 um                     280.9 um2
+Total                                             12,294.1 um2
+Core at 63% utilization                           19,514 um2
+Core height, square root rounded up to 2.16 um    140.400 um
+Core width, area over height rounded up           139.104 um
+Utilization of the core                           62.95%
+Core margin on each side                          1.08 um
+Die                                               141.264 x 142.560 um
+Die area                                          20,138.6 um2
+================================================  =====================
 
-The slice outline is about 140 x 137 um, with the 137 um edge facing the
-spine, an aspect of 1.02 against the limit of 1.3. The flow rounds it to whole
-rows (0.270 um) and sites (0.054 um). The slice has 253 ports, which on M4 at
-four tracks (0.192 um) apart take about 49 um of that edge.
+The aspect is 1.009 against the limit of 1.3. The 142.560 um edge faces the
+spine.
 
-The spine's 25,000 cells take about 2,900 um2. Over the 286 um height of the
-core, a 30 um spine holds them at about 35% utilization. The low figure leaves
-room for the north-south buses (about 450 signals at mid-height), their
-repeaters, the end of the clock trunk and the H-tree buffers, and the
-eight-beat FIFOs at the south end, which hold 8,192 bits.
+9.2 Slice placement
+-------------------
 
-The die follows from these figures, as listed below.
+Lanes come in pairs. A pair's logic lies between two columns of four model
+macros whose pin edges face it, the even lane's column on the west (MY) and
+the odd lane's on the east (R0). At ``LANES`` = 3 lanes 0 and 1 form a pair
+and lane 2 stands alone, its column flush with the east edge. The front end
+(port registers, stream buffer controller, splitter, reconstruction and
+output FIFO) fills the strip along the spine-facing west edge. The widths
+between the columns are shared out by each part's cell area, which the script
+measures from the netlist as the fan-in of each lane's registers and macros.
+The columns and strips are listed below, from west to east.
 
-=========  ===========================================  ========
-Direction  Sum                                          Size
-=========  ===========================================  ========
-Width      1 + 140 + 30 (spine) + 140 + 1 um            312 um
-Height     1 + 137 + 12 (channel) + 137 + 1 um          288 um
-=========  ===========================================  ========
+=========================  ==================  ==========
+Part                       x (um)              Width (um)
+=========================  ==================  ==========
+Front end                  1.080 to 33.814     32.734
+Stream buffer, R0          33.814 to 42.174    8.360
+Lane 0 column, MY          42.174 to 50.534    8.360
+Logic of lanes 0 and 1     50.534 to 99.080    48.546
+Lane 1 column, R0          99.080 to 107.440   8.360
+Logic of lane 2            107.440 to 131.824  24.384
+Lane 2 column, R0          131.824 to 140.184  8.360
+=========================  ==================  ==========
 
-The north and south slices are separated by a plain channel of 12 um, the
-limit for such channels, which carries the west-edge signals to the spine.
-Every size here is recomputed from the first synthesis.
+A macro blocks M1 to M4, and only M5 crosses it, so the gaps between the
+macros of a column are the only east-west passages through it (run 02). The
+stream buffer stands back to back with lane 0's column, centred on the joint
+of the column's two lower macros, which sit 0.08 um apart (the M4 spacing of
+wide metal) because a passage there would lead nowhere (run 06). The height
+that is left is shared by the two open passages and the column's two ends.
+The macro rows of every column are listed below.
 
-9.2 Placement
--------------
+=================================  ===================
+Row or passage                     y (um)
+=================================  ===================
+South end                          1.080 to 8.064
+Macro 0                            8.064 to 36.064
+Joint behind the stream buffer     36.064 to 36.144
+Macro 1                            36.144 to 64.144
+Passage, 7.04 um                   64.144 to 71.184
+Macro 2                            71.184 to 99.184
+Passage, 7.04 um                   99.184 to 106.224
+Macro 3                            106.224 to 134.224
+North end                          134.224 to 141.480
+=================================  ===================
 
-The spine runs north to south through the middle of the die. The two east
-slices are placed R0 and the two west slices MY, so every slice's pins face
-the spine and the four placements share one pin order. The AXI pins are
-centred on the south edge and the vertex pins on the north edge, and both
-reach the spine over the slices on M6 and M7. The AHB, scan and ``hclk`` pins
-lie at mid-height on the west edge and enter along the west channel. ``clk``
-and ``rst_n`` enter at the southwest corner.
+The stream buffer lies from y = 19.344 to 52.944 um. Rows stop 1.08 um short
+of every macro in x and 0.54 um in y, and tap cells stand at most 20 um apart.
+A channel between macros narrower than 5 um would be kept free of cells, and
+none occurs at ``LANES`` = 3.
 
-Inside a slice, every port lies on M4 along the spine-facing edge, with the
-stream ports toward the south end, the vertex ports toward the north end and
-the clock pin at mid-height. The stream buffer, the splitter, reconstruction
-and the port registers fill the strip along that edge. Lanes come in pairs.
-A pair's logic lies between two columns of four model macros, whose pin edges
-face it. A macro blocks M1 to M4, and only M5 (vertical) crosses it, so no
-east-west bus crosses a macro. Macro channels too narrow for taps are kept
-free of cells.
+Every slice port lies on M4 along the spine-facing edge, 0.384 um apart
+(eight tracks), in one order for all four placements. The stream ports are
+toward the south end, the vertex ports toward the north end, and ``clk`` is
+at the middle of the core, where the tree's tap reaches it. The pin groups are
+listed below from south to north.
 
-Slices route on M1 to M5, with pins on M4 and power straps on M5. The spine
-and the H-tree route up to M7. M8 and M9 carry only power.
+=====================================================  ====  ==================
+Pins                                                   Bits  y (um)
+=====================================================  ====  ==================
+str_credit, str_data, str_valid                        66    28.284 to 53.244
+cfg_abort, cfg_layout, cfg_lines, cfg_start            24    53.628 to 62.460
+sts_busy, sts_done, sts_error, sts_vertices            21    62.844 to 70.524
+rst_n, clk                                             2     70.908, 71.292
+scan_en, scan_in, scan_out                             9     71.676 to 74.748
+vtx_abort, vtx_data, vtx_last, vtx_ready, vtx_valid    132   75.132 to 125.436
+=====================================================  ====  ==================
+
+The 254 signal pins take 97.2 um of the 142.560 um edge. Bits of a bus are in
+index order. Slices route signals on M2 to M5 and their clock on M4 and M5,
+and keep M6 and above free for the top.
+
+9.3 Block outline
+-----------------
+
+The block's outline follows from the slice outline, the channel between the
+slice rows and the width of the spine. The spine is sized from its
+synthesized cell area at 45% density, lower than a slice's, because it also
+carries the AXI and vertex buses from end to end with their repeaters, the end
+of the clock trunk and the H-tree buffers. The derivation is given below.
+
+================================================  =====================
+Item                                              Value
+================================================  =====================
+Slice die                                         141.264 x 142.560 um
+Channel between the north and south slices        10.8 um
+Core height, two slices and the channel           295.920 um
+Spine cells (47,519)                              7,086.2 um2
+Spine width at 45% density, rounded to 0.432 um   53.568 um
+Spine utilization at the floorplan                44.7%
+Core width, two slices and the spine              336.096 um
+Core margin on each side                          2.16 um
+Die                                               340.416 x 300.240 um
+Die area                                          102,206 um2
+================================================  =====================
+
+The channel of 10.8 um, within the limit of 12 um, carries the AHB, scan and
+``hclk`` wires from the west edge to the spine on M4 (about 100 pins at two
+tracks each) and the clock trunk on M6. After placement, repair and the clock
+trees the top's own cells take 8,872 um2 (run 11), 47% of the 18,903 um2 of
+core outside the slices.
+
+9.4 Block placement
+-------------------
+
+The spine runs north to south through the middle of the die, from x = 143.424
+to 196.992 um. The even slices lie west and are mirrored (MY), and the odd
+slices lie east (R0), so every slice's pins face the spine and the four
+placements share one pin order. The slice origins keep to the 2.16 um step,
+so their M4 pins stay on the top's tracks. The placements are listed below.
+
+==========  ==========  ===========  ====================
+Instance    Position    Orientation  Origin (um)
+==========  ==========  ===========  ====================
+u_slice0    south-west  MY           2.160, 2.160
+u_slice1    south-east  R0           196.992, 2.160
+u_slice2    north-west  MY           2.160, 155.520
+u_slice3    north-east  R0           196.992, 155.520
+==========  ==========  ===========  ====================
+
+The AXI pins are centred on the south edge and the vertex pins on the north
+edge, both on M5 at the spine. The AHB, scan and ``hclk`` pins lie at
+mid-height on the west edge on M4 and enter along the channel. ``clk`` and
+``rst_n`` enter at the southwest corner on M4. The Ludington-GDEC Integration
+Notes, section 2, give the pin map. The spine and the H-tree route up to M7,
+and M8 and M9 carry only power.
 
 
 10 Clocking
@@ -641,39 +780,65 @@ and the H-tree route up to M7. M8 and M9 carry only power.
 10.1 Clock tree
 ---------------
 
-``clk`` enters at the southwest corner. A buffered trunk of about 300 um takes
-it to the root at the centre of the spine, and an H-tree on M6 and M7 takes it
-to four taps, one at each slice's clock pin in the middle of its
-spine-facing edge. The four branches are drawn alike, so their wire lengths,
-buffers and loads match. The spine's own sinks hang on separate branches from
-the root, balanced to the latency from a tap to the slice flip-flops. The
-H-tree is one script that places its buffers by query and reports the four
-tap arrivals.
+``clk`` enters at the southwest corner. The trunk rises along the die's west
+margin on M7 to the channel between the slice rows, the first place with
+rows, and runs east along the channel on M6 to the root. It has three
+BUFx16f buffers, about 56 um apart from x = 3.2 um, and a fourth beside the
+root. The rise from the pin to the channel, about 148 um, has no buffer,
+because the margin and the slice beside it have no rows.
 
-The insertion budget from the pin to a flip-flop is given below.
+The root lies at the spine's centre (170.208, 150.132 um), halfway between
+the four taps both ways. A tap is a slice's clock pin, in the middle of its
+spine-facing edge. The H-tree's root buffer (BUFx16f) drives M7 north and
+south for 76.7 um to a BUFx12 branch buffer level with each pair of taps, and
+each branch buffer drives M6 west and east to a BUFx8 tap buffer 1.5 um inside
+the spine beside each slice's pin. The four branches are mirror images, with
+the same wires, buffers and loads. The H-tree is one script that places its
+buffers by query and reports the four tap arrivals.
 
-====================================  ========
-Segment                               Budget
-====================================  ========
-Trunk, about 300 um                   120 ps
-H-tree, root to tap                   80 ps
-Slice tree, tap to flip-flop          250 ps
-Margin                                200 ps
-Total, the limit                      650 ps
-====================================  ========
+The spine's registers hang on two BUFx12 branches of the root, one for each
+half. The tree builder gives each its own tree, and each is then delayed, one
+BUFx4 at a time (about 20 ps a step) and one faster buffer to trim, until its
+registers' mean arrival at SS matches the mean of the taps plus the slice's
+own latency. Each branch took eight BUFx4 buffers and no trim buffer (run
+11). ``hclk`` has a tree of its own. The trunk, the H-tree and the spine's delays stay as drawn
+through every later repair.
 
-Skew is held to 60 ps within a slice and 120 ps across the block, and the
-four tap arrivals lie within 15 ps of each other. Skew counts flip-flops. The
-SRAM clock offset below is intended and is reported on its own.
+Inside a slice the tree is built of buffers only (BUFx4 to BUFx12, SLVT) with
+48 sinks a cluster, on M4 and M5, so that every point of the ungated tree
+carries the clock upright. Each register file is clocked from a point of that
+tree ahead of the flip-flops, through two BUFx12 buffers of its own, one at
+the point and one beside its clock pins, which load 50 fF. The point is chosen
+from a delay model fitted to measured arrivals, aiming at 100 ps before the
+flip-flops' mean at SS, and the search runs for up to five rounds (run 03).
 
-Inside a slice the SRAM clock pins are taken from the tree ahead of the
-flip-flops, by at least 45 ps at the fast corner (about 90 ps at the slow
-one). The advance serves the SRAMs' 50 ps hold, which with a 10% derate, the
-hold uncertainty and OCV needs about 68 ps after the SRAM edge, and it brings
-the read data earlier. The SRAM input paths, register to pin, keep about
-580 ps at the slow corner. That is the period, less 25 ps of uncertainty,
-90 ps of advance, 55 ps of derated setup, about 60 ps of clock to output and
-about 25 ps of OCV on the clock paths.
+The measured clock figures are listed below, from the routed layouts with
+extracted parasitics and 5% OCV (run 11).
+
+=========================================  ==============  ==========================
+Figure                                     Limit           Measured
+=========================================  ==============  ==========================
+Tap arrival, from the corner pin           none            205.4 to 207.2 ps SS,
+                                                           138.4 to 139.7 ps FF
+Tap arrival spread                         15 ps           1.8 ps SS, 1.3 ps FF
+Slice latency, clock pin to flip-flops     none            253.6 ps SS, 192.9 ps TT,
+(mean)                                                     159.6 ps FF
+Insertion, corner pin to any flip-flop     650 ps          511.1 ps SS
+Skew among a slice's flip-flops            60 ps           25.4 ps SS, 19.4 ps FF
+Skew across the block                      120 ps          27.3 ps SS
+Register-file clock advance                at least 45 ps  45.6 to 60.2 ps FF,
+                                           at FF           81.9 to 105.7 ps SS
+=========================================  ==============  ==========================
+
+Skew counts flip-flops. The register-file advance is intended and is reported
+on its own. It serves the register files' 50 ps hold, which with a 10%
+derate, the hold uncertainty and OCV needs about 68 ps after the file's clock
+edge, and it brings the read data earlier. The least advance at FF is 0.6 ps
+above its limit (run 11). The register-file input paths, register to pin, keep
+about 580 ps at the slow corner. That is the period, less 25 ps of
+uncertainty, about 90 ps of advance, 55 ps of derated setup, about 60 ps of
+clock to output and about 25 ps of OCV on the clock paths. The advance rests
+on the typical view of the register files, so it is an estimate.
 
 10.2 I/O timing reference
 -------------------------
@@ -682,8 +847,8 @@ Every I/O delay counts from the mean clock arrival at the port registers,
 which is the balanced clock as it reaches the block's port flip-flops, and
 not from the clock pin. Counted from the pin, the insertion delay alone would
 leave an output no time after 420 ps of outside delay. The Ludington-GDEC
-Integration Notes give that latency for each corner once the tree is built.
-Minimum delays are 0. The budgets are listed below.
+Integration Notes, section 3, give that latency for each corner. Minimum
+delays are 0. The budgets are listed below.
 
 =========  ======  =========  =================  ===========================
 Interface  Clock   Edge       Input and output   Left inside after 25 ps of
@@ -735,34 +900,78 @@ Outputs                     50% of the period (417 ps)     0 ps
 The minimum of 0 makes each side close its own hold. The slice must capture
 an input that changes as its mean clock edge arrives, and must not change an
 output before it. The spine must do the same for its stations against the
-slice's mean arrival. Hold across every boundary is checked flat, with
-extracted parasitics at the slow and fast corners and 5% OCV, and the slice
-closes its port paths with about 10 ps of hold to spare, because the flat
-boundary reads a few picoseconds worse than the abstract. The scan ports are
-timed in shift mode only.
+slice's mean arrival. Hold is repaired with 6 ps to spare at every level,
+because the flat boundary reads a few picoseconds worse than the abstract.
+The slice's port paths keep 159 ps of setup at SS and 18 ps of hold at FF,
+and the worst boundary path timed flat keeps 15.8 ps of hold at FF (run 11).
+Hold across every boundary is checked flat, with extracted parasitics at the
+slow and fast corners and 5% OCV. The scan ports are timed in shift mode
+only.
 
 
 11 Power
 ========
 
-A slice's grid has M1 and M2 rails and M5 straps, which also join the SRAMs'
-M4 supply pins and are the slice's supply pins. The top adds M6 and M7 straps
-for the vias, and an M8 and M9 mesh fed from a bump array that sign-off takes
-as the supply sources. The 3% static drop is shared as 1.0% inside a slice
-and 2.0% at the top, because the drops of the two levels add.
+11.1 Grid
+---------
+
+Each level has one supply, ``VDD`` and ``VSS``. The grid's layers are listed
+below. Straps come in pairs of one ``VDD`` and one ``VSS`` strap, and the
+pitch is that of the pairs.
+
+=====  ==========  ==========  ============  ==========  ====================================
+Layer  Level       Width (um)  Spacing (um)  Pitch (um)  Use
+=====  ==========  ==========  ============  ==========  ====================================
+M1     both        0.018       rows          0.270       Cell rails, one on each row edge
+M2     both        0.018       rows          0.270       Cell rails, one on each row edge
+M5     both        0.12        0.12          4.32        Straps, the slice's supply pins
+M6     top         0.288       0.288         6.48        Straps over the spine and slices
+M7     top         0.544       0.544         10.8        Straps
+M8     top         1.6         1.6           21.6        Mesh
+M9     top         1.6         1.6           21.6        Mesh, the block's supply pins
+=====  ==========  ==========  ============  ==========  ====================================
+
+The M5 straps cross every register file, whose supply pins run east to west
+on M4, and at a 4.32 um pitch each 8.36 um file meets at least one strap of
+each net. A slice's 32 M5 straps of each net are its supply pins, cut into
+2.16 um pieces (2,080 a net). The top's drop analysis feeds a hardened block's
+current into the middle of each pin shape, so a pin as tall as the slice put
+a whole strap's current into one point (run 10). The M6 pairs lie every
+6.48 um, a multiple of the pieces' 2.16 um, so every piece meets a strap pair
+at its centre. Over a slice only its M5 pins take vias from M6. The cut
+pitches of the via arrays from M6 up keep to the kit's cut spacing. The
+block's supply pins are its 16 M9 straps of each net, 1.6 um wide, which run
+the height of the core.
+
+11.2 Drop and power
+-------------------
+
+The static drop limit of 3% is shared as 1.0% inside a slice and 2.0% at the
+top, because the drops of the two levels add. The measured drops are listed
+below (run 11).
+
+=======  =======  ========  ========  ========
+Net      Slice    Top       Sum       Limit
+=======  =======  ========  ========  ========
+VDD      0.73%    0.79%     1.52%     3%
+VSS      0.80%    0.69%     1.49%     3%
+=======  =======  ========  ========  ========
 
 Each model macro is taken at 1.0 mW and each stream buffer at 1.5 mW at full
-rate, which is 17.5 mW a slice and 70 mW for the SRAMs of the block. The
-logic's power is taken from the activity of the sustained workload, and the
-runs table holds the figure.
+rate, which is 13.5 mW a slice and 54 mW for the register files of the block.
+The logic's power is taken from the activity of the sustained workload at the
+typical corner. It is 150.5 mW a slice and 632.8 mW for the block (run 11).
+Both figures and the drops rest on the register files' typical view and LEF,
+so they are estimates.
 
 
 12 Sign-off figures
 ===================
 
 The limits files hold the clocks, uncertainty, port budgets of the block,
-layers, drop limits, cell ceilings and the throughput goal. The project's own
-scripts measure utilization, aspect, channel width, insertion delay, skew,
-tap arrivals, hold-buffer area (under 7% of cell area), the SLVT share (at
-most 28% of cells), the scan chains and flat timing across the spine and all
-four slices.
+layers, drop limits, cell ceilings, the throughput goal and the die outlines.
+The project's own scripts measure utilization, aspect, channel width,
+insertion delay, skew, tap arrivals, the register-file clock advance,
+hold-buffer area (under 7% of cell area), the SLVT share (at most 28% of
+cells), the scan chains and flat timing across the spine and all four slices.
+The runs table holds every measured figure with its run.
