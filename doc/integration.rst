@@ -2,43 +2,74 @@
 Ludington-GDEC Integration Notes
 ================================
 
-1 Hand-off
-==========
+1 Block
+=======
 
-Ludington-GDEC is handed to chip integration as a hardened block, ``gdec``,
-that contains four placed copies of one hardened slice, ``gdec_slice``. Both
-levels are built by the repository's Makefile from a clean checkout, and
-``make handoff`` collects the views in ``build/handoff/``. The views are
-listed below by file.
+Ludington-GDEC is handed to chip integration as one hardened block, ``gdec``,
+that contains four placed copies of one hardened slice, ``gdec_slice``, about
+a central spine. The block's die is 340.416 x 300.240 um (102,206 um2). It
+routes signals on M1 to M7 and uses M8 and M9 for its supply mesh only, so the
+chip routes nothing over it. Both levels are built by the repository's
+Makefile from a clean checkout with the installed tools.
 
-=================  ==================================  ====================================
-View               gdec                                gdec_slice
-=================  ==================================  ====================================
-GDS                gdec.gds, slices merged             gdec_slice.gds
-LEF                not built                           gdec_slice.lef, used by the block
-Liberty            not built                           gdec_slice_slow.lib, _typical.lib
-                                                       and _fast.lib
-Netlist            gdec.v, routed, with scan           gdec_slice.v, routed, with scan
-SPEF               gdec.spef, for every corner         gdec_slice.spef, for every corner
-SDC                gdec_func.sdc, gdec_shift.sdc       gdec_slice_func.sdc,
-                                                       gdec_slice_shift.sdc
-=================  ==================================  ====================================
+The hand-off views are listed below. ``make handoff`` collects them in
+``build/handoff/`` with a manifest that gives each file's size and checksum.
+The runs table records the run that produced them and its sign-off verdict.
 
-The folder also holds the H-tree script (``top_htree.tcl``) with its report of
-the four tap arrivals on the routed block (``tap_arrivals_routed.rpt``), and
-the SHA-1 sum of every file (``SHA1SUMS``). The constraints of each mode are
-written out against the routed layout of their level. Their port delays count
-from a named register of that layout, so they are read without the sign-off
-command's procedures that the repository's own constraints source. Times are
-in ps and loads in fF. Flat timing across the spine and all four slices is not
-yet part of the hand-off. The kit has one set of extraction rules, so one SPEF
-serves every corner. The SRAM views are the kit's typical ones, so timing that
-rests on them is an estimate. The runs table records which run produced each
-view and its figures.
+==================  ======================================  ======================================
+View                gdec                                    gdec_slice
+==================  ======================================  ======================================
+GDS                 Routed block, slices merged             Routed slice
+LEF abstract        not built                               Outline, pins, M1 to M5 blocked
+Liberty             not built                               SS, TT and FF, one corner a session
+Netlist             Routed, with scan chains                Routed, with scan chains
+SPEF                One for each corner (SS, TT, FF)        Routed slice
+SDC                 func and shift                          func and shift
+Port budgets        not applicable                          Section 7
+Clock tree          H-tree script and its tap arrivals      not applicable
+                    at SS and FF
+Flat timing         Reports at SS and FF, func and shift    not applicable
+==================  ======================================  ======================================
+
+The kit has one set of extraction rules, so the parasitics are the same at
+every corner. The constraints of each mode are written out against the
+routed layout of their level, so their port delays count from a named
+register of that layout and are read without the sign-off command's
+procedures that the repository's own constraints source. Times are in ps and
+loads in fF. The register files in both GDS files are their LEF abstracts
+(section 8).
 
 
-2 Clocks and resets
-===================
+2 Pins
+======
+
+The block's signal pins are listed below by edge, from the routed layout of
+run 11. Each pin is 0.024 x 0.24 um, with its inner end 0.24 um inside the
+die edge. Within an edge the ports follow in name order, and the bits of a
+bus in index order, from south to north or from west to east.
+
+==========  ===============================================  =====  =====  ==========  ========================
+Edge        Ports                                            Pins   Layer  Pitch (um)  Span (um)
+==========  ===============================================  =====  =====  ==========  ========================
+South       axi\_                                            320    M5     0.096       x 154.908 to 185.532
+North       vtx\_                                            268    M5     0.096       x 157.404 to 183.036
+West        hclk, hresetn, ahb\_, scan_en, scan_in,          130    M4     0.096       y 143.916 to 156.300
+            scan_mode, scan_out
+West        clk, rst_n                                       2      M4     0.384       y 2.460 and 2.844
+==========  ===============================================  =====  =====  ==========  ========================
+
+The AXI and vertex pins are centred on the spine (x = 170.208 um), which
+carries their buses between the slices. The west pins are centred on the
+10.8 um channel between the north and south slices (y = 144.720 to
+155.520 um), through which they reach the spine. ``clk`` and ``rst_n`` lie
+at the southwest corner, beside the south-west slice. The supply pins are
+given in section 6. ``axi_arlen``, ``axi_arsize``, ``axi_arburst`` and
+``axi_araddr[6:0]`` are constant, and ``ahb_htrans[0]`` is not read, as the
+Ludington-GDEC Interface, sections 1.2 and 3.3, allows.
+
+
+3 Clocks and I/O timing reference
+=================================
 
 ``clk`` enters at the southwest corner. The block builds its own trunk,
 H-tree and slice trees from that pin, so the chip's tree ends at the pin.
@@ -47,92 +78,128 @@ rates of each mode are given in the Ludington-GDEC Specification, section 7,
 and the chip's clock uncertainty must fit within the block's, given in
 section 10.2 there.
 
-``rst_n`` is the reset of the core, of the AXI interface and of the vertex
-port, so the L2's read port and the vertex receiver must be reset with it.
-It may be asserted and released asynchronously. ``hresetn`` must be asserted
-and released on rising edges of ``hclk``, as AHB requires. The minimum
-lengths and the effect of each reset alone are given in the Ludington-GDEC
-Interface, section 5.
-
-The modes are set as listed below.
-
-=========  =========  ===========  ==============================================
-Mode       scan_en    scan_mode    Use
-=========  =========  ===========  ==============================================
-func       0          0            Decoding
-shift      1          1            Scan shift through every chain
-=========  =========  ===========  ==============================================
-
-
-3 I/O timing reference
-======================
-
 Every I/O delay of the block counts from the mean clock arrival at its port
 registers, not from the clock pin. The chip's neighbours are timed against a
-clock whose latency at the block's port registers is the figure below, and
-the chip's tree is balanced to it. The planned latencies from the clock pin
-are listed below. The runs table holds the latency measured at each corner
-once the tree is built, and that measured figure is the one to balance to.
+clock whose latency at the block's registers is the figure below, and the
+chip's tree is balanced to it. The latencies are listed below for each corner.
+They were read by sign-off on the routed layouts of run 11, as the arrival at
+the register nearest the mean of each clock's registers.
 
-=======  ============================  ==============  ==============
-Clock    Port registers                Planned at SS   Planned at FF
-=======  ============================  ==============  ==============
-clk      AXI and vertex port stations  450 ps          270 ps
-hclk     AHB port registers            150 ps          90 ps
-=======  ============================  ==============  ==============
+=======  ===================================  ==========  ==========  ==========
+Clock    Registers                            SS          TT          FF
+=======  ===================================  ==========  ==========  ==========
+clk      Spine, AXI and vertex port stations  462.7 ps    358.5 ps    302.4 ps
+hclk     Register file, AHB port registers    144.9 ps    110.0 ps    90.9 ps
+=======  ===================================  ==========  ==========  ==========
 
-The ``clk`` figure at SS is the insertion budget's trunk, H-tree and slice
-tree without its margin (Ludington-GDEC Specification, section 10.1), because
-the spine's stations are balanced to the slice flip-flops. The fast
-corner's figures take the kit's buffer delays there, which are about 0.6 of
-the slow corner's. The budgets themselves are given in the Ludington-GDEC
-Specification, section 10.2.
+The spine's branches are balanced to the slice flip-flops, so the ``clk``
+figure is also about the arrival at a slice's registers. That is the
+H-tree's tap arrival (205.4 to 207.2 ps at SS, 138.4 to 139.7 ps at FF) plus
+the slice's own latency from its clock pin to the mean of its flip-flops,
+which is listed below (run 11). The top's clock tree balances the spine against this figure,
+and the slice's port budgets count from it.
 
+=======================================  ==========  ==========  ==========
+Latency                                  SS          TT          FF
+=======================================  ==========  ==========  ==========
+Slice clock pin to its flip-flops        253.6 ps    192.9 ps    159.6 ps
+=======================================  ==========  ==========  ==========
 
-4 Pins
-======
-
-The pins are grouped by edge as listed below.
-
-==========  ==============================================  =====  ===============
-Edge        Ports                                           Layer  Position
-==========  ==============================================  =====  ===============
-South       axi\_                                           M7     centred
-North       vtx\_                                           M7     centred
-West        ahb\_, hclk, hresetn, scan\_                    M6     mid-height
-Southwest   clk, rst_n                                      M6     corner
-==========  ==============================================  =====  ===============
-
-The AXI and vertex pins reach the spine over the slices on M6 and M7. The
-west pins enter along the channel between the north and south slices.
-The block uses M1 to M7 for signals and M8 and M9 for its power mesh, so the
-chip routes nothing over it.
+The slice figures come from the routed slice with the flow's own extraction.
+Sign-off reads 258.1, 196.4 and 162.4 ps on its own extraction. The budgets
+themselves are given in the Ludington-GDEC Specification, section 10.2, and
+the clock tree and its measured skew in section 10.1.
 
 
-5 Power
+4 Resets
+========
+
+``rst_n`` is the reset of the core, of the AXI interface and of the vertex
+port, so the L2's read port and the vertex receiver must be reset with it.
+It may be asserted and released asynchronously to ``clk``. ``hresetn`` must be
+asserted and released on rising edges of ``hclk``, as AHB requires. Every
+flip-flop reset is synchronous, so both clocks must run while their reset is
+low.
+
+At power-up both resets are asserted together, which resets the whole block,
+and each is held for at least its minimum length. The minimum lengths are
+given in the Ludington-GDEC Interface, section 5.2, the effect of each reset
+alone in section 5.1, and what each port does while the logic behind it is
+in reset in section 5.3. After ``rst_n`` rises, software should wait until
+CORE_READY reads 1 before it writes START, because a START before then is
+ignored (Interface, section 2). In shift mode the tester holds both resets
+inactive.
+
+
+5 Modes and scan
+================
+
+The block has two modes, set by two inputs and the resets as listed below.
+
+=====  =======  =========  ==============  ===========  ===========
+Mode   scan_en  scan_mode  rst_n, hresetn  clk          hclk
+=====  =======  =========  ==============  ===========  ===========
+func   0        0          functional      833.3 ps     2.5 ns
+shift  1        1          held at 1       10 ns        10 ns
+=====  =======  =========  ==============  ===========  ===========
+
+``scan_mode`` bypasses the core reset synchronizer, and ``scan_en`` is also
+the test enable of every clock gate. Scan is full, with 20 chains, each
+within one clock domain. Bit k of ``scan_in`` and bit k of ``scan_out`` are
+the two ends of chain k. The chains are listed below, as traced in the routed
+netlists of run 11 by the scan flush (testbench notes, section 6.1).
+
+==============================  ==========  =====  ==========  =============
+Chains                          Part        Clock  Flip-flops  Polarity
+==============================  ==========  =====  ==========  =============
+4s and 4s + 2                   slice s     clk    3,731       inverting
+4s + 1 and 4s + 3               slice s     clk    3,732       non-inverting
+16                              spine       clk    4,328       non-inverting
+17, 18                          spine       clk    4,329       inverting
+19                              reg. file   hclk   708         non-inverting
+==============================  ==========  =====  ==========  =============
+
+Here s is the slice number, 0 to 3. The scan flip-flops have only an
+inverted output and no chain has an inverter on its scan path, so a chain
+inverts exactly when its number of flip-flops is odd. Each chain is stitched
+in the layout as a serpentine through one stripe of the level's flip-flops, so
+the order of a chain follows the placement and is read from the routed
+netlist. In functional mode chains 0 to 18 take 167 ps of input and output
+delay on ``clk`` and chain 19 takes 500 ps on ``hclk``. In shift mode every
+port takes 2,000 ps of the 10 ns period.
+
+
+6 Power
 =======
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid is an M8 and M9 mesh
-over M6 and M7 straps, which reach the slices' M5 straps. It is fed from the
-bump array placed over the M9 straps, and sign-off takes those bumps as the
-supply sources. The chip must put its bumps where the power-grid script puts
-them, or the block's drop must be checked again. The share of the static
-drop between the levels is given in the Ludington-GDEC Specification,
-section 11.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are its M9
+straps, 16 of each net, 1.6 um wide at a pitch of 21.6 um, which run north to
+south over the height of the core (y = 2.15 to 298.09 um). The ``VDD`` straps
+are centred at x = 9.68 + 21.6 k um and the ``VSS`` straps 3.2 um west of
+them, for k = 0 to 15. The M8 straps below run east to west at the same
+pitch, and the grid reaches down through M7, M6 and M5 to the cell rails and
+the slices' M5 supply pins (Ludington-GDEC Specification, section 11.1).
 
-The SRAMs' power is given in the Ludington-GDEC Specification, section 11.
-The runs table holds the block's power from the activity of the sustained
-workload.
+The sign-off configuration names no supply sources, so the drop analysis
+feeds each net at its M9 pins. The chip must join every M9 strap of both
+nets, and the block's drop must be checked again if the chip feeds it at
+fewer points. The static drop limit of 3% is shared as 1.0% inside a slice
+and 2.0% at the top, because the drops of the two levels add. The measured
+drops of run 11 add up to 1.52% on ``VDD`` and 1.49% on ``VSS``.
+
+On the sustained workload at the typical corner a slice draws 150.5 mW and
+the block 632.8 mW (run 11). The register files are taken at 1.0 mW for each
+model macro and 1.5 mW for each stream buffer, so the figures are estimates.
 
 
-6 Slice abstract
+7 Slice abstract
 ================
 
 The slice abstract is the LEF and the Liberty views of ``gdec_slice``, with
-the outline of the Ludington-GDEC Specification, section 9.1. Its pins lie
-on M4 along the spine-facing edge, with the clock pin at mid-height, and its
-supply pins are the M5 straps. The slice blocks M1 to M5 and leaves M6 and
-above to the top.
+the outline of the Ludington-GDEC Specification, section 9.1. Its 254 signal
+pins lie on M4 along the spine-facing edge, with the clock pin at mid-height,
+and its supply pins are its M5 straps, cut into 2.16 um pieces. The slice
+blocks M1 to M5 and leaves M6 and above to the top.
 
 The block places the two east slices R0 and the two west slices MY, so every
 copy faces the spine with the same pin order, and one set of port budgets
@@ -143,8 +210,8 @@ across the slice boundaries is signed off by flat timing, not by the
 abstract.
 
 The port budgets are listed below. Each delay counts from the mean clock
-arrival at the slice's registers, and the written constraints name the
-register nearest that mean. The budgets are derived in the Ludington-GDEC
+arrival at the slice's registers (section 3), and the written constraints name
+the register nearest that mean. The budgets are derived in the Ludington-GDEC
 Specification, section 10.3. In both modes the inputs are driven by a
 BUFx4_ASAP7_75t_L and each output drives 10 fF.
 
@@ -163,3 +230,53 @@ clk                                     in         833.3 ps clock   10 ns clock
 Every port that switches meets one buffer beside its pin inside the slice,
 so the spine's station sees one buffer input and the slice's pin timing does
 not depend on the wire inside.
+
+
+8 Register-file views
+=====================
+
+The kit's register files (``fakeregfile_64x64`` and ``fakeregfile_128x64``)
+come with a LEF abstract and one typical Liberty view, and with no layout.
+The view is used at every corner, with a derate of 0.90 early and 1.10 late
+on its cell delays. The figures and checks that rest on these views are listed
+below, and each is an estimate or is left to the chip.
+
+==========================================  ======================================================
+Item                                        What rests on the register files' views
+==========================================  ======================================================
+Timing at SS and FF                         Setup and hold at their pins and the lanes' read path
+Register-file clock advance                 Its 45 ps floor at FF, which serves their hold
+Power                                       1.0 and 1.5 mW each at full rate, from the
+                                            specification, not from a model of their own
+Static drop                                 Their current enters the grid at their LEF pins
+GDS, DRC and LVS                            Both GDS files hold their LEF abstracts, so their
+                                            inside is neither drawn nor checked
+Equivalence and simulation                  The equivalence check compares them at their pins,
+                                            and every simulation takes their behaviour from the
+                                            models in ``models/``
+==========================================  ======================================================
+
+The chip must supply the register files' layout and check them with it.
+
+
+9 Open items
+============
+
+The items below are open at the time of writing and are to be updated at
+release.
+
+- At run 11 the slice signed off (SIGNOFF PASS) and the top's whole
+  sign-off run was SIGNOFF OPEN on the locked throughput goal of 15,840
+  symbols per thousand cycles alone. The goal has since been taken as 11,880
+  at ``LANES`` = 3, and the bench measures 11,987. The next whole sign-off run
+  gives the block's verdict.
+- The register-file clock advance at FF is 45.6 ps, 0.6 ps above its floor
+  (run 11).
+- The sign-off command's DRC deck ran on a sample of windows, 45 of 225 in
+  the slice and 217 of 1,085 at the top (run 11).
+- Flat timing in run 11 covered the functional mode at SS and FF. Shift mode
+  and the typical corner were not timed flat.
+- The crossing from ``rst_n`` to the reset root through the scan-mode bypass
+  is listed with its reason, and the sign-off command does not verify it.
+- Only the shift mode is constrained for test. No capture mode is timed, and
+  no scan pattern beyond the scan flush has been made.
