@@ -89,7 +89,7 @@ the register nearest the mean of each clock's registers.
 Clock    Registers                            SS          TT          FF
 =======  ===================================  ==========  ==========  ==========
 clk      Spine, AXI and vertex port stations  462.7 ps    358.5 ps    302.4 ps
-hclk     Register file, AHB port registers    144.9 ps    110.0 ps    90.9 ps
+hclk     Register file and status crossing    144.9 ps    110.0 ps    90.9 ps
 =======  ===================================  ==========  ==========  ==========
 
 The spine's branches are balanced to the slice flip-flops, so the ``clk``
@@ -268,8 +268,10 @@ release.
 - At run 11 the slice signed off (SIGNOFF PASS) and the top's whole
   sign-off run was SIGNOFF OPEN on the locked throughput goal of 15,840
   symbols per thousand cycles alone. The goal has since been taken as 11,880
-  at ``LANES`` = 3, and the bench measures 11,987. The next whole sign-off run
-  gives the block's verdict.
+  at ``LANES`` = 3, and the bench measures 11,987. A whole sign-off run of
+  commit eddcccc, on layouts that give the same figures as run 11, then gave
+  SIGNOFF PASS at both levels, and its record in the runs table is still to
+  be written.
 - The register-file clock advance at FF is 45.6 ps, 0.6 ps above its floor
   (run 11).
 - The sign-off command's DRC deck ran on a sample of windows, 45 of 225 in

@@ -651,7 +651,7 @@ spine.
 Lanes come in pairs. A pair's logic lies between two columns of four model
 macros whose pin edges face it, the even lane's column on the west (MY) and
 the odd lane's on the east (R0). At ``LANES`` = 3 lanes 0 and 1 form a pair
-and lane 2 stands alone, its column flush with the east edge. The front end
+and lane 2 stands alone, its column (R0) flush with the east edge. The front end
 (port registers, stream buffer controller, splitter, reconstruction and
 output FIFO) fills the strip along the spine-facing west edge. The widths
 between the columns are shared out by each part's cell area, which the script
@@ -823,9 +823,9 @@ Tap arrival, from the corner pin           none            205.4 to 207.2 ps SS,
 Tap arrival spread                         15 ps           1.8 ps SS, 1.3 ps FF
 Slice latency, clock pin to flip-flops     none            253.6 ps SS, 192.9 ps TT,
 (mean)                                                     159.6 ps FF
-Insertion, corner pin to any flip-flop     650 ps          511.1 ps SS
+Insertion, corner pin to any flip-flop     650 ps          511.1 ps SS, 333.8 ps FF
 Skew among a slice's flip-flops            60 ps           25.4 ps SS, 19.4 ps FF
-Skew across the block                      120 ps          27.3 ps SS
+Skew across the block                      120 ps          27.3 ps SS, 20.7 ps FF
 Register-file clock advance                at least 45 ps  45.6 to 60.2 ps FF,
                                            at FF           81.9 to 105.7 ps SS
 =========================================  ==============  ==========================
