@@ -801,8 +801,8 @@ half. The tree builder gives each its own tree, and each is then delayed, one
 BUFx4 at a time (about 20 ps a step) and one faster buffer to trim, until its
 registers' mean arrival at SS matches the mean of the taps plus the slice's
 own latency. Each branch took eight BUFx4 buffers and no trim buffer (run
-11). ``hclk`` has a tree of its own. The trunk, the H-tree and the spine's delays stay as drawn
-through every later repair.
+11). ``hclk`` has a tree of its own. The trunk, the H-tree and the spine's
+delays stay as drawn through every later repair.
 
 Inside a slice the tree is built of buffers only (BUFx4 to BUFx12, SLVT) with
 48 sinks a cluster, on M4 and M5, so that every point of the ungated tree
