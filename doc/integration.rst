@@ -93,11 +93,11 @@ hclk     Register file and status crossing    144.9 ps    110.0 ps    90.9 ps
 =======  ===================================  ==========  ==========  ==========
 
 The spine's branches are balanced to the slice flip-flops, so the ``clk``
-figure is also about the arrival at a slice's registers. That is the
-H-tree's tap arrival (205.4 to 207.2 ps at SS, 138.4 to 139.7 ps at FF) plus
-the slice's own latency from its clock pin to the mean of its flip-flops,
-which is listed below (run 11). The top's clock tree balances the spine against this figure,
-and the slice's port budgets count from it.
+figure is also about the arrival at a slice's registers. That is the H-tree's
+tap arrival (205.4 to 207.2 ps at SS, 138.4 to 139.7 ps at FF) plus the
+slice's own latency from its clock pin to the mean of its flip-flops, which is
+listed below (run 11). The top's clock tree balances the spine against this
+figure, and the slice's port budgets count from it.
 
 =======================================  ==========  ==========  ==========
 Latency                                  SS          TT          FF
