@@ -8,18 +8,21 @@ proc setting {name default} {
 
 set start_time [clock seconds]
 
-# The routed netlists, their extracted wires and the top's constraints,
-# unless named otherwise
+# The mode, the routed netlists, their extracted wires and the mode's
+# constraints, unless named otherwise
+set mode          [setting FLAT_MODE          func]
 set top_netlist   [setting FLAT_TOP_NETLIST   build/gdec/5_route.v]
 set top_spef      [setting FLAT_TOP_SPEF      build/gdec/5_route.spef]
 set slice_netlist [setting FLAT_SLICE_NETLIST build/gdec_slice/5_route.v]
 set slice_spef    [setting FLAT_SLICE_SPEF    build/gdec_slice/5_route.spef]
-set constraints   [setting FLAT_CONSTRAINTS   constraints/gdec_func.sdc]
-set summary_file  [setting FLAT_REPORT        build/gdec/flat_timing.rpt]
+set constraints   [setting FLAT_CONSTRAINTS   constraints/gdec_$mode.sdc]
+set summary_file  [setting FLAT_REPORT        build/gdec/flat_timing_$mode.rpt]
 set paths_file    [file rootname $summary_file]_paths.rpt
+set rows_file     [file rootname $summary_file]_boundaries.tsv
 
 set slice_names {u_slice0 u_slice1 u_slice2 u_slice3}
 set corner_of   {slow SS fast FF}
+set corners     {SS FF}
 
 # ------------------------------------------------------------
 # Summary
@@ -28,13 +31,15 @@ set corner_of   {slow SS fast FF}
 set summary  {}
 set failures {}
 set paths    {}
+set rows     {}
 
 proc note {line} {
   lappend ::summary $line
 }
 
-proc fail {reason} {
-  lappend ::failures $reason
+# A failure at one corner names it, any other counts at both
+proc fail {reason {corner both}} {
+  lappend ::failures [list $corner $reason]
 }
 
 proc heading {title} {
@@ -57,7 +62,19 @@ proc peak_memory {} {
   return unknown
 }
 
+# The boundary rows go to a file of their own, one tab-separated line
+# each, for the report that joins both modes.
 proc finish {} {
+  set channel [open $::rows_file w]
+  foreach row $::rows {
+    puts $channel [join $row \t]
+  }
+  close $channel
+
+  set channel [open $::paths_file w]
+  puts -nonewline $channel [join $::paths \n]
+  close $channel
+
   set channel [open $::summary_file w]
   foreach line $::summary {
     puts $channel $line
@@ -68,24 +85,30 @@ proc finish {} {
   if {![llength $::failures]} {
     puts $channel "none"
   }
-  foreach reason $::failures {
-    puts $channel $reason
+  foreach failure $::failures {
+    lassign $failure corner reason
+    puts $channel [format "%-4s %s" [expr {$corner eq "both" ? "" : $corner}] $reason]
   }
   puts $channel ""
   puts $channel [format "Run time %d s, peak memory %s" [expr {[clock seconds] - $::start_time}] [peak_memory]]
-  set verdict [expr {[llength $::failures] ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
-  puts $channel $verdict
+  set failed 0
+  foreach corner $::corners {
+    set count 0
+    foreach failure $::failures {
+      if {[lindex $failure 0] in [list both $corner]} {
+        incr count
+      }
+    }
+    set verdict "FLAT TIMING $::mode $corner [expr {$count ? "FAIL" : "PASS"}]"
+    puts $channel $verdict
+    puts $verdict
+    incr failed $count
+  }
   close $channel
-
-  set channel [open $::paths_file w]
-  puts -nonewline $channel [join $::paths \n]
-  close $channel
-
-  puts $verdict
-  exit [expr {[llength $::failures] ? 1 : 0}]
+  exit [expr {$failed ? 1 : 0}]
 }
 
-note "Flat timing of gdec with u_slice0 to u_slice3 linked from the slice's netlist"
+note "Flat timing of gdec in mode $mode, with u_slice0 to u_slice3 linked from the slice's netlist"
 note ""
 note [format "%-16s %s" "Top netlist"       $top_netlist]
 note [format "%-16s %s" "Top parasitics"    $top_spef]
@@ -94,6 +117,9 @@ note [format "%-16s %s, once for each slice" "Slice parasitics" $slice_spef]
 note [format "%-16s %s" "Constraints"       $constraints]
 
 # Inputs
+if {$mode ni {func shift}} {
+  fail "mode $mode is neither func nor shift"
+}
 foreach file [list $top_netlist $top_spef $slice_netlist $slice_spef $constraints] {
   if {![file readable $file] || [file size $file] == 0} {
     fail "input missing or empty: $file"
@@ -285,7 +311,7 @@ foreach clock {clk hclk} {
     set found [edge_arrivals $reference $scene]
     if {![dict exists $found $clock] || ![info exists spine_arrivals($clock,$scene)]} {
       note "  $corner: arrival not read"
-      fail "$clock arrival at the port budget reference not read at $corner"
+      fail "$clock arrival at the port budget reference not read at $corner" $corner
       continue
     }
     set arrival [dict get $found $clock]
@@ -441,17 +467,17 @@ proc failing_total {arguments} {
 set uncertainty(setup) -25.0
 set uncertainty(hold)   10.0
 
-proc path_report {title arguments check} {
+proc path_report {title arguments check corner} {
   with_output_to_variable text [list report_checks {*}$arguments -format full_clock_expanded \
     -fields {slew cap} -digits 1]
   lappend ::paths [string repeat = 72] $title [string repeat = 72] $text
   set found [regexp -all -inline -line {^\s+([-0-9.]+)\s+[-0-9.]+\s+clock uncertainty$} $text]
   if {![llength $found]} {
-    fail "$title: no clock uncertainty read"
+    fail "$title: no clock uncertainty read" $corner
   }
   foreach {line value} $found {
     if {$value != $::uncertainty($check)} {
-      fail "$title: clock uncertainty $value ps, the specification's is $::uncertainty($check) ps"
+      fail "$title: clock uncertainty $value ps, the specification's is $::uncertainty($check) ps" $corner
     }
   }
 }
@@ -470,30 +496,26 @@ foreach scene {slow fast} {
       set worst [worst_path $arguments]
       if {$worst eq ""} {
         note [format "%-6s %-6s %-6s %10s" $corner $check $clock "no path"]
-        fail "no $check path captured by $clock at $corner"
+        fail "no $check path captured by $clock at $corner" $corner
         continue
       }
       lassign [failing_total $arguments] total count
       note [format "%-6s %-6s %-6s %10s %12s %9d" $corner $check $clock [ps [$worst slack]] [ps $total] $count]
       if {$count} {
         set scope [expr {$clock eq "all" ? "all clocks" : "clock $clock"}]
-        fail "$check at $corner, $scope: WNS [ps [$worst slack]] ps, TNS [ps $total] ps on $count endpoints"
+        fail "$check at $corner, $scope: WNS [ps [$worst slack]] ps, TNS [ps $total] ps on $count endpoints" $corner
       }
       if {$clock eq "all"} {
-        path_report "Worst $check path at $corner" $arguments $check
+        path_report "Worst $check path at $corner" $arguments $check $corner
       }
     }
   }
 }
 
 # ------------------------------------------------------------
-# Boundaries between the spine and the slices
+# Registers on each side of the slice pins
 # ------------------------------------------------------------
 
-heading "Boundaries between the spine and each slice (ps)"
-
-# A boundary path starts at a register on one side, leaves or enters the
-# slice through its pins and ends at a register on the other side.
 set launch(spine)  {}
 set capture(spine) {}
 foreach slice $slice_names {
@@ -510,31 +532,123 @@ foreach {pins side} [list [all_registers -clock_pins] launch [all_registers -dat
   }
 }
 
+proc endpoint_count {arguments} {
+  return [llength [find_timing_paths {*}$arguments -group_path_count 1000000 -endpoint_path_count 1]]
+}
+
+# ------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------
+
+# The shift constraints hold scan_en at 1 and the functional ones at 0,
+# so its wires from the port through the spine into each slice are timed
+# in neither mode. In shift mode it is released after the slack above and
+# given the budget of every other input there, 2,000 ps late and 0 early
+# from the mean clock arrival. Every scan flip-flop and clock gate must
+# then see it settle within one shift cycle. The register file's chain
+# shifts on hclk, and its SE pins are timed against hclk in a pass of
+# their own, because the crossing bound of one core period would catch
+# scan_en on the other clock.
+if {$mode eq "shift"} {
+  heading "Scan enable released from its case analysis (ps)"
+
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+
+  # SE pins of the scan flip-flops and of the clock gates, by owner and
+  # capturing clock
+  set fabric_pins {}
+  foreach pin [all_registers -clock [get_clocks hclk] -data_pins] {
+    dict set fabric_pins [get_full_name $pin] 1
+  }
+  set groups {}
+  foreach pin [get_pins */SE] {
+    set name [get_full_name $pin]
+    set owner spine
+    regexp {^(u_slice[0-9]+)/} $name -> owner
+    set clock [expr {[dict exists $fabric_pins $name] ? "hclk" : "clk"}]
+    dict lappend groups [list $clock $owner] $pin
+  }
+
+  note [format "%-5s %-9s %8s %9s %9s %9s" Clock Reaches "SE pins" Endpoints "Setup SS" "Hold FF"]
+  foreach clock {hclk clk} {
+    unset_input_delay $scan_enable
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 2000 $scan_enable
+    set_input_delay {*}$reference -min 0    $scan_enable
+
+    foreach owner [concat spine $slice_names] {
+      if {![dict exists $groups [list $clock $owner]]} {
+        if {$clock eq "clk"} {
+          fail "no SE pin of $owner on clk"
+        }
+        continue
+      }
+      set pins [dict get $groups [list $clock $owner]]
+      set selection [list -from $scan_enable -to $pins]
+      set endpoints [endpoint_count [concat {-path_delay max -scenes slow} $selection]]
+      set figures {}
+      foreach {scene delay check corner} {slow max setup SS fast min hold FF} {
+        set arguments [concat [list -path_delay $delay -scenes $scene] $selection]
+        set worst [worst_path $arguments]
+        if {$worst eq ""} {
+          lappend figures none
+          fail "scan enable to $owner on $clock: no $check path at $corner" $corner
+          continue
+        }
+        lappend figures [ps [$worst slack]]
+        if {[$worst slack] < 0} {
+          fail "scan enable to $owner on $clock: $check slack [ps [$worst slack]] ps at $corner" $corner
+        }
+        path_report "Scan enable to $owner on $clock, worst $check path at $corner" $arguments $check $corner
+      }
+      note [format "%-5s %-9s %8d %9d %9s %9s" $clock $owner [llength $pins] $endpoints {*}$figures]
+      if {$endpoints != [llength $pins]} {
+        fail "scan enable ends at $endpoints of the [llength $pins] SE pins of $owner on $clock"
+      }
+    }
+  }
+  note "The boundary paths below take in scan_en on clk."
+}
+
+# ------------------------------------------------------------
+# Boundaries between the spine and the slices
+# ------------------------------------------------------------
+
+heading "Boundaries between the spine and each slice (ps)"
+
+# A boundary path crosses a slice's pins between a register inside and,
+# on the other side, a spine register or a block port whose wire runs
+# through the spine: the scan chains' ends, and scan_en in shift mode.
+set spine_inputs [all_inputs -no_clocks]
+
 note [format "%-9s %-15s %9s %9s %9s %9s" Slice Direction Endpoints "Setup SS" "Hold FF" "Hold SS"]
 foreach slice $slice_names {
   set inputs  [get_pins -of_objects [get_cells $slice] -filter "direction == input"]
   set outputs [get_pins -of_objects [get_cells $slice] -filter "direction == output"]
-  foreach {direction from through to} [list \
-      "spine to slice" $launch(spine)  $inputs  $capture($slice) \
-      "slice to spine" $launch($slice) $outputs $capture(spine)] {
-    set selection [list -from $from -through $through -to $to]
-    set endpoints [llength [find_timing_paths -path_delay max -scenes slow {*}$selection \
-      -group_path_count 1000000 -endpoint_path_count 1]]
+  foreach {direction selection} [list \
+      "spine to slice" [list -from [concat $launch(spine) $spine_inputs] -through $inputs] \
+      "slice to spine" [list -from $launch($slice) -through $outputs]] {
+    set endpoints [endpoint_count [concat {-path_delay max -scenes slow} $selection]]
     set figures {}
-    foreach {scene delay check label} {slow max setup "setup SS" fast min hold "hold FF" slow min hold "hold SS"} {
+    set row [list $mode $slice $direction $endpoints]
+    foreach {scene delay check corner} {slow max setup SS fast min hold FF slow min hold SS} {
       set arguments [concat [list -path_delay $delay -scenes $scene] $selection]
       set worst [worst_path $arguments]
       if {$worst eq ""} {
-        lappend figures "none"
-        fail "$slice, $direction: no $label path"
+        lappend figures none
+        lappend row none - -
+        fail "$slice, $direction: no $check path at $corner" $corner
         continue
       }
       lappend figures [ps [$worst slack]]
+      lappend row [ps [$worst slack]] [get_full_name [$worst startpoint]] [get_full_name [$worst endpoint]]
       if {[$worst slack] < 0} {
-        fail "$slice, $direction: $label slack [ps [$worst slack]] ps"
+        fail "$slice, $direction: $check slack [ps [$worst slack]] ps at $corner" $corner
       }
-      path_report "$slice, $direction, worst $label path" $arguments $check
+      path_report "$slice, $direction, worst $check path at $corner" $arguments $check $corner
     }
+    lappend rows $row
     note [format "%-9s %-15s %9d %9s %9s %9s" $slice $direction $endpoints {*}$figures]
     if {!$endpoints} {
       fail "$slice, $direction: no boundary path found"
