@@ -125,15 +125,52 @@ clock-report-top:
 # ------------------------------------------------------------
 
 # The top with its four slices linked from the routed netlists and
-# parasitics, at SS and FF. A run that ends without a verdict fails.
-FLAT_REPORT ?= $(BUILD)/gdec/flat_timing.rpt
-FLAT_LOG    ?= $(BUILD)/gdec/flat_timing.log
+# parasitics, one session a mode, each at SS and FF, then the worst path
+# across each slice boundary in both modes. A mode or corner that ends
+# without a verdict fails, as does a boundary report that is missing.
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+
+# A fault put into a copy of the top's parasitics, as NET:OHMS added at
+# the net's driver, shows that the reports fail on a slowed boundary net.
+# Its reports go to a folder of their own.
+FLAT_SPEF_FAULT ?=
+FLAT_DIR      := $(BUILD)/gdec$(if $(FLAT_SPEF_FAULT),/flat_fault)
+FLAT_TOP_SPEF := $(if $(FLAT_SPEF_FAULT),$(FLAT_DIR)/5_route.spef,$(BUILD)/gdec/5_route.spef)
+FLAT_ROWS     := $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/flat_timing_$(mode)_boundaries.tsv)
 
 .PHONY: flat-timing
 flat-timing:
-	rm -f $(FLAT_REPORT)
-	FLAT_REPORT=$(FLAT_REPORT) $(call RUN_STAGE,scripts/flat_timing.tcl,$(FLAT_LOG)) > /dev/null || true
-	tail -1 $(FLAT_REPORT) 2>/dev/null | grep -q '^FLAT TIMING' \
-	  || echo 'FLAT TIMING FAIL: the run ended without a verdict, see $(FLAT_LOG)' >> $(FLAT_REPORT)
-	cat $(FLAT_REPORT)
-	tail -1 $(FLAT_REPORT) | grep -qx 'FLAT TIMING PASS'
+	@mkdir -p $(FLAT_DIR)
+	$(if $(FLAT_SPEF_FAULT),python3 scripts/spef_fault.py --spef $(BUILD)/gdec/5_route.spef \
+	  --fault '$(FLAT_SPEF_FAULT)' --out $(FLAT_TOP_SPEF))
+	for mode in $(FLAT_MODES); do \
+	  rm -f $(FLAT_DIR)/flat_timing_$$mode.rpt $(FLAT_DIR)/flat_timing_$${mode}_paths.rpt \
+	    $(FLAT_DIR)/flat_timing_$${mode}_boundaries.tsv; \
+	  FLAT_MODE=$$mode FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_REPORT=$(FLAT_DIR)/flat_timing_$$mode.rpt \
+	    $(call RUN_STAGE,scripts/flat_timing.tcl,$(FLAT_DIR)/flat_timing_$$mode.log) > /dev/null || true; \
+	done
+	rm -f $(FLAT_DIR)/flat_boundaries.rpt
+	tclsh scripts/flat_boundaries.tcl $(FLAT_DIR)/flat_boundaries.rpt $(FLAT_ROWS) > /dev/null || true
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  cat $(FLAT_DIR)/flat_timing_$$mode.rpt 2>/dev/null || echo "$(FLAT_DIR)/flat_timing_$$mode.rpt missing"; \
+	  echo; \
+	done; \
+	cat $(FLAT_DIR)/flat_boundaries.rpt 2>/dev/null || echo "$(FLAT_DIR)/flat_boundaries.rpt missing"; \
+	echo; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    verdict=$$(grep -E "^FLAT TIMING $$mode $$corner (PASS|FAIL)$$" $(FLAT_DIR)/flat_timing_$$mode.rpt 2>/dev/null | tail -1); \
+	    if [ -z "$$verdict" ]; then \
+	      echo "FLAT TIMING $$mode $$corner FAIL: no verdict, see $(FLAT_DIR)/flat_timing_$$mode.log"; status=1; \
+	    else \
+	      echo "$$verdict"; [ "$$verdict" = "FLAT TIMING $$mode $$corner PASS" ] || status=1; \
+	    fi; \
+	  done; \
+	done; \
+	verdict=$$(tail -1 $(FLAT_DIR)/flat_boundaries.rpt 2>/dev/null); \
+	if [ "$$verdict" = "BOUNDARY TIMING PASS" ]; then echo "$$verdict"; \
+	elif [ "$$verdict" = "BOUNDARY TIMING FAIL" ]; then echo "$$verdict"; status=1; \
+	else echo "BOUNDARY TIMING FAIL: no verdict in $(FLAT_DIR)/flat_boundaries.rpt"; status=1; fi; \
+	exit $$status
