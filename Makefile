@@ -330,14 +330,21 @@ signoff-top: flow-top signoff-slice
 # Hand-off views
 # ------------------------------------------------------------
 
-# GDS, the slice's abstract and timing views, netlists and extracted
-# wires of both levels, the constraints of each mode as they apply to
-# the routed layouts, and the H-tree script with its tap arrivals
-HANDOFF := $(BUILD)/handoff
-MODES   := func shift
+# GDS, netlists and extracted wires of both levels, the constraints of
+# each mode as they apply to the routed layouts, the slice's abstract,
+# timing views and port budgets, the H-tree script with its tap arrivals,
+# and the flat timing of both modes with its boundary table. The flat
+# timing must pass, so that no failing report is handed over.
+HANDOFF     := $(BUILD)/handoff
+MODES       := func shift
+FLAT_VIEWS  := $(addprefix $(BUILD)/gdec/,flat_timing_func.rpt flat_timing_func_paths.rpt \
+               flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
 
 .PHONY: handoff
 handoff: flow-slice flow-top
+	$(MAKE) --no-print-directory flat-timing FLAT_SPEF_FAULT= > $(BUILD)/gdec/flat_timing.out 2>&1 \
+	  || { tail -6 $(BUILD)/gdec/flat_timing.out; exit 1; }
+	tail -5 $(BUILD)/gdec/flat_timing.out
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	for level in gdec_slice gdec; do \
@@ -351,9 +358,18 @@ handoff: flow-slice flow-top
 	  done; \
 	done
 	cp $(addprefix $(BUILD)/gdec_slice/gdec_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
-	cp flow/top_htree.tcl $(BUILD)/gdec/tap_arrivals_routed.rpt $(HANDOFF)/
-	cd $(HANDOFF) && sha1sum * > SHA1SUMS
-	ls $(HANDOFF)
+	python3 scripts/port_budgets.py --config signoff/gdec_slice.toml --out $(HANDOFF)/gdec_slice_budgets.txt
+	cp flow/top_htree.tcl $(BUILD)/gdec/tap_arrivals_routed.rpt $(FLAT_VIEWS) $(HANDOFF)/
+	commit=$$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown); \
+	cd $(HANDOFF) && { \
+	  echo "# Hand-off views of Ludington-GDEC, commit $$commit"; \
+	  echo "# One SPEF a level serves SS, TT and FF, because the kit's extraction rules are the same at every corner"; \
+	  echo "# Size in bytes, SHA-256 and file"; \
+	  find . -maxdepth 1 -type f ! -name MANIFEST -printf '%f\n' | sort | while read -r file; do \
+	    printf '%12d  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$file"; \
+	  done; \
+	} > MANIFEST
+	cat $(HANDOFF)/MANIFEST
 
 .PHONY: clean
 clean:
