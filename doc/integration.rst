@@ -8,33 +8,41 @@ Ludington-GDEC Integration Notes
 Ludington-GDEC is handed to chip integration as a hardened block, ``gdec``,
 that contains four placed copies of one hardened slice, ``gdec_slice``. Both
 levels are built by the repository's Makefile from a clean checkout, and
-``make handoff`` collects the views in ``build/handoff/``. The views are
-listed below by file.
+``make`` (``make handoff``) collects the views in ``build/handoff/``. The
+views are listed below by file.
 
 =================  ==================================  ====================================
 View               gdec                                gdec_slice
 =================  ==================================  ====================================
 GDS                gdec.gds, slices merged             gdec_slice.gds
 LEF                not built                           gdec_slice.lef, used by the block
-Liberty            not built                           gdec_slice_slow.lib, _typical.lib
-                                                       and _fast.lib
+Liberty            not built                           gdec_slice_slow.lib (SS),
+                                                       _typical.lib (TT), _fast.lib (FF)
 Netlist            gdec.v, routed, with scan           gdec_slice.v, routed, with scan
 SPEF               gdec.spef, for every corner         gdec_slice.spef, for every corner
 SDC                gdec_func.sdc, gdec_shift.sdc       gdec_slice_func.sdc,
                                                        gdec_slice_shift.sdc
+Port budgets       in the SDC                          gdec_slice_budgets.txt
 =================  ==================================  ====================================
 
 The folder also holds the H-tree script (``top_htree.tcl``) with its report of
-the four tap arrivals on the routed block (``tap_arrivals_routed.rpt``), and
-the SHA-1 sum of every file (``SHA1SUMS``). The constraints of each mode are
-written out against the routed layout of their level. Their port delays count
-from a named register of that layout, so they are read without the sign-off
-command's procedures that the repository's own constraints source. Times are
-in ps and loads in fF. Flat timing across the spine and all four slices is not
-yet part of the hand-off. The kit has one set of extraction rules, so one SPEF
-serves every corner. The SRAM views are the kit's typical ones, so timing that
-rests on them is an estimate. The runs table records which run produced each
-view and its figures.
+the four tap arrivals at SS and FF on the routed block
+(``tap_arrivals_routed.rpt``), and the flat timing of section 7. ``MANIFEST``
+lists every file with its size in bytes and its SHA-256 sum, under the commit
+that built it. The constraints of each mode are written out against the
+routed layout of their level. Their port delays count from a named register
+of that layout, so they are read without the sign-off command's procedures
+that the repository's own constraints source. Times are in ps and loads in
+fF. ``gdec_slice_budgets.txt`` is written from the slice's sign-off
+configuration and gives its port budgets in ps for the clock of each mode.
+The SRAM views are the kit's typical ones, so timing that rests on them is an
+estimate. The runs table records which run produced each view and its
+figures.
+
+The kit has one set of extraction rules (``rcx_patterns.rules``, with a single
+density model), and each level's SPEF is extracted once from it, so one SPEF
+serves SS, TT and FF. The sign-off command's own extraction of the slice at
+the three corners gave three identical files.
 
 
 2 Clocks and resets
@@ -163,3 +171,32 @@ clk                                     in         833.3 ps clock   10 ns clock
 Every port that switches meets one buffer beside its pin inside the slice,
 so the spine's station sees one buffer input and the slice's pin timing does
 not depend on the wire inside.
+
+
+7 Flat timing
+=============
+
+The spine and the four slices are timed as one design from the routed
+netlists and SPEF, one session for each mode, each at SS and FF, with 5% OCV
+and the specification's uncertainty. The reports below are handed over, and
+``make handoff`` stops when any of them fails.
+
+==============================  ================================================
+File                            Content
+==============================  ================================================
+flat_timing_func.rpt            Functional mode: constraint and parasitic
+                                checks, slack by corner and clock, boundaries
+flat_timing_shift.rpt           Shift mode, the same, and the scan enable
+flat_timing_func_paths.rpt      The worst path of each figure in full
+flat_timing_shift_paths.rpt     The same in shift mode
+flat_boundaries.rpt             Worst hold at FF and setup at SS across each
+                                slice's pins, by direction and mode
+==============================  ================================================
+
+Both modes' constraints hold ``scan_en`` constant, so in shift mode the flat
+timing releases it after the mode's own slack and times it from its port to
+every SE pin of the scan flip-flops and clock gates, with 2,000 ps late and
+0 ps early from the mean clock arrival (the shift budget of every other
+input). The chip must therefore deliver ``scan_en`` within that budget of the
+shift clock, on ``clk`` and on ``hclk`` for the register file's chain.
+
