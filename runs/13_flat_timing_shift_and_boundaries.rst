@@ -176,7 +176,11 @@ bytes, where it failed on the line that it could not read.
 
 ``make handoff`` ran the flat timing, found no failure, and wrote 22
 files and ``MANIFEST`` to ``build/handoff``. The manifest gives each file's
-size and SHA-256 under the commit, and replaces ``SHA1SUMS``.
+size and SHA-256 under the commit, and replaces ``SHA1SUMS``. Plain ``make``
+in a fresh clone of commit f35f70c built both levels from synthesis to the
+hand-off in 6 min 21 s, with the same flat figures and boundary table. Its
+netlists, SPEF, SDC, LEF and Liberty carry the same SHA-256 as those above.
+The GDS files and the two summaries differ only in their dates and run times.
 
 Each level hands over one SPEF. The kit's rules file,
 ``platforms/asap7/rcx_patterns.rules``, holds one density model
