@@ -23,21 +23,28 @@ GDS                 Routed block, slices merged             Routed slice
 LEF abstract        not built                               Outline, pins, M1 to M5 blocked
 Liberty             not built                               SS, TT and FF, one corner a session
 Netlist             Routed, with scan chains                Routed, with scan chains
-SPEF                One for each corner (SS, TT, FF)        Routed slice
+SPEF                Routed block, serves SS, TT and FF      Routed slice, serves SS, TT and FF
 SDC                 func and shift                          func and shift
 Port budgets        not applicable                          Section 7
 Clock tree          H-tree script and its tap arrivals      not applicable
                     at SS and FF
-Flat timing         Reports at SS and FF, func and shift    not applicable
+Flat timing         Reports at SS and FF, func and shift,   not applicable
+                    and the boundary table (section 9)
 ==================  ======================================  ======================================
 
-The kit has one set of extraction rules, so the parasitics are the same at
-every corner. The constraints of each mode are written out against the
-routed layout of their level, so their port delays count from a named
-register of that layout and are read without the sign-off command's
-procedures that the repository's own constraints source. Times are in ps and
-loads in fF. The register files in both GDS files are their LEF abstracts
-(section 8).
+``MANIFEST`` lists every file with its size in bytes and its SHA-256 sum,
+under the commit that built it, and ``gdec_slice_budgets.txt``, written from
+the slice's sign-off configuration, gives the slice's port budgets in ps for
+the clock of each mode. The kit has one set of extraction rules
+(``rcx_patterns.rules``, with a single density model), so each level's SPEF
+is extracted once and serves SS, TT and FF. The sign-off command's own
+extraction of the slice at the three corners gave three identical files.
+
+The constraints of each mode are written out against the routed layout of
+their level, so their port delays count from a named register of that layout
+and are read without the sign-off command's procedures that the repository's
+own constraints source. Times are in ps and loads in fF. The register files
+in both GDS files are their LEF abstracts (section 8).
 
 
 2 Pins
@@ -259,8 +266,36 @@ Equivalence and simulation                  The equivalence check compares them 
 The chip must supply the register files' layout and check them with it.
 
 
-9 Open items
-============
+9 Flat timing
+=============
+
+The spine and the four slices are timed as one design from the routed
+netlists and SPEF, one session for each mode, each at SS and FF, with 5% OCV
+and the specification's uncertainty. The reports below are handed over, and
+``make handoff`` stops when any of them fails.
+
+==============================  ================================================
+File                            Content
+==============================  ================================================
+flat_timing_func.rpt            Functional mode: constraint and parasitic
+                                checks, slack by corner and clock, boundaries
+flat_timing_shift.rpt           Shift mode, the same, and the scan enable
+flat_timing_func_paths.rpt      The worst path of each figure in full
+flat_timing_shift_paths.rpt     The same in shift mode
+flat_boundaries.rpt             Worst hold at FF and setup at SS across each
+                                slice's pins, by direction and mode
+==============================  ================================================
+
+Both modes' constraints hold ``scan_en`` constant, so in shift mode the flat
+timing releases it after the mode's own slack and times it from its port to
+every SE pin of the scan flip-flops and clock gates, with 2,000 ps late and
+0 ps early from the mean clock arrival (the shift budget of every other
+input). The chip must therefore deliver ``scan_en`` within that budget of the
+shift clock, on ``clk`` and on ``hclk`` for the register file's chain.
+
+
+10 Open items
+=============
 
 The items below are open at the time of writing and are to be updated at
 release.
