@@ -40,6 +40,8 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 11   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
 12   gdec_slice  3      sign-off    +17.7     0         +6.1      0         0    10,907
 12   gdec        3      sign-off    +103.7    0         +7.1      0         0    8,872
+13   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
+13   flat shift  3      route       +261.9    0         +6.1      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -62,6 +64,7 @@ Run  Record                                             Decided
 10   10_first_whole_signoff.rst                         Slice pins in pieces, denser top mesh
 11   11_second_whole_signoff.rst                        Slice PASS, top OPEN on the locked goal
 12   12_clean_clone_signoff.rst                         Both levels PASS from a clean clone
+13   13_flat_timing_shift_and_boundaries.rst            Both modes flat, 16 boundary rows clean
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
