@@ -52,16 +52,20 @@ estimate_parasitics -placement
 # Register files ahead of the flip-flops
 # ------------------------------------------------------------
 
-# Each register file is clocked about 100 ps before the flip-flops' mean
-# at the slow corner, about half that at the fast corner. That covers
-# the files' 50 ps input hold and keeps most of the period for their
-# input paths. Points of the tree that early lie high in it and far
-# from the files, so each file gets two buffers of its own. The first
-# stands at the point, so the tree's net takes one pin and no long
-# wire, and the second beside the file's clock pins, which load 50 fF.
+# Each register file is clocked 64 ps before the flip-flops' mean at the
+# fast corner, and about 100 ps at the slow corner. That covers the
+# files' 50 ps input hold and keeps most of the period for their input
+# paths. The aim and its window are set at the fast corner, where the
+# 45 ps floor binds: aimed at 100 +/- 10 ps at the slow corner, the
+# routed files came 45.6 to 60.2 ps ahead at the fast one. Points of
+# the tree that early lie high in it and far from the files, so each
+# file gets two buffers of its own. The first stands at the point, so
+# the tree's net takes one pin and no long wire, and the second beside
+# the file's clock pins, which load 50 fF.
 set clock_net      [[$block findBTerm clk] getNet]
-set memory_advance 100.0
-set advance_window 20.0
+set aim_scene      fast
+set memory_advance 64.0
+set advance_window 10.0
 set tap_master     [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set pin_master     [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 
@@ -88,7 +92,7 @@ proc ungated_points {} {
         if {![$iterm isInputSignal] || ![is_buffer $inst] || [string match *_clock_tap [$inst getName]]} {
           continue
         }
-        set arrival [clock_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slow]
+        set arrival [clock_arrival [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] $::aim_scene]
         if {$arrival ne ""} {
           lappend points [list $net {*}[pin_center $iterm] $arrival]
         }
@@ -198,8 +202,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set flop_mean_slow [flop_mean slow]
-set tap_points     [ungated_points]
+set flop_mean_aim [flop_mean $aim_scene]
+set tap_points    [ungated_points]
 set taps           {}
 set pin_buffers    {}
 set left_nets      {}
@@ -223,7 +227,7 @@ foreach memory $memories {
     $iterm disconnect
     $iterm connect $memory_net
   }
-  feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_slow - $memory_advance}]]
+  feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_aim - $memory_advance}]]
 
   # The pin buffer stands just outside the file's pin edge.
   set memory_box [$memory getBBox]
@@ -243,16 +247,16 @@ estimate_parasitics -placement
 # Each round fits the chain's delay to the files as they stand and
 # moves the taps of the files that are off their window.
 for {set round 1} {$round <= 5} {incr round} {
-  set flop_mean_slow [flop_mean slow]
+  set flop_mean_aim [flop_mean $aim_scene]
   set misses {}
   foreach memory $memories tap $taps {
-    set tap_arrival [clock_arrival [get_pins "[$tap getName]/A"] slow]
-    set pin_arrival [clock_arrival [get_pins "[$memory getName]/rclk"] slow]
+    set tap_arrival [clock_arrival [get_pins "[$tap getName]/A"] $aim_scene]
+    set pin_arrival [clock_arrival [get_pins "[$memory getName]/rclk"] $aim_scene]
     lassign [[$memory findITerm rclk] getAvgXY] found pin_x pin_y
     lassign [pin_center [$tap findITerm A]] tap_x tap_y
     set length [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}]
     lappend chain_samples [list $length [expr {$pin_arrival - $tap_arrival}]]
-    if {abs($flop_mean_slow - $pin_arrival - $memory_advance) > $advance_window / 2} {
+    if {abs($flop_mean_aim - $pin_arrival - $memory_advance) > $advance_window / 2} {
       lappend misses [list $memory $tap $pin_x $pin_y]
     }
   }
@@ -266,7 +270,7 @@ for {set round 1} {$round <= 5} {incr round} {
   set left_nets {}
   foreach miss $misses {
     lassign $miss memory tap pin_x pin_y
-    lappend left_nets [feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_slow - $memory_advance}]]]
+    lappend left_nets [feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_aim - $memory_advance}]]]
   }
   remove_unloaded_buffers $left_nets
   detailed_placement
@@ -274,9 +278,11 @@ for {set round 1} {$round <= 5} {incr round} {
 }
 
 set flop_mean_slow [flop_mean slow]
+set flop_mean_fast [flop_mean fast]
 foreach memory $memories tap $taps {
-  puts [format "Register file %s clocked from %s, %.1f ps ahead at the slow corner" \
-    [$memory getName] [[[$tap findITerm A] getNet] getName] [memory_advance_at $memory slow $flop_mean_slow]]
+  puts [format "Register file %s clocked from %s, %.1f ps ahead at the slow corner, %.1f ps at the fast corner" \
+    [$memory getName] [[[$tap findITerm A] getNet] getName] [memory_advance_at $memory slow $flop_mean_slow] \
+    [memory_advance_at $memory fast $flop_mean_fast]]
 }
 
 # Repairs leave the hand-placed buffers and their nets as they are.
