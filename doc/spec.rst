@@ -667,13 +667,14 @@ four tap arrivals lie within 15 ps of each other. Skew counts flip-flops. The
 SRAM clock offset below is intended and is reported on its own.
 
 Inside a slice the SRAM clock pins are taken from the tree ahead of the
-flip-flops, by at least 45 ps at the fast corner (about 90 ps at the slow
-one). The advance serves the SRAMs' 50 ps hold, which with a 10% derate, the
-hold uncertainty and OCV needs about 68 ps after the SRAM edge, and it brings
-the read data earlier. The SRAM input paths, register to pin, keep about
-580 ps at the slow corner. That is the period, less 25 ps of uncertainty,
-90 ps of advance, 55 ps of derated setup, about 60 ps of clock to output and
-about 25 ps of OCV on the clock paths.
+flip-flops, by at least 45 ps at the fast corner. The flow aims at 64 ps
+at that corner, where the floor binds, and gets about 110 ps at the slow
+one. The advance serves the SRAMs' 50 ps hold, which with a 10% derate,
+the hold uncertainty and OCV needs about 68 ps after the SRAM edge, and it
+brings the read data earlier. The SRAM input paths, register to pin, keep
+about 560 ps at the slow corner. That is the period, less 25 ps of
+uncertainty, 110 ps of advance, 55 ps of derated setup, about 60 ps of clock
+to output and about 25 ps of OCV on the clock paths.
 
 10.2 I/O timing reference
 -------------------------
