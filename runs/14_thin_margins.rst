@@ -139,6 +139,8 @@ Insertion at the top's pin, SS              511.1 ps        520.5 ps
 Skew in a slice / across the block, SS      25.4 / 27.3 ps  25.4 / 25.8 ps
 Tap arrival spread, SS / FF                 1.8 / 1.3 ps    0.3 / 0.6 ps
 Router DRC, slice / top                     0 / 0           0 / 0
+Flat timing, setup SS / hold FF             +13.5 / +6.1    +20.1 / +5.8
+Worst boundary hold at FF, flat             +15.8 ps        +15.1 ps
 ==========================================  ==============  ==============
 
 The slice's worst path is still lane 0's ``word_c4[108]`` to
@@ -150,9 +152,10 @@ runs above moved by as much.
 4. Not checked
 ==============
 
-No whole sign-off run, flat timing, scan flush or equivalence check was made
-on these layouts, and the top's power, drop and DRC deck were not run. The
-top was timed by the slice's Liberty views. The memories have only a typical
+No whole sign-off run, scan flush or equivalence check was made on these
+layouts, and the top's power, drop and DRC deck were not run. Sign-off timed
+the top by the slice's Liberty views, and only the project's flat timing
+script timed it flat. The memories have only a typical
 timing view, so the advance and every path through them are estimates. The
 thin setup margin has no fix here. It rests on a 23-cell path with six full
 adders and on the leaves that its flip-flops meet, which neither the fences
