@@ -69,7 +69,9 @@ of lane 0's 2,687 flip-flops (44%), and 161 of its 462 ``word_c4`` and
 strip, on the far side from the memories' pins. The other lanes keep their
 adaptation next to their columns, although lane 2 has 1,011 flip-flops west
 of its own pair. The global placement runs before the port buffers are
-inserted, so the buffers did not move this logic. They changed only the
+inserted, and stopped right after it the placement already had 1,177 of
+lane 0's flip-flops west of the column, so the buffers did not move this
+logic. They changed only the
 repairs and the legalization that follow, and with them which leaves and
 cells the path met.
 
