@@ -29,11 +29,11 @@ clock pin at both corners, with the flip-flops' mean of 162.0 ps at FF and
    SS  g_lane[2]...g_context[0]  tap A 85.9  buffer A 127.6 rclk 176.5  advance 81.9  feed 66.5 um
 
 The clock tree stage aimed every memory at 100 +/- 10 ps at SS, on placement
-estimates, and ended its search with this memory 16 ps short of the window.
-The floor binds at FF, where the ratio of a memory's advance to its SS value
-ran from 0.55 to 0.61, and the routed SS advances lay 5 to 10 ps below the
-estimates. An SS window of 90 to 110 ps therefore promised nothing above
-about 50 ps at FF.
+estimates, and ended its search with this memory at 84.0 ps, 6 ps short of the
+window. The floor binds at FF, where a memory's advance was 0.55 to 0.61 of
+its SS value, so the window's lower edge of 90 ps stands for about 50 ps at
+FF. The routed SS advances also lay up to 13 ps below the estimates, 3.5 ps on
+average.
 
 The worst setup path at SS runs inside lane 0's adaptation, from
 ``word_c4[182]`` to ``word_c5[194]``, as below (sign-off's report).
@@ -59,34 +59,32 @@ Lane        Data path (ps)  Capture less launch clock (ps, with   Slack (ps)
 2           759.2           -8.2                                  +25.4
 ==========  ==============  ====================================  ==========
 
-These are the flow's own figures after extraction, 4 ps under sign-off's.
-Lane 0 loses about 10 ps on its data path and 12 ps on its clock. Its
-launching flip-flop hangs on a leaf of 48 sinks and 30 fF at a 59 ps slew,
-whose late delay is 43 ps against 34 ps early at the capturing flip-flop's
-leaf under the same parent. In the placement, 1,176
-of lane 0's 2,687 flip-flops (44%), and 161 of its 462 ``word_c4`` and
-``word_c5`` flip-flops, lie west of its memory column, in the front end's
-strip, on the far side from the memories' pins. The other lanes keep their
-adaptation next to their columns, although lane 2 has 1,011 flip-flops west
-of its own pair. The global placement runs before the port buffers are
-inserted, and stopped right after it the placement already had 1,177 of
-lane 0's flip-flops west of the column, so the buffers did not move this
-logic. They changed only the
-repairs and the legalization that follow, and with them which leaves and
-cells the path met.
+These are the flow's own figures after extraction, 4 ps under sign-off's. Lane
+0 loses about 10 ps on its data path and 12 ps on its clock. Its launching
+flip-flop hangs on a leaf of 48 sinks and 30 fF at a 59 ps slew, whose late
+delay is 43 ps against 34 ps early at the capturing flip-flop's leaf under the
+same parent. In the placement, 1,176 of lane 0's 2,687 flip-flops (44%), and
+161 of its 462 ``word_c4`` and ``word_c5`` flip-flops, lie west of its memory
+column, in the front end's strip, on the far side from the memories' pins. The
+other lanes keep their adaptation next to their columns, although lane 2 has
+1,011 flip-flops west of its own pair. The global placement runs before the
+port buffers are inserted, and a placement stopped right after it already had
+1,177 of lane 0's flip-flops west of the column, so the buffers did not move
+this logic. They changed only the repairs and the legalization that follow,
+and with them the leaves and cells that the path met.
 
 2. Fixes
 ========
 
 The clock tree stage now aims the tap search at FF, where the floor binds, at
 64 +/- 5 ps, and fits its chain model to FF arrivals. By its estimates every
-memory but one lies in the window, and that one is 3 ps early, at 72.0 ps.
-The routed slice has 56.6 to 73.9 ps at FF. The SS advance rises to 95.9 to 121.7 ps, so the
-memories' input paths keep 115.1 ps of setup at SS and 34.5 ps of hold at
-FF, against 103.8 and 22.5 ps before. The specification's clocking section
-now gives the aim. An aim of 58 ps was tried first and left one memory at
-44.3 ps after routing, 9 ps under its estimate, so the aim sits 19 ps above
-the floor.
+memory but one lies in the window, and that one is 3 ps early, at 72.0 ps. The
+routed slice has 56.6 to 73.9 ps at FF. The SS advance rises to 95.9 to 121.7
+ps, and the memories' input paths keep 115.1 ps of setup at SS and 34.5 ps of
+hold at FF, against 103.8 and 22.5 ps before. The specification's clocking
+section now gives the aim. An aim of 58 ps was tried first and left one memory
+at 44.3 ps after routing, 9 ps under its estimate, so the aim stands 19 ps
+above the floor.
 
 Two fences for lane 0's placement were tried at the placement and global
 route stages, and neither was kept. The figures are listed below.
@@ -104,15 +102,15 @@ Lane 0 alone, x 50.53 to 74.83 um           Setup +38.5 ps at placement. Global 
                                             stage's -25 ps bound for detailed routing.
 ==========================================  ===============================================
 
-Lane 0 is tied to the splitter and reconstruction as well as to its
-memories, so a fence that keeps it east of its column sends those nets
-through the column's passages. No placement change was kept. A leaf size
-of 32 sinks in place of 48 was also tried. It gave +33.6 ps of setup with
-the 64 ps aim and +16.8 ps with an aim of 66 ps, with 2.0% hold buffers
-against 1.7%, and was not kept. Across the five routed runs on this
-placement, that of commit eddcccc included, the flow's own setup WNS
-ranged from +13.5 to +33.6 ps, so a change of 10 ps or so in this path is within what repair and
-routing bring from one run to the next.
+Lane 0 is tied to the splitter and reconstruction as well as to its memories,
+so a fence that keeps it east of its column sends those nets through the
+column's passages. No placement change was kept. A leaf size of 32 sinks in
+place of 48 was also tried. It gave +33.6 ps of setup with the 64 ps aim and
++16.8 ps with an aim of 66 ps, with 2.0% hold buffers against 1.7%, and was
+not kept. Across the five routed runs on this placement, that of commit
+eddcccc included, the flow's own setup WNS ranged from +13.5 to +33.6 ps, so a
+change of 10 ps or so in this path is within what repair and routing bring
+from one run to the next.
 
 3. Figures
 ==========
@@ -126,15 +124,15 @@ in the slice's database.
 ==========================================  ==============  ==============
 Figure                                      Before          After
 ==========================================  ==============  ==============
-Register-file clock advance, SS             81.9 to 105.7   95.9 to 121.7
-Register-file clock advance, FF             45.6 to 60.2    56.6 to 73.9
+Register-file clock advance, SS (ps)        81.9 to 105.7   95.9 to 121.7
+Register-file clock advance, FF (ps)        45.6 to 60.2    56.6 to 73.9
 Slice setup WNS, SS                         +17.7 ps        +25.3 ps
 Slice hold WNS, FF                          +6.1 ps         +5.9 ps
 Top setup WNS, SS                           +103.7 ps       +93.6 ps
 Top hold WNS, FF                            +7.1 ps         +7.4 ps
 Hold buffers, slice / spine                 2.48 / 3.25%    2.51 / 3.17%
 SLVT share, slice / spine                   9.91 / 1.10%    9.78 / 1.19%
-Cell area, slice / top                      10,907 / 8,872  10,921 / 8,874
+Cell area, slice / top (um2)                10,907 / 8,872  10,921 / 8,874
 Routed wire, slice                          328,717 um      330,026 um
 Power on the workload, TT, slice            150.5 mW        150.5 mW
 Insertion at the top's pin, SS              511.1 ps        520.5 ps
@@ -157,8 +155,8 @@ runs above moved by as much.
 No whole sign-off run, scan flush or equivalence check was made on these
 layouts, and the top's power, drop and DRC deck were not run. Sign-off timed
 the top by the slice's Liberty views, and only the project's flat timing
-script timed it flat. The memories have only a typical
-timing view, so the advance and every path through them are estimates. The
-thin setup margin has no fix here. It rests on a 23-cell path with six full
-adders and on the leaves that its flip-flops meet, which neither the fences
-nor the smaller leaves held steady.
+script timed it flat. The memories have only a typical timing view, so the
+advance and every path through them are estimates. The thin setup margin has
+no fix here. It rests on a 23-cell path with six full adders and on the leaves
+that its flip-flops meet, which neither the fences nor the smaller leaves held
+steady.
