@@ -53,12 +53,12 @@ estimate_parasitics -placement
 # ------------------------------------------------------------
 
 # Each register file is clocked 64 ps before the flip-flops' mean at the
-# fast corner, and about 100 ps at the slow corner. That covers the
+# fast corner, and about 110 ps at the slow corner. That covers the
 # files' 50 ps input hold and keeps most of the period for their input
 # paths. The aim and its window are set at the fast corner, where the
-# 45 ps floor binds: aimed at 100 +/- 10 ps at the slow corner, the
-# routed files came 45.6 to 60.2 ps ahead at the fast one. Points of
-# the tree that early lie high in it and far from the files, so each
+# 45 ps floor binds. Aimed at 100 +/- 10 ps at the slow corner, the
+# routed files came only 45.6 to 60.2 ps ahead at the fast one. Points
+# of the tree that early lie high in it and far from the files, so each
 # file gets two buffers of its own. The first stands at the point, so
 # the tree's net takes one pin and no long wire, and the second beside
 # the file's clock pins, which load 50 fF.
@@ -204,9 +204,9 @@ foreach inst [$block getInsts] {
 
 set flop_mean_aim [flop_mean $aim_scene]
 set tap_points    [ungated_points]
-set taps           {}
-set pin_buffers    {}
-set left_nets      {}
+set taps          {}
+set pin_buffers   {}
+set left_nets     {}
 foreach memory $memories {
   set name [$memory getName]
   lassign [[$memory findITerm rclk] getAvgXY] found pin_x pin_y
