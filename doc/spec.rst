@@ -809,8 +809,9 @@ Inside a slice the tree is built of buffers only (BUFx4 to BUFx12, SLVT) with
 carries the clock upright. Each register file is clocked from a point of that
 tree ahead of the flip-flops, through two BUFx12 buffers of its own, one at
 the point and one beside its clock pins, which load 50 fF. The point is chosen
-from a delay model fitted to measured arrivals, aiming at 100 ps before the
-flip-flops' mean at SS, and the search runs for up to five rounds (run 03).
+from a delay model fitted to measured arrivals at FF, where the 45 ps floor
+binds, aiming at 64 ps before the flip-flops' mean at that corner, which is
+about 110 ps at SS. The search runs for up to five rounds (runs 03 and 14).
 
 The measured clock figures are listed below, from the routed layouts with
 extracted parasitics and 5% OCV (run 11).
@@ -826,17 +827,17 @@ Slice latency, clock pin to flip-flops     none            253.6 ps SS, 192.9 ps
 Insertion, corner pin to any flip-flop     650 ps          511.1 ps SS, 333.8 ps FF
 Skew among a slice's flip-flops            60 ps           25.4 ps SS, 19.4 ps FF
 Skew across the block                      120 ps          27.3 ps SS, 20.7 ps FF
-Register-file clock advance                at least 45 ps  45.6 to 60.2 ps FF,
-                                           at FF           81.9 to 105.7 ps SS
+Register-file clock advance                at least 45 ps  56.6 to 73.9 ps FF,
+                                           at FF           95.9 to 121.7 ps SS
 =========================================  ==============  ==========================
 
 Skew counts flip-flops. The register-file advance is intended and is reported
 on its own. It serves the register files' 50 ps hold, which with a 10%
 derate, the hold uncertainty and OCV needs about 68 ps after the file's clock
-edge, and it brings the read data earlier. The least advance at FF is 0.6 ps
-above its limit (run 11). The register-file input paths, register to pin, keep
-about 580 ps at the slow corner. That is the period, less 25 ps of
-uncertainty, about 90 ps of advance, 55 ps of derated setup, about 60 ps of
+edge, and it brings the read data earlier. The least advance at FF is
+11.6 ps above its limit (run 14). The register-file input paths, register to
+pin, keep about 560 ps at the slow corner. That is the period, less 25 ps of
+uncertainty, about 110 ps of advance, 55 ps of derated setup, about 60 ps of
 clock to output and about 25 ps of OCV on the clock paths. The advance rests
 on the typical view of the register files, so it is an estimate.
 
