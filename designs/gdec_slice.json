@@ -70,6 +70,7 @@
       "+test=latency",
       "+test=errors",
       "+test=faults",
+      "+test=meet",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_min",

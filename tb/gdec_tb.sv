@@ -33,7 +33,14 @@ module gdec_tb;
 
   localparam int STATUS_IGNORED = 8;
 
+  localparam int ERROR_READ_RESPONSE = 6;
   localparam int ERROR_ABORT    = 7;
+
+  // Windows of the Interface's ranking table, in core cycles
+  localparam int ABORT_AFTER_HEADER = 14;
+  localparam int READ_AFTER_HEADER  = 18;
+  localparam int ABORT_BEFORE_READ  = 8;
+  localparam int READ_BEFORE_ABORT  = 1;
 
   // ------------------------------------------------------------
   // Settings
@@ -299,6 +306,7 @@ module gdec_tb;
   int          access_tries;
   string       access_name;
   logic [31:0] access_value;
+  int          access_end;
 
   task automatic register_access(int kind, logic [11:0] address, logic [31:0] data, logic [31:0] mask,
                                  int tries, string name);
@@ -320,6 +328,7 @@ module gdec_tb;
 
       if (access_kind == ACCESS_WRITE) begin
         u_ahb.write(access_address, access_data);
+        access_end = int'(cycle);
       end else begin
         for (int i = 0; i < access_tries; i++) begin
           u_ahb.read(access_address, access_value);
@@ -1058,6 +1067,213 @@ module gdec_tb;
     end
   endtask
 
+  // One stream of a slice of the loaded case. The L2 holds the slice's
+  // bursts from a given word until the release delay has passed, and an
+  // ABORT is written after its own delay (none when negative). Both delays
+  // count from a cycle when the held burst is due. The stream may end with
+  // any prefix and a closing record, and the code is kept.
+  int meet_code;
+  int meet_write_end;
+  bit meet_closed_first;
+
+  task automatic meet_trial(int slice, int hold_word, int release_delay, int abort_delay, logic [1:0] response,
+                            int response_word);
+    logic [31:0] status;
+
+    arm_only(slice);
+    u_vertex.arm(slice, meta_count(slice) - int'(meta_closing(slice)), 1'b1, 0);
+    if (response != 2'b00)
+      u_memory.fail_beat(slice, response_word, response);
+    u_memory.hold(slice, hold_word);
+    start_slice(slice);
+    while (u_memory.bursts_seen[slice] * 16 <= hold_word)
+      @(posedge clk);
+    wait_cycles(40);
+    meet_write_end    = -1;
+    meet_closed_first = 1'b0;
+    fork
+      if (abort_delay >= 0) begin
+        wait_cycles(abort_delay);
+        meet_closed_first = u_vertex.closed[slice];
+        reg_write(slice_reg(slice, SLICE_CONTROL), CONTROL_ABORT);
+        meet_write_end = access_end;
+      end
+      begin
+        wait_cycles(release_delay);
+        u_memory.hold(slice, -1);
+      end
+    join
+    wait_complete(20000);
+    reg_poll(slice_reg(slice, SLICE_STATUS), 32'h3, 32'h2, 100, $sformatf("case %s slice %0d DONE", case_name, slice));
+    reg_read(slice_reg(slice, SLICE_STATUS), status);
+    meet_code = int'(status[6:4]);
+    if (u_memory.outstanding[slice] != 0)
+      fail($sformatf("case %s slice %0d shows DONE with %0d bursts outstanding", case_name, slice,
+                     u_memory.outstanding[slice]));
+    u_memory.disarm(slice);
+    u_vertex.disarm(slice);
+  endtask
+
+  // The outcome of two events that met: the first code is required when
+  // first_wins is set, the second when second_wins is set, else either.
+  int meet_counts [3];
+
+  function automatic void meet_judge(string what, int offset, bit first_wins, int first_code, bit second_wins,
+                                     int second_code);
+    if (first_wins)
+      meet_counts[0]++;
+    else if (second_wins)
+      meet_counts[1]++;
+    else
+      meet_counts[2]++;
+    if (meet_code != first_code && meet_code != second_code)
+      fail($sformatf("%s at %0d cycles ended with code %0d, not %0d or %0d", what, offset, meet_code, first_code,
+                     second_code));
+    else if (first_wins && meet_code != first_code)
+      fail($sformatf("%s at %0d cycles ended with code %0d, %0d required", what, offset, meet_code, first_code));
+    else if (second_wins && meet_code != second_code)
+      fail($sformatf("%s at %0d cycles ended with code %0d, %0d required", what, offset, meet_code, second_code));
+  endfunction
+
+  function automatic void meet_summary(string what);
+    $display("%s: %0d trials with the first code required, %0d with the second, %0d free", what, meet_counts[0],
+             meet_counts[1], meet_counts[2]);
+    meet_counts = '{0, 0, 0};
+  endfunction
+
+  // Events that meet on one slice's status: ABORT, read-response errors,
+  // header errors and lane faults swept across each other, an ABORT that
+  // meets its START, a START as soon as BUSY falls after an ABORT, and a
+  // predicted lane fault parsed with the splitter's entry queue full
+  task automatic test_meet();
+    int offset;
+
+    power_up();
+    u_memory.configure(20, 20, 100, 100, 1'b0);
+
+    // Splitter's entry queue full behind held vtx_ready
+    load_case("queue");
+    if (case_ok) begin
+      arm_case();
+      u_vertex.set_ready(READY_HOLD, 0, 1, 1);
+      start_case();
+      wait_cycles(600);
+      u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+      finish_case(20000);
+    end
+
+    // START as soon as BUSY falls after an ABORT that met a full stream
+    // buffer, then a full buffer again under slow draining
+    load_case("workload");
+    if (case_ok) begin
+      program_slice(3);
+      arm_only(3);
+      u_vertex.arm(3, meta_count(3), 1'b1, 0);
+      expected_error[3] = ERROR_ABORT;
+      u_vertex.set_ready(READY_HOLD, 0, 1, 1);
+      start_slice(3);
+      wait_cycles(600);
+      fork
+        reg_write(slice_reg(3, SLICE_CONTROL), CONTROL_ABORT);
+        u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+      join
+      reg_poll(slice_reg(3, SLICE_STATUS), 32'h1, 32'h0, 200, "slice 3 BUSY after an ABORT");
+      start_slice(3);
+      arm_only(3);
+      u_vertex.set_ready(READY_HOLD, 0, 1, 1);
+      wait_cycles(400);
+      u_vertex.set_ready(READY_RANDOM, 10, 1, 1);
+      wait_cycles(3000);
+      u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+      finish_case(40000);
+    end
+
+    // ABORT written while the START crosses
+    load_case("odd1");
+    if (case_ok) begin
+      program_slice(0);
+      for (int delay = 0; delay <= 8; delay++) begin
+        arm_only(0);
+        u_vertex.arm(0, meta_count(0), 1'b1, 0);
+        start_slice(0);
+        wait_hclk(delay);
+        reg_write(slice_reg(0, SLICE_CONTROL), CONTROL_ABORT);
+        wait_complete(20000);
+        reg_poll(slice_reg(0, SLICE_STATUS), 32'h73, 32'h72, 100,
+                 $sformatf("slice 0 STATUS after an ABORT %0d hclk cycles after its START", delay));
+        u_memory.disarm(0);
+        u_vertex.disarm(0);
+      end
+    end
+
+    // ABORT against a header error, which waits in the slice
+    load_case("first");
+    if (case_ok) begin
+      program_slice(0);
+      for (int delay = 0; delay <= 60; delay += 2) begin
+        meet_trial(0, 0, delay, 30, 2'b00, 0);
+        offset = meet_write_end - u_memory.taken_cycle(0, 0);
+        meet_judge("ABORT against a header error", offset, offset <= ABORT_AFTER_HEADER, ERROR_ABORT,
+                   meet_closed_first, meta_error(0));
+      end
+      for (int delay = 0; delay <= 4; delay += 2) begin
+        meet_trial(0, 0, delay, 90, 2'b00, 0);
+        offset = meet_write_end - u_memory.taken_cycle(0, 0);
+        meet_judge("ABORT after a header error", offset, offset <= ABORT_AFTER_HEADER, ERROR_ABORT,
+                   meet_closed_first, meta_error(0));
+      end
+      meet_summary("ABORT against a header error");
+
+      // ABORT against a read-response error
+      program_slice(1);
+      for (int delay = 20; delay <= 50; delay++) begin
+        meet_trial(1, 0, delay, 30, 2'b10, 0);
+        offset = meet_write_end - u_memory.taken_cycle(1, 0);
+        meet_judge("ABORT against a read error", offset, offset <= -ABORT_BEFORE_READ, ERROR_ABORT,
+                   offset >= -READ_BEFORE_ABORT, ERROR_READ_RESPONSE);
+      end
+      meet_summary("ABORT against a read error");
+
+      // Read-response error in the line after a failing header, released
+      // the given number of cycles after the header's beat
+      program_slice(3);
+      for (int delay = 0; delay <= 40; delay += 2) begin
+        u_memory.beat_taken[3].delete();
+        fork
+          meet_trial(3, 0, 0, -1, 2'b11, 16);
+          begin
+            while (u_memory.taken_cycle(3, 0) < 0)
+              @(posedge clk);
+            u_memory.hold(3, 16);
+            wait_cycles(delay);
+            u_memory.hold(3, -1);
+          end
+        join
+        offset = u_memory.taken_cycle(3, 16) - u_memory.taken_cycle(3, 0);
+        meet_judge("Read error against a header error", offset, offset <= READ_AFTER_HEADER, ERROR_READ_RESPONSE,
+                   u_vertex.closed_cycle[3] >= 0 && u_vertex.closed_cycle[3] < u_memory.taken_cycle(3, 16),
+                   meta_error(3));
+      end
+      meet_summary("Read error against a header error");
+    end
+
+    // ABORT and a read-response error against a lane fault in the first
+    // meshlet, which slice 3 finds in its first chunk
+    load_case("firstl");
+    if (case_ok) begin
+      for (int slice = 2; slice < 4; slice++) begin
+        program_slice(slice);
+        for (int delay = 0; delay <= 60; delay += 3) begin
+          meet_trial(slice, 0, delay, 30, 2'b00, 0);
+          offset = meet_write_end - u_memory.taken_cycle(slice, 0);
+          meet_judge("ABORT against a lane fault", offset, offset <= 0, ERROR_ABORT, meet_closed_first,
+                     meta_error(slice));
+        end
+      end
+      meet_summary("ABORT against a lane fault");
+    end
+  endtask
+
   // rst_n alone in mid-traffic, and starts around its release
   task automatic test_reset_core();
     power_up();
@@ -1390,6 +1606,7 @@ module gdec_tb;
       "latency":    test_latency();
       "errors":     test_errors();
       "faults":     test_faults();
+      "meet":       test_meet();
       "reset_core": test_reset_core();
       "reset_ahb":  test_reset_ahb();
       "reset_min":  test_reset_min();

@@ -61,6 +61,8 @@ module gdec_tb_memory (
   int          outstanding  [4];
   int          next_beat    [4];
   burst_t      pending      [4][$];
+  int          held_from    [4];
+  int          beat_taken   [4][int];
 
   int          bursts_total     = 0;
   int          beats_total      = 0;
@@ -126,12 +128,31 @@ module gdec_tb_memory (
     stream_base[slice]  = base;
     stream_lines[slice] = lines;
     bursts_seen[slice]  = 0;
+    beat_taken[slice].delete();
     error_resp[slice]   = error_code[31:30];
     error_beat[slice]   = (error_code == 0) ? -1 : int'(error_code[27:0]);
   endtask
 
   task automatic disarm(int slice);
     armed[slice] = 1'b0;
+  endtask
+
+  // Bursts of a slice that reach the given stream word wait until the
+  // hold is lifted with -1
+  task automatic hold(int slice, int word);
+    held_from[slice] = word;
+  endtask
+
+  // Cycle in which the beat holding a stream word was taken, or -1
+  function automatic int taken_cycle(int slice, int word);
+    return beat_taken[slice].exists(word / 4) ? beat_taken[slice][word / 4] : -1;
+  endfunction
+
+  // A beat of the given stream word, counted from the stream's base, is
+  // answered with an error response
+  task automatic fail_beat(int slice, int word, logic [1:0] response);
+    error_beat[slice] = word / 4;
+    error_resp[slice] = response;
   endtask
 
   // Beats for an ID with no stream and no outstanding burst, which the
@@ -210,7 +231,9 @@ module gdec_tb_memory (
   // ------------------------------------------------------------
 
   function automatic bit burst_ready(int slice);
-    return pending[slice].size() > 0 && pending[slice][0].ready_cycle <= cycle;
+    if (pending[slice].size() == 0 || pending[slice][0].ready_cycle > cycle)
+      return 1'b0;
+    return held_from[slice] < 0 || int'((pending[slice][0].address - stream_base[slice]) >> 3) + 16 <= held_from[slice];
   endfunction
 
   function automatic int choose_id();
@@ -264,6 +287,7 @@ module gdec_tb_memory (
 
   function automatic void retire_beat();
     int slice;
+    int first;
 
     slice = int'(axi_rid);
     if (stray_beat) begin
@@ -271,6 +295,8 @@ module gdec_tb_memory (
       return;
     end
     beats_total++;
+    first = int'((pending[slice][0].address - stream_base[slice]) >> 3) + 4 * next_beat[slice];
+    beat_taken[slice][first / 4] = int'(cycle);
     next_beat[slice]++;
     current_id = slice;
     if (next_beat[slice] == 4) begin
@@ -297,6 +323,7 @@ module gdec_tb_memory (
       outstanding[s]  = 0;
       next_beat[s]    = 0;
       last_issue[s]   = -100;
+      held_from[s]    = -1;
     end
     axi_arready = 1'b0;
     axi_rvalid  = 1'b0;

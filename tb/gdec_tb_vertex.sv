@@ -49,6 +49,7 @@ module gdec_tb_vertex (
   int           min_prefix      [4];
   int           received        [4];
   bit           closed          [4];
+  int           closed_cycle    [4];
   int           first_cycle     [4];
   int           last_cycle      [4];
 
@@ -117,6 +118,7 @@ module gdec_tb_vertex (
     min_prefix[slice]      = closing ? minimum : vertices;
     received[slice]        = 0;
     closed[slice]          = 1'b0;
+    closed_cycle[slice]    = -1;
     first_cycle[slice]     = -1;
     last_cycle[slice]      = -1;
   endtask
@@ -217,7 +219,8 @@ module gdec_tb_vertex (
       else if (received[slice] < min_prefix[slice])
         fail($sformatf("closing record from slice %0d after %0d vertices, at least %0d expected", slice,
                        received[slice], min_prefix[slice]));
-      closed[slice] = 1'b1;
+      closed[slice]       = 1'b1;
+      closed_cycle[slice] = int'(cycle);
       return;
     end
 
@@ -251,6 +254,7 @@ module gdec_tb_vertex (
       min_prefix[s]      = 0;
       received[s]        = 0;
       closed[s]          = 1'b0;
+      closed_cycle[s]    = -1;
       first_cycle[s]     = -1;
       last_cycle[s]      = -1;
     end

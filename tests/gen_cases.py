@@ -550,6 +550,63 @@ def empty_lane_case(seed, lanes):
     return slices
 
 
+# A header error in the first header of every slice, one code each, so
+# nothing precedes the error and its timing follows from the header's beat.
+# Slice 3 reads a second line, which a read error can fail.
+def first_header_case(seed, lanes):
+    generator = random.Random(seed)
+    slices = []
+    for index, error in enumerate((model.ERROR_VERTEX_COUNT, model.ERROR_MESHLET_WORDS, model.ERROR_LENGTH,
+                                   model.ERROR_VERTEX_COUNT)):
+        if error == model.ERROR_VERTEX_COUNT:
+            header = model.header_word(generator.randint(65, 127), [2] * lanes)
+        elif error == model.ERROR_MESHLET_WORDS:
+            header = model.header_word(12, [model.MAX_WORDS // lanes + 1] * lanes)
+        else:
+            header = model.header_word(12, [8] * lanes)
+        case = SliceCase([header], 2 if index == 3 else 1, 3)
+        expect(case, lanes, error)
+        slices.append(case)
+    return slices
+
+
+# A lane fault in the first meshlet of every slice: one-word parts, where
+# the six start chunks of each state need two words (error 4). Slice 3
+# gives lane 0 no word at all.
+def first_lane_case(seed, lanes):
+    slices = []
+    for index in range(SLICES):
+        encoder, meshlets = faulty_stream(seed + index, lanes, meshlets=2, size=model.MAX_VERTICES)
+        meshlets[0] = model.Meshlet(model.MAX_VERTICES, [[part[0]] for part in meshlets[0].parts])
+        if index == 3:
+            meshlets[0].parts[0] = []
+        case = faulty_slice(encoder, model.lay_out(meshlets))
+        expect(case, lanes, model.ERROR_CHUNK_BEYOND, one_lane=True)
+        slices.append(case)
+    return slices
+
+
+# One-vertex meshlets of a still vertex, whose parts are mostly empty, so
+# that held back-pressure fills the splitter's entry queue. One meshlet of
+# each slice gives lane 1 a part but no vertex (error 5). Slices 0 and 3
+# parse it just as the queue fills, under the back-pressure of the queue
+# run of the bench.
+def entry_queue_case(seed, lanes):
+    slices = []
+    for index in range(SLICES):
+        encoder = model.StreamEncoder(0, lanes)
+        fault = (24, 12, 13, 20)[index]
+        for _ in range(fault + 4):
+            encoder.add_meshlet([model.Vertex(0, (0, 0, 0))])
+        meshlets = encoder.finish()
+        meshlets[fault].parts[1].append(0)
+        case = faulty_slice(encoder, model.lay_out(meshlets))
+        case.layout = 0
+        expect(case, lanes, model.ERROR_PART_UNUSED, one_lane=True)
+        slices.append(case)
+    return slices
+
+
 def empty_case(seed, lanes):
     return error_case(seed, lanes, 1, lambda _: SliceCase([0], 1, 3), model.ERROR_NONE)
 
@@ -584,6 +641,10 @@ CASES = [
     ("lane5c",   "As lane5a, slice s on lane (s + 2) mod 3"),
     ("faulth",   "Lane fault in meshlet 3 followed by a header error (1, 2 or 3) in meshlet 4, on every slice"),
     ("faulte",   "Part too long in the last meshlet, just before the end header, on every slice (error 5)"),
+    ("first",    "Header error in the first header of every slice: errors 1, 2, 3 and 1"),
+    ("firstl",   "Lane fault in the first meshlet of every slice: one-word parts (error 4)"),
+    ("queue",    "One-vertex meshlets of a still vertex, then on each slice a meshlet with a part for lane 1, which "
+                 "has no vertex (error 5)"),
     ("lanee",    "Parts of lanes without a vertex: one or three start words in meshlet 0, a word in a later "
                  "meshlet (error 4 or 5)"),
 ]
@@ -617,6 +678,9 @@ def build_cases(lanes):
         "faulth":   fault_then_header_case(2000, lanes),
         "faulte":   fault_before_end_case(2100, lanes),
         "lanee":    empty_lane_case(2200, lanes),
+        "first":    first_header_case(2300, lanes),
+        "firstl":   first_lane_case(2400, lanes),
+        "queue":    entry_queue_case(2500, lanes),
     }
 
 
