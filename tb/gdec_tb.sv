@@ -41,6 +41,7 @@ module gdec_tb;
   localparam int READ_AFTER_HEADER  = 18;
   localparam int ABORT_BEFORE_READ  = 8;
   localparam int READ_BEFORE_ABORT  = 1;
+  localparam int READ_AFTER_LANE    = 8;
 
   // ------------------------------------------------------------
   // Settings
@@ -1271,6 +1272,25 @@ module gdec_tb;
         end
       end
       meet_summary("ABORT against a lane fault");
+
+      for (int delay = 0; delay <= 30; delay += 2) begin
+        u_memory.beat_taken[3].delete();
+        fork
+          meet_trial(3, 0, 0, -1, 2'b10, 16);
+          begin
+            while (u_memory.taken_cycle(3, 0) < 0)
+              @(posedge clk);
+            u_memory.hold(3, 16);
+            wait_cycles(delay);
+            u_memory.hold(3, -1);
+          end
+        join
+        offset = u_memory.taken_cycle(3, 16) - u_memory.taken_cycle(3, 0);
+        meet_judge("Read error against a lane fault", offset, offset <= READ_AFTER_LANE, ERROR_READ_RESPONSE,
+                   u_vertex.closed_cycle[3] >= 0 && u_vertex.closed_cycle[3] < u_memory.taken_cycle(3, 16),
+                   meta_error(3));
+      end
+      meet_summary("Read error against a lane fault");
     end
   endtask
 
