@@ -455,6 +455,59 @@ def decode_stream(stream, lines, layout, lanes, available=None, trace=None):
 
 
 # ============================================================
+# Events that end a stream
+# ============================================================
+
+# Windows of the Interface's ranking table, in core cycles at the block's
+# ports. An ABORT counts from the hclk edge that ends its write, a beat
+# from the cycle in which it is taken, and the failing header is the header
+# whose check fails or the header of the meshlet of the lane fault.
+ABORT_AFTER_HEADER = 14
+ABORT_AFTER_LANE   = 0
+READ_AFTER_HEADER  = 18
+READ_AFTER_LANE    = 8
+ABORT_BEFORE_READ  = 8
+READ_BEFORE_ABORT  = 1
+
+HEADER_ERRORS = (ERROR_VERTEX_COUNT, ERROR_MESHLET_WORDS, ERROR_LENGTH)
+LANE_ERRORS   = (ERROR_CHUNK_BEYOND, ERROR_PART_UNUSED)
+
+
+def ranked_codes(own, header_beat=None, closing=None, abort_end=None, error_beat=None):
+    """Codes that a stream may end with, as a set.
+
+    own is the code that the stream reaches alone (decode_stream), header_beat
+    the cycle of the failing header's beat and closing the cycle of the
+    closing record, both for an own error. abort_end and error_beat place an
+    ABORT and a read-response error, or are None.
+    """
+    if abort_end is not None and error_beat is not None:
+        if abort_end <= error_beat - ABORT_BEFORE_READ:
+            error_beat = None
+        elif abort_end >= error_beat - READ_BEFORE_ABORT:
+            abort_end = None
+        else:
+            return (ranked_codes(own, header_beat, closing, abort_end=abort_end) |
+                    ranked_codes(own, header_beat, closing, error_beat=error_beat))
+
+    if abort_end is None and error_beat is None:
+        return {own}
+    code, time = (ERROR_ABORT, abort_end) if error_beat is None else (ERROR_READ_RESPONSE, error_beat)
+    if own == ERROR_NONE:
+        return {own, code}
+
+    if own in HEADER_ERRORS:
+        window = ABORT_AFTER_HEADER if code == ERROR_ABORT else READ_AFTER_HEADER
+    else:
+        window = ABORT_AFTER_LANE if code == ERROR_ABORT else READ_AFTER_LANE
+    if time <= header_beat + window:
+        return {code}
+    if time > closing:
+        return {own}
+    return {own, code}
+
+
+# ============================================================
 # Encoder
 # ============================================================
 
@@ -966,6 +1019,43 @@ def test_contexts(checks, generator, lanes):
                          f"missing {sorted(wanted - decoder.visited)}")
 
 
+def test_ranking(checks):
+    header, closing = 1000, 1040
+    for own in HEADER_ERRORS + LANE_ERRORS:
+        header_like = own in HEADER_ERRORS
+        abort_window = ABORT_AFTER_HEADER if header_like else ABORT_AFTER_LANE
+        read_window = READ_AFTER_HEADER if header_like else READ_AFTER_LANE
+        tag = f"ranking code {own}"
+        checks.check(tag + " alone", ranked_codes(own, header, closing) == {own})
+        checks.check(tag + " early ABORT", ranked_codes(own, header, closing, abort_end=header - 50) == {ERROR_ABORT})
+        checks.check(tag + " ABORT at the window", ranked_codes(own, header, closing,
+                                                                abort_end=header + abort_window) == {ERROR_ABORT})
+        checks.check(tag + " ABORT in the free span",
+                     ranked_codes(own, header, closing, abort_end=header + abort_window + 1) == {own, ERROR_ABORT})
+        checks.check(tag + " ABORT after the closing record", ranked_codes(own, header, closing,
+                                                                           abort_end=closing + 1) == {own})
+        checks.check(tag + " read error at the window", ranked_codes(own, header, closing,
+                                                                     error_beat=header + read_window) ==
+                     {ERROR_READ_RESPONSE})
+        checks.check(tag + " read error after the closing record", ranked_codes(own, header, closing,
+                                                                                error_beat=closing + 1) == {own})
+
+    # ABORT and read error ranked between themselves first
+    beat = 900
+    checks.check("ranking ABORT first", ranked_codes(ERROR_LENGTH, header, closing, abort_end=beat - ABORT_BEFORE_READ,
+                                                     error_beat=beat) == {ERROR_ABORT})
+    checks.check("ranking read error first", ranked_codes(ERROR_LENGTH, header, closing,
+                                                          abort_end=beat - READ_BEFORE_ABORT, error_beat=beat) ==
+                 {ERROR_READ_RESPONSE})
+    checks.check("ranking ABORT and read error free", ranked_codes(ERROR_LENGTH, header, closing,
+                                                                   abort_end=beat - 4, error_beat=beat) ==
+                 {ERROR_ABORT, ERROR_READ_RESPONSE})
+    checks.check("ranking normal end", ranked_codes(ERROR_NONE, abort_end=0) == {ERROR_NONE, ERROR_ABORT} and
+                 ranked_codes(ERROR_NONE, error_beat=0) == {ERROR_NONE, ERROR_READ_RESPONSE})
+    checks.check("ranking windows", ABORT_BEFORE_READ > READ_BEFORE_ABORT and ABORT_AFTER_HEADER < READ_AFTER_HEADER
+                 and ABORT_AFTER_LANE < READ_AFTER_LANE)
+
+
 def self_test(seed):
     generator = random.Random(seed)
     checks = Checks()
@@ -977,6 +1067,7 @@ def self_test(seed):
         test_errors(checks, generator, lanes)
         test_contexts(checks, generator, lanes)
     test_garbage(checks, generator)
+    test_ranking(checks)
     print(f"{checks.passed} passed, {checks.failed} failed")
     return checks.failed == 0
 

@@ -36,12 +36,6 @@ module gdec_tb;
   localparam int ERROR_READ_RESPONSE = 6;
   localparam int ERROR_ABORT    = 7;
 
-  // Windows of the Interface's ranking table, in core cycles
-  localparam int ABORT_AFTER_HEADER = 14;
-  localparam int READ_AFTER_HEADER  = 18;
-  localparam int ABORT_BEFORE_READ  = 8;
-  localparam int READ_BEFORE_ABORT  = 1;
-  localparam int READ_AFTER_LANE    = 8;
 
   // ------------------------------------------------------------
   // Settings
@@ -1147,7 +1141,28 @@ module gdec_tb;
   // meets its START, a START as soon as BUSY falls after an ABORT, and a
   // predicted lane fault parsed with the splitter's entry queue full
   task automatic test_meet();
-    int offset;
+    int         offset;
+    logic [7:0] windows [0:5];
+    int         abort_after_header;
+    int         abort_after_lane;
+    int         read_after_header;
+    int         read_after_lane;
+    int         abort_before_read;
+    int         read_before_abort;
+
+    // Windows of the ranking table, written by the case generator
+    windows = '{default: 8'hFF};
+    $readmemh({CASE_ROOT, "/windows.hex"}, windows);
+    if (windows[5] === 8'hFF) begin
+      fail("tests/cases/windows.hex is missing or short");
+      return;
+    end
+    abort_after_header = int'(windows[0]);
+    abort_after_lane   = int'(windows[1]);
+    read_after_header  = int'(windows[2]);
+    read_after_lane    = int'(windows[3]);
+    abort_before_read  = int'(windows[4]);
+    read_before_abort  = int'(windows[5]);
 
     power_up();
     u_memory.configure(20, 20, 100, 100, 1'b0);
@@ -1214,13 +1229,13 @@ module gdec_tb;
       for (int delay = 0; delay <= 60; delay += 2) begin
         meet_trial(0, 0, delay, 30, 2'b00, 0);
         offset = meet_write_end - u_memory.taken_cycle(0, 0);
-        meet_judge("ABORT against a header error", offset, offset <= ABORT_AFTER_HEADER, ERROR_ABORT,
+        meet_judge("ABORT against a header error", offset, offset <= abort_after_header, ERROR_ABORT,
                    meet_closed_first, meta_error(0));
       end
       for (int delay = 0; delay <= 4; delay += 2) begin
         meet_trial(0, 0, delay, 90, 2'b00, 0);
         offset = meet_write_end - u_memory.taken_cycle(0, 0);
-        meet_judge("ABORT after a header error", offset, offset <= ABORT_AFTER_HEADER, ERROR_ABORT,
+        meet_judge("ABORT after a header error", offset, offset <= abort_after_header, ERROR_ABORT,
                    meet_closed_first, meta_error(0));
       end
       meet_summary("ABORT against a header error");
@@ -1230,8 +1245,8 @@ module gdec_tb;
       for (int delay = 20; delay <= 50; delay++) begin
         meet_trial(1, 0, delay, 30, 2'b10, 0);
         offset = meet_write_end - u_memory.taken_cycle(1, 0);
-        meet_judge("ABORT against a read error", offset, offset <= -ABORT_BEFORE_READ, ERROR_ABORT,
-                   offset >= -READ_BEFORE_ABORT, ERROR_READ_RESPONSE);
+        meet_judge("ABORT against a read error", offset, offset <= -abort_before_read, ERROR_ABORT,
+                   offset >= -read_before_abort, ERROR_READ_RESPONSE);
       end
       meet_summary("ABORT against a read error");
 
@@ -1251,7 +1266,7 @@ module gdec_tb;
           end
         join
         offset = u_memory.taken_cycle(3, 16) - u_memory.taken_cycle(3, 0);
-        meet_judge("Read error against a header error", offset, offset <= READ_AFTER_HEADER, ERROR_READ_RESPONSE,
+        meet_judge("Read error against a header error", offset, offset <= read_after_header, ERROR_READ_RESPONSE,
                    u_vertex.closed_cycle[3] >= 0 && u_vertex.closed_cycle[3] < u_memory.taken_cycle(3, 16),
                    meta_error(3));
       end
@@ -1267,7 +1282,7 @@ module gdec_tb;
         for (int delay = 0; delay <= 60; delay += 3) begin
           meet_trial(slice, 0, delay, 30, 2'b00, 0);
           offset = meet_write_end - u_memory.taken_cycle(slice, 0);
-          meet_judge("ABORT against a lane fault", offset, offset <= 0, ERROR_ABORT, meet_closed_first,
+          meet_judge("ABORT against a lane fault", offset, offset <= abort_after_lane, ERROR_ABORT, meet_closed_first,
                      meta_error(slice));
         end
       end
@@ -1286,7 +1301,7 @@ module gdec_tb;
           end
         join
         offset = u_memory.taken_cycle(3, 16) - u_memory.taken_cycle(3, 0);
-        meet_judge("Read error against a lane fault", offset, offset <= READ_AFTER_LANE, ERROR_READ_RESPONSE,
+        meet_judge("Read error against a lane fault", offset, offset <= read_after_lane, ERROR_READ_RESPONSE,
                    u_vertex.closed_cycle[3] >= 0 && u_vertex.closed_cycle[3] < u_memory.taken_cycle(3, 16),
                    meta_error(3));
       end
