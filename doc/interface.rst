@@ -322,6 +322,62 @@ below, with the outcome or the statement that the order is free.
 +--------------------------------------+----------------------------------------------------------+
 
 
+A stream ends at the first of five events to take effect: its end header, a
+header error, a lane fault, a read-response error or an ABORT. The table below
+gives the outcome where two of them meet on one slice. Times are core cycles
+at the block's ports. A beat counts from the cycle in which it is taken on the
+R channel, an ABORT from the ``hclk`` edge that ends its write, and the closing
+record from the cycle in which it is taken at the vertex port. The failing
+header is the header whose check fails, or the header of the meshlet in which
+a lane fails. The windows hold for an ABORT written 8 or more ``hclk`` cycles
+after its slice's START, because an earlier one waits while the START crosses.
+
++--------------------------------------+----------------------------------------------------------+
+| Events                               | Outcome                                                  |
++======================================+==========================================================+
+| ABORT and a header error             | Code 7 when the ABORT ends no later than 14 cycles after |
+|                                      | the failing header's beat, and the header's code when it |
+|                                      | ends after the closing record. Free in between. The      |
+|                                      | slice holds a header error for 15 cycles before it ends  |
+|                                      | the stream, so that a lane fault in an earlier meshlet,  |
+|                                      | which the format ranks first, is seen.                   |
++--------------------------------------+----------------------------------------------------------+
+| ABORT and a lane fault               | Code 7 when the ABORT ends no later than the failing     |
+|                                      | header's beat, and the lane's code when it ends after    |
+|                                      | the closing record. Free in between.                     |
++--------------------------------------+----------------------------------------------------------+
+| ABORT and a read-response error      | Code 7 when the ABORT ends 8 or more cycles before the   |
+|                                      | error beat, and code 6 when it ends 1 cycle before it or |
+|                                      | later. Free in between. The event that comes second is   |
+|                                      | ignored.                                                 |
++--------------------------------------+----------------------------------------------------------+
+| A read-response error and a header   | Code 6 when the error beat comes no later than 18 cycles |
+| error                                | after the failing header's beat, which holds for every   |
+|                                      | error beat ahead of the header, and the header's code    |
+|                                      | when it comes after the closing record. Free in between. |
++--------------------------------------+----------------------------------------------------------+
+| A read-response error and a lane     | Code 6 when the error beat comes no later than 8 cycles  |
+| fault                                | after the failing header's beat, and the lane's code     |
+|                                      | when it comes after the closing record. Free in between. |
++--------------------------------------+----------------------------------------------------------+
+| A header error and a lane fault      | The code of the earlier meshlet. A lane never receives a |
+|                                      | meshlet whose header fails, so in one meshlet the        |
+|                                      | header's code.                                           |
++--------------------------------------+----------------------------------------------------------+
+| Lane faults of two lanes             | The code of the earlier meshlet, and in one meshlet      |
+|                                      | either code.                                             |
++--------------------------------------+----------------------------------------------------------+
+| A lane fault and the end header      | The lane's code, with a closing record.                  |
++--------------------------------------+----------------------------------------------------------+
+| ABORT and its own START              | The ABORT waits while the START crosses. The stream then |
+|                                      | ends with code 7 and a closing record, unless it has     |
+|                                      | ended first.                                             |
++--------------------------------------+----------------------------------------------------------+
+| START as soon as BUSY reads 0 after  | The new stream starts with the whole stream buffer. No   |
+| an ABORT or an error                 | word, credit or beat of the ended stream reaches it.     |
++--------------------------------------+----------------------------------------------------------+
+
+
 5 Resets
 ========
 
