@@ -183,6 +183,45 @@ bench-random:
 	exit $$failed
 
 # ------------------------------------------------------------
+# A mutant against the design, at the ports
+# ------------------------------------------------------------
+
+# MUTANT names a patch in tb/mutants, which is applied to a copy of rtl/
+# and models/ in build/compare. Each run of the design description, with
+# COMPARE_ARGS added, is simulated on both with the bench's port trace,
+# and the target fails unless both pass and every output matches at every
+# edge. The patches stand for survivors of the sign-off command's draw.
+MUTANT       ?=
+COMPARE_ARGS ?=
+COMPARE      := $(BUILD)/compare/$(basename $(notdir $(MUTANT)))
+
+.PHONY: mutant-compare
+mutant-compare:
+	@test -f "$(MUTANT)" || { echo "give MUTANT=tb/mutants/NAME.patch"; exit 1; }
+	rm -rf $(COMPARE)
+	mkdir -p $(COMPARE)/copy
+	cp -r rtl models $(COMPARE)/copy/
+	patch -s -d $(COMPARE)/copy -p1 < $(MUTANT)
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+	  > $(COMPARE)/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  name=$(COMPARE)/$$(echo "$$run $(COMPARE_ARGS)" | tr -c 'A-Za-z0-9=,\n' '_'); \
+	  $(call SIMULATE,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),$$run $(COMPARE_ARGS) +trace +period_ns=0.8333) \
+	    > $$name.design.log 2>&1 || true; \
+	  $(call SIMULATE,$(addprefix $(COMPARE)/copy/,$(TOP_RTL) $(MODELS)) $(BENCH_FILES),$(BENCH_TOP),$$run $(COMPARE_ARGS) +trace +period_ns=0.8333) \
+	    > $$name.mutant.log 2>&1 || true; \
+	  grep '^TRACE' $$name.design.log > $$name.design.trace || true; \
+	  grep '^TRACE' $$name.mutant.log > $$name.mutant.trace || true; \
+	  changes=$$(wc -l < $$name.design.trace); \
+	  if [ "$$(tail -1 $$name.design.log)" != "BENCH PASS" ]; then echo "FAIL  $$run: the design fails"; failed=1; \
+	  elif [ "$$(tail -1 $$name.mutant.log)" != "BENCH PASS" ]; then echo "CAUGHT  $$run: the mutant fails"; failed=1; \
+	  elif cmp -s $$name.design.trace $$name.mutant.trace; then echo "same  $$run $(COMPARE_ARGS): $$changes output changes alike"; \
+	  else echo "DIFFERS  $$run $(COMPARE_ARGS): first at $$(diff $$name.design.trace $$name.mutant.trace | grep -m1 '^<' | cut -c1-60)"; failed=1; fi; \
+	done < $(COMPARE)/runs.txt; \
+	exit $$failed
+
+# ------------------------------------------------------------
 # Test command: design descriptions, bench and mutants, at both levels,
 # and the reset run from random start states
 # ------------------------------------------------------------

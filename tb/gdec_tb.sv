@@ -1400,6 +1400,34 @@ module gdec_tb;
     finish_run();
   end
 
+  // ------------------------------------------------------------
+  // Port trace
+  // ------------------------------------------------------------
+
+  // With +trace every change of an output is printed with its edge, so
+  // two builds of the design can be compared at their ports alone.
+  bit           trace_on = $test$plusargs("trace");
+  logic [348:0] core_outputs;
+  logic [348:0] core_outputs_q = '0;
+  logic [33:0]  fabric_outputs;
+  logic [33:0]  fabric_outputs_q = '0;
+
+  assign core_outputs   = {axi_arvalid, axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_rready,
+                           vtx_valid, vtx_data, vtx_keep, vtx_slice, vtx_last, vtx_abort};
+  assign fabric_outputs = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+
+  always @(posedge clk)
+    if (trace_on && core_outputs !== core_outputs_q) begin
+      $display("TRACE clk %0d %h", cycle, core_outputs);
+      core_outputs_q <= core_outputs;
+    end
+
+  always @(posedge hclk)
+    if (trace_on && fabric_outputs !== fabric_outputs_q) begin
+      $display("TRACE hclk %0t %h", $realtime, fabric_outputs);
+      fabric_outputs_q <= fabric_outputs;
+    end
+
   always @(posedge clk)
     if (int'(cycle) > WATCHDOG) begin
       fail($sformatf("watchdog after %0d cycles", WATCHDOG));
