@@ -524,6 +524,19 @@ cycle and the block 128 bits of AXI data a cycle, half the read channel. A
 slice that runs alone is bound by its lanes, up to one vertex a cycle at
 K = 4.
 
+Short meshlets bring two more limits. The splitter parses at most one header
+in five cycles, and reconstruction spends one cycle between meshlets, so it
+takes V + 1 cycles for a meshlet of V vertices. A lane spends no slot on a
+meshlet after the first in which it has no vertex, so each lane decodes only
+its own symbols. A stream of short meshlets therefore runs at the rate of the
+slowest of its busiest lane, the header parse and reconstruction. At K = 4,
+meshlets of 5 and 1 vertices in turn give lane 0 three of the six vertices of
+each pair and lane 1 two, so lane 0 takes 12 cycles a pair, which is 2,000
+symbols per thousand cycles for a slice, while the header parse needs only 10
+cycles a pair. The bench holds two slices that decode such a stream to 99% of
+that rate, 3,960 symbols per thousand cycles, and measures 4,003 (run
+``test=layouts``, case ``sparse``).
+
 8.2 L2 latency cover
 --------------------
 

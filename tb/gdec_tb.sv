@@ -499,6 +499,7 @@ module gdec_tb;
 
   int          rready_mark_register;
   int          rready_mark_bench;
+  int          rate_floor = 0;
 
   task automatic case_step(int kind, int number, string text);
     step_kind    = kind;
@@ -742,6 +743,9 @@ module gdec_tb;
     end
 
     $display("FIGURE %s %0d", figure, (symbols * 1000 + longint'(span) / 2) / longint'(span));
+    if (rate_floor > 0 && symbols * 1000 < longint'(rate_floor) * longint'(span))
+      fail($sformatf("case %s gives %0d symbols per thousand cycles, at least %0d expected", case_name,
+                     (symbols * 1000) / longint'(span), rate_floor));
     $display("%s: window %0d to %0d, %0d vertices, %0d stall cycles, %0d cycles with axi_rready low",
              figure, from_cycle, to_cycle, vertices, u_vertex.stall_cycles,
              u_memory.rready_low_between(from_cycle, to_cycle));
@@ -845,8 +849,10 @@ module gdec_tb;
     case_step(STEP_CLEAR, 0, "");
   endtask
 
-  task automatic report_rate(string figure, int minimum_span);
+  task automatic report_rate(string figure, int minimum_span, int floor = 0);
+    rate_floor = floor;
     case_step(STEP_RATE, minimum_span, figure);
+    rate_floor = 0;
   endtask
 
   task automatic run_case(string name, int timeout);
@@ -918,6 +924,11 @@ module gdec_tb;
     report_rate("k6_symbols_per_kcycle", 300);
     run_case("k6n", 40000);
     run_case("contexts", 40000);
+
+    // Lane 0 decodes ceil(5 / LANES) + 1 of the six vertices in each pair of
+    // meshlets and sets the pace of the two slices. The floor is 99% of it.
+    run_case("sparse", 40000);
+    report_rate("sparse_symbols_per_kcycle", 300, 2 * 6000 * 99 / (100 * ((5 + lane_count - 1) / lane_count + 1)));
   endtask
 
   // Odd vertex counts, so single halves and mixed pairs appear

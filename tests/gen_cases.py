@@ -303,6 +303,26 @@ def odd_case(seed, layouts, lanes):
     return slices
 
 
+# Meshlets of 5 and 1 vertices in turn at K = 4 on slices 0 and 1. Lane 0
+# has one vertex more than lane 1 in each pair and sets the pace, as long as
+# the meshlet of 1, where lanes 1 and up have no vertex, costs them no slot.
+def sparse_case(seed, lanes, pairs=100):
+    slices = []
+    for index in range(SLICES):
+        if index >= 2:
+            slices.append(SliceCase())
+            continue
+        generator = random.Random(seed + index)
+        sizes = [5, 1] * pairs
+        sources = [surface_patch(generator, size, FINE_SPACING) for size in sizes]
+        encoder = encode(0, lanes, sources)
+        assert encoder.counts == sizes
+        case = valid_slice(encoder, 0)
+        expect(case, lanes)
+        slices.append(case)
+    return slices
+
+
 def contexts_case(seed, lanes):
     slices = []
     for index, layout in enumerate((0, 1, 2, 3)):
@@ -565,6 +585,8 @@ CASES = [
     ("k6n",      "K = 6 with the normal, ignored header bits set at random"),
     ("odd1",     "Odd vertex counts (1, 3, 5, 7, 63) on slice 0 alone"),
     ("odd4",     "Odd vertex counts on every slice, mixed layouts, staggered starts"),
+    ("sparse",   "Meshlets of 5 and 1 vertices in turn at K = 4 on slices 0 and 1, so that lanes 1 and up have "
+                 "meshlets without a vertex"),
     ("contexts", "Every bucket of every channel on every lane, at K = 4, 6 (both layouts) and 8"),
     ("err1",     "Vertex count over 64 in meshlet 3 (error 1)"),
     ("err2",     "Meshlet 3 over 64 words (error 2)"),
@@ -597,6 +619,7 @@ def build_cases(lanes):
         "k6n":      plain_case(400, (2, 2, 2, 2), lanes, 300, junk=True),
         "odd1":     odd_case(500, (3, None, None, None), lanes),
         "odd4":     odd_case(600, (3, 1, 2, 0), lanes),
+        "sparse":   sparse_case(2300, lanes),
         "contexts": contexts_case(700, lanes),
         "err1":     error_case(800, lanes, 0, build_vertex_count(lanes), model.ERROR_VERTEX_COUNT),
         "err2":     error_case(900, lanes, 1, build_meshlet_words(lanes), model.ERROR_MESHLET_WORDS),
