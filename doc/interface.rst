@@ -267,6 +267,25 @@ The spine and a slice keep the rules below.
 - A slice ended by ``cfg_abort`` reports code 7. The spine reports code 6 in
   its place when the abort came from a read response.
 
+3.5 Latency
+-----------
+
+A stream's first vertex leaves the vertex port no earlier than 61 + K
+``clk`` cycles after the R handshake of the beat that carries the stream's
+first word, where K is the stream's number of symbols a vertex (``LANES`` =
+3). That is the latency of the pipeline when no stage waits, so the bound
+holds for every input. Waits for later words, gaps between the L2's beats,
+other slices' vertices at the merge and back-pressure only add to it.
+
+The bound is reached when the four beats of the first line are taken in four
+consecutive cycles, ``vtx_ready`` is high, the merge has room and the first
+vertex needs no word beyond the first line. In the runs
+``test=layouts`` and ``test=errors`` every stream whose first line came in
+consecutive beats sent its first vertex exactly 61 + K cycles after that beat
+(65, 67 and 69 cycles at K = 4, 6 and 8), except two K = 4 streams that
+started while the three other slices were sending (66 cycles). Every run of
+the bench checks the bound for every stream.
+
 
 4 Requests that meet
 ====================

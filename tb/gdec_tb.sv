@@ -50,6 +50,7 @@ module gdec_tb;
   localparam int    AHB_RESET_MIN  = 4;
   localparam int    WORKLOAD_SPAN  = 4000;
   localparam int    LANE_RATE_GOAL = 3960;
+  localparam int    FIRST_LATENCY  = 61;
   localparam int    IDLE_LIMIT     = 4000;
   localparam int    WATCHDOG       = 400000;
   localparam string CASE_ROOT      = "tests/cases";
@@ -643,6 +644,7 @@ module gdec_tb;
 
   task automatic check_status(int slice);
     logic [31:0] status;
+    int          latency;
 
     reg_poll(slice_reg(slice, SLICE_VERTICES), 32'h0000_FFFF, 32'(u_vertex.received[slice] & 16'hFFFF), 60,
              $sformatf("case %s slice %0d STREAM_VERTICES", case_name, slice));
@@ -658,6 +660,14 @@ module gdec_tb;
     if (u_memory.outstanding[slice] != 0)
       fail($sformatf("case %s slice %0d shows DONE with %0d bursts outstanding", case_name, slice,
                      u_memory.outstanding[slice]));
+
+    // The first vertex takes the pipeline's whole latency after the beat
+    // that holds the stream's first word
+    latency = u_vertex.first_cycle[slice] - u_memory.first_beat[slice];
+    if (u_vertex.first_cycle[slice] >= 0 && u_memory.first_beat[slice] >= 0 &&
+        latency < FIRST_LATENCY + symbols_per_vertex(desc_layout(slice)))
+      fail($sformatf("case %s slice %0d sent its first vertex %0d cycles after its first beat, at least %0d expected",
+                     case_name, slice, latency, FIRST_LATENCY + symbols_per_vertex(desc_layout(slice))));
 
     // No burst may follow the end of the stream
     u_memory.disarm(slice);

@@ -60,6 +60,7 @@ module gdec_tb_memory (
   int          last_issue   [4];
   int          outstanding  [4];
   int          next_beat    [4];
+  int          first_beat   [4];
   burst_t      pending      [4][$];
 
   int          bursts_total     = 0;
@@ -126,6 +127,7 @@ module gdec_tb_memory (
     stream_base[slice]  = base;
     stream_lines[slice] = lines;
     bursts_seen[slice]  = 0;
+    first_beat[slice]   = -1;
     error_resp[slice]   = error_code[31:30];
     error_beat[slice]   = (error_code == 0) ? -1 : int'(error_code[27:0]);
   endtask
@@ -271,6 +273,8 @@ module gdec_tb_memory (
       return;
     end
     beats_total++;
+    if (first_beat[slice] < 0 && next_beat[slice] == 0 && pending[slice][0].address == stream_base[slice])
+      first_beat[slice] = int'(cycle);
     next_beat[slice]++;
     current_id = slice;
     if (next_beat[slice] == 4) begin
@@ -296,6 +300,7 @@ module gdec_tb_memory (
       bursts_seen[s]  = 0;
       outstanding[s]  = 0;
       next_beat[s]    = 0;
+      first_beat[s]   = -1;
       last_issue[s]   = -100;
     end
     axi_arready = 1'b0;
