@@ -206,18 +206,18 @@ mutant-compare:
 	  > $(COMPARE)/runs.txt
 	failed=0; \
 	while read -r run; do \
-	  name=$(COMPARE)/$$(echo "$$run $(COMPARE_ARGS)" | tr -c 'A-Za-z0-9=,\n' '_'); \
-	  $(call SIMULATE,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),$$run $(COMPARE_ARGS) +trace +period_ns=0.8333) \
+	  name=$(COMPARE)/$$(echo "$(COMPARE_ARGS) $$run" | tr -c 'A-Za-z0-9=,\n' '_'); \
+	  $(call SIMULATE,$(TOP_RTL) $(MODELS) $(BENCH_FILES),$(BENCH_TOP),$(COMPARE_ARGS) $$run +trace +period_ns=0.8333) \
 	    > $$name.design.log 2>&1 || true; \
-	  $(call SIMULATE,$(addprefix $(COMPARE)/copy/,$(TOP_RTL) $(MODELS)) $(BENCH_FILES),$(BENCH_TOP),$$run $(COMPARE_ARGS) +trace +period_ns=0.8333) \
+	  $(call SIMULATE,$(addprefix $(COMPARE)/copy/,$(TOP_RTL) $(MODELS)) $(BENCH_FILES),$(BENCH_TOP),$(COMPARE_ARGS) $$run +trace +period_ns=0.8333) \
 	    > $$name.mutant.log 2>&1 || true; \
 	  grep '^TRACE' $$name.design.log > $$name.design.trace || true; \
 	  grep '^TRACE' $$name.mutant.log > $$name.mutant.trace || true; \
 	  changes=$$(wc -l < $$name.design.trace); \
-	  if [ "$$(tail -1 $$name.design.log)" != "BENCH PASS" ]; then echo "FAIL  $$run: the design fails"; failed=1; \
-	  elif [ "$$(tail -1 $$name.mutant.log)" != "BENCH PASS" ]; then echo "CAUGHT  $$run: the mutant fails"; failed=1; \
-	  elif cmp -s $$name.design.trace $$name.mutant.trace; then echo "same  $$run $(COMPARE_ARGS): $$changes output changes alike"; \
-	  else echo "DIFFERS  $$run $(COMPARE_ARGS): first at $$(diff $$name.design.trace $$name.mutant.trace | grep -m1 '^<' | cut -c1-60)"; failed=1; fi; \
+	  if [ "$$(tail -1 $$name.design.log)" != "BENCH PASS" ]; then echo "FAIL  $(COMPARE_ARGS) $$run: the design fails"; failed=1; \
+	  elif [ "$$(tail -1 $$name.mutant.log)" != "BENCH PASS" ]; then echo "CAUGHT  $(COMPARE_ARGS) $$run: the mutant fails"; failed=1; \
+	  elif cmp -s $$name.design.trace $$name.mutant.trace; then echo "same  $(COMPARE_ARGS) $$run: $$changes output changes alike"; \
+	  else echo "DIFFERS  $(COMPARE_ARGS) $$run: first at $$(diff $$name.design.trace $$name.mutant.trace | grep -m1 '^<' | cut -c1-60)"; failed=1; fi; \
 	done < $(COMPARE)/runs.txt; \
 	exit $$failed
 
