@@ -66,6 +66,7 @@ module gdec_tb;
   string       test_name;
   int          seed;
   real         period_ns = period_from_plusarg();
+  real         hclk_period_ns = HCLK_PERIOD_NS;
   logic [31:0] random_state;
   int          errors = 0;
   int          lane_count = 0;
@@ -139,7 +140,7 @@ module gdec_tb;
     forever begin
       #(next_edge - $realtime);
       hclk = ~hclk;
-      next_edge = next_edge + HCLK_PERIOD_NS / 2.0;
+      next_edge = next_edge + hclk_period_ns / 2.0;
     end
   end
 
@@ -955,6 +956,13 @@ module gdec_tb;
     run_case("odd4", 20000);
     if (u_vertex.half_beats == 0)
       fail("no beat with a single vertex was seen");
+
+    // The register file at a slower hclk, exactly four core periods, so the
+    // two clocks keep one phase and the snapshot handshake meets it each time
+    hclk_period_ns = 4.0 * period_ns;
+    u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+    run_case("odd1", 20000);
+    hclk_period_ns = HCLK_PERIOD_NS;
   endtask
 
   // Long and random vertex back-pressure, slow and interleaved L2 data
