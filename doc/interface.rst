@@ -26,9 +26,9 @@ hclk       in   1      AHB clock, asynchronous to clk
 hresetn    in   1      AHB reset, active low, released on a rising edge of hclk
 =========  ===  =====  ==================================================================
 
-``hclk`` may run at any frequency up to 400 MHz and needs no frequency or
-phase relation to ``clk``, which runs at up to 1.2 GHz. Commands and status
-cross between the two only through handshakes.
+With ``clk`` at 1.2 GHz, ``hclk`` may run at any frequency up to 400 MHz and
+needs no frequency or phase relation to ``clk``. Commands and status cross
+between the two only through handshakes.
 
 1.2 AXI4 read master
 --------------------
