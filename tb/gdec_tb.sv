@@ -667,7 +667,7 @@ module gdec_tb;
     latency = u_vertex.first_cycle[slice] - u_memory.first_beat[slice];
     if (u_vertex.first_cycle[slice] >= 0 && u_memory.first_beat[slice] >= 0 &&
         latency < FIRST_LATENCY + symbols_per_vertex(desc_layout(slice)))
-      fail($sformatf("case %s slice %0d sent its first vertex %0d cycles after its first beat, at least %0d expected",
+      fail($sformatf("case %s slice %0d sent its first vertex %0d cycles after its first beat, at least %0d",
                      case_name, slice, latency, FIRST_LATENCY + symbols_per_vertex(desc_layout(slice))));
 
     // No burst may follow the end of the stream
