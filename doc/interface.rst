@@ -277,14 +277,15 @@ The spine and a slice keep the rules below.
 A stream's first vertex leaves the vertex port no earlier than 61 + K
 ``clk`` cycles after the R handshake of the beat that carries the stream's
 first word, where K is the stream's number of symbols a vertex (``LANES`` =
-3). That is the latency of the pipeline when no stage waits, so the bound
-holds for every input. Waits for later words, gaps between the L2's beats,
-other slices' vertices at the merge and back-pressure only add to it.
+3). That is the pipeline's latency when the first line arrives as fast as the
+port takes it, so every input meets the bound. Waits for later words, gaps
+between the L2's beats, other slices' vertices at the merge and back-pressure
+only add to it.
 
 The bound is reached when the four beats of the first line are taken in four
 consecutive cycles, ``vtx_ready`` is high, the merge has room and the first
-vertex needs no word beyond the first line. In the runs
-``test=layouts`` and ``test=errors`` every stream whose first line came in
+vertex needs no word beyond the first line. In the runs ``test=layouts`` and
+``test=errors`` every stream whose first line came in
 consecutive beats sent its first vertex exactly 61 + K cycles after that beat
 (65, 67 and 69 cycles at K = 4, 6 and 8), except two K = 4 streams that
 started while the three other slices were sending (66 cycles). Every run of
