@@ -285,11 +285,11 @@ only add to it.
 The bound is reached when the four beats of the first line are taken in four
 consecutive cycles, ``vtx_ready`` is high, the merge has room and the first
 vertex needs no word beyond the first line. In the runs ``test=layouts`` and
-``test=errors`` every stream whose first line came in
-consecutive beats sent its first vertex exactly 61 + K cycles after that beat
-(65, 67 and 69 cycles at K = 4, 6 and 8), except two K = 4 streams that
-started while the three other slices were sending (66 cycles). Every run of
-the bench checks the bound for every stream.
+``test=errors`` every stream whose first line came in consecutive beats sent
+its first vertex exactly 61 + K cycles after that beat (65, 67 and 69 cycles
+at K = 4, 6 and 8), except two K = 4 streams that started while the three
+other slices were sending (66 cycles). Every run of the bench checks the
+bound for every stream.
 
 
 4 Requests that meet
