@@ -396,7 +396,7 @@ handoff: flow-slice flow-top
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/signoff $(HANDOFF)
+	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/compare $(BUILD)/signoff $(HANDOFF)
 
 # A variable's value, for scripts
 print-%:
