@@ -52,6 +52,7 @@ module gdec_tb;
   localparam int    AHB_RESET_MIN  = 4;
   localparam int    WORKLOAD_SPAN  = 4000;
   localparam int    LANE_RATE_GOAL = 3960;
+  localparam int    FIRST_LATENCY  = 61;
   localparam int    IDLE_LIMIT     = 4000;
   localparam int    WATCHDOG       = 400000;
   localparam string CASE_ROOT      = "tests/cases";
@@ -67,6 +68,7 @@ module gdec_tb;
   string       test_name;
   int          seed;
   real         period_ns = period_from_plusarg();
+  real         hclk_period_ns = HCLK_PERIOD_NS;
   logic [31:0] random_state;
   int          errors = 0;
   int          lane_count = 0;
@@ -140,7 +142,7 @@ module gdec_tb;
     forever begin
       #(next_edge - $realtime);
       hclk = ~hclk;
-      next_edge = next_edge + HCLK_PERIOD_NS / 2.0;
+      next_edge = next_edge + hclk_period_ns / 2.0;
     end
   end
 
@@ -503,6 +505,7 @@ module gdec_tb;
 
   int          rready_mark_register;
   int          rready_mark_bench;
+  int          rate_floor = 0;
 
   task automatic case_step(int kind, int number, string text);
     step_kind    = kind;
@@ -646,6 +649,7 @@ module gdec_tb;
 
   task automatic check_status(int slice);
     logic [31:0] status;
+    int          latency;
 
     reg_poll(slice_reg(slice, SLICE_VERTICES), 32'h0000_FFFF, 32'(u_vertex.received[slice] & 16'hFFFF), 60,
              $sformatf("case %s slice %0d STREAM_VERTICES", case_name, slice));
@@ -661,6 +665,14 @@ module gdec_tb;
     if (u_memory.outstanding[slice] != 0)
       fail($sformatf("case %s slice %0d shows DONE with %0d bursts outstanding", case_name, slice,
                      u_memory.outstanding[slice]));
+
+    // The first vertex takes the pipeline's whole latency after the beat
+    // that holds the stream's first word
+    latency = u_vertex.first_cycle[slice] - u_memory.first_beat[slice];
+    if (u_vertex.first_cycle[slice] >= 0 && u_memory.first_beat[slice] >= 0 &&
+        latency < FIRST_LATENCY + symbols_per_vertex(desc_layout(slice)))
+      fail($sformatf("case %s slice %0d sent its first vertex %0d cycles after its first beat, at least %0d",
+                     case_name, slice, latency, FIRST_LATENCY + symbols_per_vertex(desc_layout(slice))));
 
     // No burst may follow the end of the stream
     u_memory.disarm(slice);
@@ -746,6 +758,9 @@ module gdec_tb;
     end
 
     $display("FIGURE %s %0d", figure, (symbols * 1000 + longint'(span) / 2) / longint'(span));
+    if (rate_floor > 0 && symbols * 1000 < longint'(rate_floor) * longint'(span))
+      fail($sformatf("case %s gives %0d symbols per thousand cycles, at least %0d expected", case_name,
+                     (symbols * 1000) / longint'(span), rate_floor));
     $display("%s: window %0d to %0d, %0d vertices, %0d stall cycles, %0d cycles with axi_rready low",
              figure, from_cycle, to_cycle, vertices, u_vertex.stall_cycles,
              u_memory.rready_low_between(from_cycle, to_cycle));
@@ -849,8 +864,10 @@ module gdec_tb;
     case_step(STEP_CLEAR, 0, "");
   endtask
 
-  task automatic report_rate(string figure, int minimum_span);
+  task automatic report_rate(string figure, int minimum_span, int floor = 0);
+    rate_floor = floor;
     case_step(STEP_RATE, minimum_span, figure);
+    rate_floor = 0;
   endtask
 
   task automatic run_case(string name, int timeout);
@@ -922,6 +939,11 @@ module gdec_tb;
     report_rate("k6_symbols_per_kcycle", 300);
     run_case("k6n", 40000);
     run_case("contexts", 40000);
+
+    // Lane 0 decodes ceil(5 / LANES) + 1 of the six vertices in each pair of
+    // meshlets and sets the pace of the two slices. The floor is 99% of it.
+    run_case("sparse", 40000);
+    report_rate("sparse_symbols_per_kcycle", 300, 2 * 6000 * 99 / (100 * ((5 + lane_count - 1) / lane_count + 1)));
   endtask
 
   // Odd vertex counts, so single halves and mixed pairs appear
@@ -938,6 +960,13 @@ module gdec_tb;
     run_case("odd4", 20000);
     if (u_vertex.half_beats == 0)
       fail("no beat with a single vertex was seen");
+
+    // The register file at a slower hclk, exactly four core periods, so the
+    // two clocks keep one phase and the snapshot handshake meets it each time
+    hclk_period_ns = 4.0 * period_ns;
+    u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+    run_case("odd1", 20000);
+    hclk_period_ns = HCLK_PERIOD_NS;
   endtask
 
   // Long and random vertex back-pressure, slow and interleaved L2 data
@@ -1651,6 +1680,34 @@ module gdec_tb;
 
     finish_run();
   end
+
+  // ------------------------------------------------------------
+  // Port trace
+  // ------------------------------------------------------------
+
+  // With +trace every change of an output is printed with its edge, so
+  // two builds of the design can be compared at their ports alone.
+  bit           trace_on = $test$plusargs("trace");
+  logic [348:0] core_outputs;
+  logic [348:0] core_outputs_q = '0;
+  logic [33:0]  fabric_outputs;
+  logic [33:0]  fabric_outputs_q = '0;
+
+  assign core_outputs   = {axi_arvalid, axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst, axi_rready,
+                           vtx_valid, vtx_data, vtx_keep, vtx_slice, vtx_last, vtx_abort};
+  assign fabric_outputs = {ahb_hreadyout, ahb_hresp, ahb_hrdata};
+
+  always @(posedge clk)
+    if (trace_on && core_outputs !== core_outputs_q) begin
+      $display("TRACE clk %0d %h", cycle, core_outputs);
+      core_outputs_q <= core_outputs;
+    end
+
+  always @(posedge hclk)
+    if (trace_on && fabric_outputs !== fabric_outputs_q) begin
+      $display("TRACE hclk %0t %h", $realtime, fabric_outputs);
+      fabric_outputs_q <= fabric_outputs;
+    end
 
   always @(posedge clk)
     if (int'(cycle) > WATCHDOG) begin
