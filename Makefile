@@ -127,14 +127,15 @@ $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha1
 $(2)-$(PREFIX_$(1)): $(BUILD)/$(1)/$(2).done
 endef
 
-# The top's floorplan reads the routed slice's abstract and timing views
-# at every corner. The placement abstract writes the same files, with
-# ideal clocks inside, and serves only a flow without a routed slice.
+# Every top stage reads the routed slice's abstract and timing views at
+# every corner, so each stage's stamp covers them: a new slice model can
+# leave the floorplan's database unchanged and still move the top's repair.
+# The placement abstract writes the same files, with ideal clocks inside,
+# and serves only a flow without a routed slice.
 SLICE_VIEWS := $(if $(wildcard flow/slice_route_views.tcl),$(BUILD)/gdec_slice/route_views.done,$(BUILD)/gdec_slice/abstract.done $(BUILD)/gdec_slice/views.done)
 
 $(foreach stage,$(STAGES_gdec_slice),$(eval $(call flow_stage,gdec_slice,$(stage),$(call previous_done,gdec_slice,$(stage)))))
-$(foreach stage,$(STAGES_gdec),$(eval $(call flow_stage,gdec,$(stage),$(call previous_done,gdec,$(stage)) \
-  $(if $(filter floorplan,$(stage)),$(SLICE_VIEWS)))))
+$(foreach stage,$(STAGES_gdec),$(eval $(call flow_stage,gdec,$(stage),$(call previous_done,gdec,$(stage)) $(SLICE_VIEWS))))
 
 # Views of further corners, the routed slice's views, GDS, the floorplan
 # check and pictures
