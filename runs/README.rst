@@ -42,6 +42,7 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 12   gdec        3      sign-off    +103.7    0         +7.1      0         0    8,872
 13   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
 13   flat shift  3      route       +261.9    0         +6.1      n/a       n/a  n/a
+14   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -65,6 +66,7 @@ Run  Record                                             Decided
 11   11_second_whole_signoff.rst                        Slice PASS, top OPEN on the locked goal
 12   12_clean_clone_signoff.rst                         Both levels PASS from a clean clone
 13   13_flat_timing_shift_and_boundaries.rst            Both modes flat, 16 boundary rows clean
+14   14_thin_margins.rst                                Register-file advance aimed at FF
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures

@@ -3,40 +3,42 @@ gdec,bench_cycles,8603
 gdec,bench_k4_symbols_per_kcycle,8000
 gdec,bench_k6_symbols_per_kcycle,11771
 gdec,bench_rready_low_cycles,0
+gdec,bench_sparse_symbols_per_kcycle,4003
 gdec,bench_symbols_per_kcycle,11987
 gdec,bench_symbols_per_kcycle_latency_150,11987
 gdec,bench_symbols_per_kcycle_latency_200,11987
 gdec,bench_symbols_per_kcycle_latency_300,11969
-gdec,cell_area_um2,8871.86
+gdec,cell_area_um2,8873.55
 gdec,core_area_um2,99457.5
 gdec,die_area_um2,102206
 gdec,excepted_endpoints,2616
 gdec,exceptions,16
-gdec,hold_slack_ns,0.00705
+gdec,hold_slack_ns,0.007445
 gdec,max_delays_ns,0.8333
 gdec,period_ns,0.8333
-gdec,power_mw,632.755
-gdec,setup_slack_ns,0.103686
+gdec,power_mw,632.678
+gdec,setup_slack_ns,0.093624
 gdec,synth_cells,47519
 gdec,timed_endpoints,56251
-gdec,wire_length_um,422642
+gdec,wire_length_um,425818
 gdec_slice,bench_cycles,8603
 gdec_slice,bench_k4_symbols_per_kcycle,8000
 gdec_slice,bench_k6_symbols_per_kcycle,11771
 gdec_slice,bench_rready_low_cycles,0
+gdec_slice,bench_sparse_symbols_per_kcycle,4003
 gdec_slice,bench_symbols_per_kcycle,11987
 gdec_slice,bench_symbols_per_kcycle_latency_150,11987
 gdec_slice,bench_symbols_per_kcycle_latency_200,11987
 gdec_slice,bench_symbols_per_kcycle_latency_300,11969
-gdec_slice,cell_area_um2,10907.3
+gdec_slice,cell_area_um2,10921.3
 gdec_slice,core_area_um2,19530.2
 gdec_slice,die_area_um2,20138.6
 gdec_slice,excepted_endpoints,0
 gdec_slice,exceptions,2
-gdec_slice,hold_slack_ns,0.006108
+gdec_slice,hold_slack_ns,0.005935
 gdec_slice,period_ns,0.8333
-gdec_slice,power_mw,150.516
-gdec_slice,setup_slack_ns,0.017657
+gdec_slice,power_mw,150.494
+gdec_slice,setup_slack_ns,0.025255
 gdec_slice,synth_cells,63464
 gdec_slice,timed_endpoints,61896
-gdec_slice,wire_length_um,328324
+gdec_slice,wire_length_um,329633
