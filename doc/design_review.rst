@@ -117,15 +117,15 @@ bench check repeats at both levels. Runs are those of the runs table.
 | Finding | Run                           | Figure                                                     |
 +=========+===============================+============================================================+
 | 3       | Bench run test=workload, in   | 11,987 symbols per thousand cycles at LANES = 3 against    |
-|         | sign-off runs 10 and 11       | the specification's 11,880, and no cycle with axi_rready   |
+|         | sign-off runs 10 to 14        | the specification's 11,880, and no cycle with axi_rready   |
 |         |                               | low in the measured window                                 |
 +---------+-------------------------------+------------------------------------------------------------+
 | 4       | Bench run test=latency, in    | 11,987, 11,987 and 11,969 symbols per thousand cycles at   |
-|         | sign-off runs 10 and 11       | 150, 200 and 300 cycles of L2 latency                      |
+|         | sign-off runs 10 to 14        | 150, 200 and 300 cycles of L2 latency                      |
 +---------+-------------------------------+------------------------------------------------------------+
-| 10      | Routed slice (run 11), flat   | Register-file clock advance 45.6 to 60.2 ps at FF; slice   |
-|         | timing (run 11), clock report | hold +6.1 ps at FF after extraction, flat hold +6.1 ps at  |
-|         | and cell check                | FF; hold buffers 2.48% of the slice's cell area            |
+| 10      | Routed slice (run 14), flat   | Register-file clock advance 56.6 to 73.9 ps at FF; slice   |
+|         | timing (run 14), clock report | hold +5.9 ps at FF after extraction, flat hold +5.8 ps at  |
+|         | and cell check                | FF; hold buffers 2.51% of the slice's cell area            |
 +---------+-------------------------------+------------------------------------------------------------+
 
 The register files have a typical timing view only, so the hold figures at

@@ -89,31 +89,32 @@ Every I/O delay of the block counts from the mean clock arrival at its port
 registers, not from the clock pin. The chip's neighbours are timed against a
 clock whose latency at the block's registers is the figure below, and the
 chip's tree is balanced to it. The latencies are listed below for each corner.
-They were read by sign-off on the routed layouts of run 11, as the arrival at
-the register nearest the mean of each clock's registers.
+They are the mean arrival at each clock's port registers, as sign-off reads
+it on the routed layouts of run 14.
 
 =======  ===================================  ==========  ==========  ==========
 Clock    Registers                            SS          TT          FF
 =======  ===================================  ==========  ==========  ==========
-clk      Spine, AXI and vertex port stations  462.7 ps    358.5 ps    302.4 ps
-hclk     Register file and status crossing    144.9 ps    110.0 ps    90.9 ps
+clk      Spine, AXI and vertex port stations  470.4 ps    364.9 ps    307.6 ps
+hclk     Register file and status crossing    149.2 ps    113.3 ps    93.6 ps
 =======  ===================================  ==========  ==========  ==========
 
 The spine's branches are balanced to the slice flip-flops, so the ``clk``
 figure is also about the arrival at a slice's registers. That is the H-tree's
-tap arrival (205.4 to 207.2 ps at SS, 138.4 to 139.7 ps at FF) plus the
+tap arrival (209.4 to 209.7 ps at SS, 141.1 to 141.7 ps at FF) plus the
 slice's own latency from its clock pin to the mean of its flip-flops, which is
-listed below (run 11). The top's clock tree balances the spine against this
+listed below (run 14). The top's clock tree balances the spine against this
 figure, and the slice's port budgets count from it.
 
 =======================================  ==========  ==========  ==========
 Latency                                  SS          TT          FF
 =======================================  ==========  ==========  ==========
-Slice clock pin to its flip-flops        253.6 ps    192.9 ps    159.6 ps
+Slice clock pin to its flip-flops        258.6 ps    196.7 ps    163.0 ps
 =======================================  ==========  ==========  ==========
 
 The slice figures come from the routed slice with the flow's own extraction.
-Sign-off reads 258.1, 196.4 and 162.4 ps on its own extraction. The budgets
+Sign-off reads 263.2, 200.4 and 166.0 ps at the slice's port registers on
+its own extraction. The budgets
 themselves are given in the Ludington-GDEC Specification, section 10.2, and
 the clock tree and its measured skew in section 10.1.
 
@@ -192,10 +193,10 @@ feeds each net at its M9 pins. The chip must join every M9 strap of both
 nets, and the block's drop must be checked again if the chip feeds it at
 fewer points. The static drop limit of 3% is shared as 1.0% inside a slice
 and 2.0% at the top, because the drops of the two levels add. The measured
-drops of run 11 add up to 1.52% on ``VDD`` and 1.49% on ``VSS``.
+drops of run 14 add up to 1.60% on ``VDD`` and 1.48% on ``VSS``.
 
 On the sustained workload at the typical corner a slice draws 150.5 mW and
-the block 632.8 mW (run 11). The register files are taken at 1.0 mW for each
+the block 632.7 mW (run 14). The register files are taken at 1.0 mW for each
 model macro and 1.5 mW for each stream buffer, so the figures are estimates.
 
 
@@ -297,22 +298,17 @@ shift clock, on ``clk`` and on ``hclk`` for the register file's chain.
 10 Open items
 =============
 
-The items below are open at the time of writing and are to be updated at
-release.
+Both levels are signed off, and no row stands in ``signoff/pending``. The
+items below stay open or are known weaknesses.
 
-- At run 11 the slice signed off (SIGNOFF PASS) and the top's whole
-  sign-off run was SIGNOFF OPEN on the locked throughput goal of 15,840
-  symbols per thousand cycles alone. The goal has since been taken as 11,880
-  at ``LANES`` = 3, and the bench measures 11,987. A whole sign-off run of
-  commit eddcccc, on layouts that give the same figures as run 11, then gave
-  SIGNOFF PASS at both levels, and its record in the runs table is still to
-  be written.
-- The register-file clock advance at FF is 45.6 ps, 0.6 ps above its floor
-  (run 11).
+- The register files have a typical-only timing view and no layout
+  (section 8), so every figure that rests on them is an estimate, and the
+  chip must check their layout.
 - The sign-off command's DRC deck ran on a sample of windows, 45 of 225 in
-  the slice and 217 of 1,085 at the top (run 11).
-- Flat timing in run 11 covered the functional mode at SS and FF. Shift mode
-  and the typical corner were not timed flat.
+  the slice and 217 of 1,085 at the top.
+- Flat timing covers both modes at SS and FF with the router's timer. The
+  typical corner was not timed flat, and ``scan_en`` is timed against the
+  shift clock only (section 9).
 - The crossing from ``rst_n`` to the reset root through the scan-mode bypass
   is listed with its reason, and the sign-off command does not verify it.
 - Only the shift mode is constrained for test. No capture mode is timed, and

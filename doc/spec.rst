@@ -377,7 +377,7 @@ The next context address is formed in C5 from the channel of the state's next
 symbol and the bucket of the class just decoded, and enters C0 in the next
 cycle. In the routed slice the worst setup path at the slow corner lies in
 lane 0's adaptation, from ``word_c4`` to ``word_c5`` (run 08), and the slice
-keeps 17.7 ps of setup slack (run 11).
+keeps 25.3 ps of setup slack (run 14).
 
 The adapted word of slot n is registered at the end of C4 and written at the
 edge that ends C5. The same context is read again K slots later at the
@@ -758,7 +758,7 @@ Die area                                          102,206 um2
 The channel of 10.8 um, within the limit of 12 um, carries the AHB, scan and
 ``hclk`` wires from the west edge to the spine on M4 (about 100 pins at two
 tracks each) and the clock trunk on M6. After placement, repair and the clock
-trees the top's own cells take 8,872 um2 (run 11), 47% of the 18,903 um2 of
+trees the top's own cells take 8,874 um2 (run 14), 47% of the 18,903 um2 of
 core outside the slices.
 
 9.4 Block placement
@@ -827,19 +827,19 @@ binds, aiming at 64 ps before the flip-flops' mean at that corner, which is
 about 110 ps at SS. The search runs for up to five rounds (runs 03 and 14).
 
 The measured clock figures are listed below, from the routed layouts with
-extracted parasitics and 5% OCV (run 11).
+extracted parasitics and 5% OCV (run 14).
 
 =========================================  ==============  ==========================
 Figure                                     Limit           Measured
 =========================================  ==============  ==========================
-Tap arrival, from the corner pin           none            205.4 to 207.2 ps SS,
-                                                           138.4 to 139.7 ps FF
-Tap arrival spread                         15 ps           1.8 ps SS, 1.3 ps FF
-Slice latency, clock pin to flip-flops     none            253.6 ps SS, 192.9 ps TT,
-(mean)                                                     159.6 ps FF
-Insertion, corner pin to any flip-flop     650 ps          511.1 ps SS, 333.8 ps FF
-Skew among a slice's flip-flops            60 ps           25.4 ps SS, 19.4 ps FF
-Skew across the block                      120 ps          27.3 ps SS, 20.7 ps FF
+Tap arrival, from the corner pin           none            209.4 to 209.7 ps SS,
+                                                           141.1 to 141.7 ps FF
+Tap arrival spread                         15 ps           0.3 ps SS, 0.6 ps FF
+Slice latency, clock pin to flip-flops     none            258.6 ps SS, 196.7 ps TT,
+(mean)                                                     163.0 ps FF
+Insertion, corner pin to any flip-flop     650 ps          520.5 ps SS, 338.7 ps FF
+Skew among a slice's flip-flops            60 ps           25.4 ps SS, 19.3 ps FF
+Skew across the block                      120 ps          25.8 ps SS, 19.9 ps FF
 Register-file clock advance                at least 45 ps  56.6 to 73.9 ps FF,
                                            at FF           95.9 to 121.7 ps SS
 =========================================  ==============  ==========================
@@ -916,11 +916,11 @@ an input that changes as its mean clock edge arrives, and must not change an
 output before it. The spine must do the same for its stations against the
 slice's mean arrival. Hold is repaired with 6 ps to spare at every level,
 because the flat boundary reads a few picoseconds worse than the abstract.
-The slice's port paths keep 159 ps of setup at SS and 18 ps of hold at FF,
-and the worst boundary path timed flat keeps 15.8 ps of hold at FF (run 11).
 Hold across every boundary is checked flat, with extracted parasitics at the
-slow and fast corners and 5% OCV. The scan ports are timed in shift mode
-only.
+slow and fast corners and 5% OCV, in both modes. The worst boundary path
+keeps 15.1 ps of hold at FF in both (run 14). The scan ports take the same
+budgets as the other ports in both modes, and ``scan_en`` is timed flat in
+shift mode only, because the functional mode holds it at 0.
 
 
 11 Power
@@ -962,19 +962,19 @@ the height of the core.
 
 The static drop limit of 3% is shared as 1.0% inside a slice and 2.0% at the
 top, because the drops of the two levels add. The measured drops are listed
-below (run 11).
+below (run 14).
 
 =======  =======  ========  ========  ========
 Net      Slice    Top       Sum       Limit
 =======  =======  ========  ========  ========
-VDD      0.73%    0.79%     1.52%     3%
-VSS      0.80%    0.69%     1.49%     3%
+VDD      0.81%    0.79%     1.60%     3%
+VSS      0.79%    0.69%     1.48%     3%
 =======  =======  ========  ========  ========
 
 Each model macro is taken at 1.0 mW and each stream buffer at 1.5 mW at full
 rate, which is 13.5 mW a slice and 54 mW for the register files of the block.
 The logic's power is taken from the activity of the sustained workload at the
-typical corner. It is 150.5 mW a slice and 632.8 mW for the block (run 11).
+typical corner. It is 150.5 mW a slice and 632.7 mW for the block (run 14).
 Both figures and the drops rest on the register files' typical view and LEF,
 so they are estimates.
 

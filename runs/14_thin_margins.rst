@@ -160,3 +160,27 @@ advance and every path through them are estimates. The thin setup margin has
 no fix here. It rests on a 23-cell path with six full adders and on the leaves
 that its flip-flops meet, which neither the fences nor the smaller leaves held
 steady.
+
+5. Whole sign-off of the merged layouts
+=======================================
+
+The fix was merged into main and both levels were built again there. The
+top's later stages had not been redone at first, because only its floorplan
+stamp covered the slice's views and the floorplan's database was unchanged.
+Every top stage's stamp now covers them, and the top was built again from
+its power grid on. Both levels were then signed off in whole runs with
+``--record``, at commit e65db5d, which also holds the bench of the rank of
+events and the mutant checks. The verdicts are given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS gdec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gdec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's setup slack at SS is +93.6 ps (``axi_rdata[29]`` to
+``u_axi.beat_data[29]``) and its hold at FF +7.4 ps. The static drop is
+0.81% on ``VDD`` and 0.79% on ``VSS`` in the slice and 0.79% and 0.69% at the
+top, and the workload takes 150.5 mW a slice and 632.7 mW in the block. The
+project's floorplan, cell, clock and flat timing scripts passed on the same
+layouts with the figures of section 3.
+

@@ -43,6 +43,8 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 13   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
 13   flat shift  3      route       +261.9    0         +6.1      n/a       n/a  n/a
 14   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
+14   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
+14   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
