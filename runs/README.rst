@@ -45,6 +45,9 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 14   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
 14   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
 14   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
+15   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
+15   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
+15   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -69,6 +72,7 @@ Run  Record                                             Decided
 12   12_clean_clone_signoff.rst                         Both levels PASS from a clean clone
 13   13_flat_timing_shift_and_boundaries.rst            Both modes flat, 16 boundary rows clean
 14   14_thin_margins.rst                                Register-file advance aimed at FF
+15   15_release_signoff.rst                             Release 1.0, both levels PASS
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -76,4 +80,5 @@ Run  Record                                             Decided
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. The sign-off command writes it when run with ``--record`` and
-compares later runs with it in its record check. It was written by run 11.
+compares later runs with it in its record check. It was written by the
+whole runs of run 14, and run 15 matched it at both levels.
