@@ -146,6 +146,49 @@ flow-slice: gds-slice route-views-slice
 flow-top: gds-top
 
 # ------------------------------------------------------------
+# ECO 1: patched sources and their synthesis
+# ------------------------------------------------------------
+
+# The frozen RTL, models, bench, reference model and cases are copied into
+# the build folder and the ECO's patches applied there. The copy is made
+# again when the content of a source or a patch changes.
+ECO1         := eco/eco1
+ECO1_BUILD   := $(BUILD)/gdec_eco1
+ECO1_SRC     := $(ECO1_BUILD)/src
+ECO1_PATCHES := $(sort $(wildcard $(ECO1)/*.patch))
+ECO1_COPIED  := rtl models tb model tests
+
+ECO1_RTL         := $(call json_value,designs/gdec_eco1.json,files)
+ECO1_BENCH_FILES := $(call json_value,designs/gdec_eco1.json,bench.files)
+ECO1_MODELS      := $(addprefix $(ECO1_SRC)/,$(MODELS))
+
+$(ECO1_SRC)/sources.sha1: FORCE
+	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES))
+
+$(ECO1_SRC)/sources.done: $(ECO1_SRC)/sources.sha1
+	rm -rf $(addprefix $(ECO1_SRC)/,$(ECO1_COPIED))
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -s -d $(ECO1_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: eco1-sources synth-eco1
+eco1-sources: $(ECO1_SRC)/sources.done
+synth-eco1: $(ECO1_BUILD)/synth.v
+
+$(ECO1_BUILD)/synth.sha1: $(ECO1_SRC)/sources.done FORCE
+	$(call content_stamp,$(ECO1_RTL) $(SYNTH_SCRIPT) constraints/gdec_func.sdc,$(SYNTHESIZE))
+
+# The patched top, synthesized as the frozen top was, with the slices
+# black-boxed
+$(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.sha1
+	printf '%s\n' $(ECO1_RTL) > $(@D)/synth_files.txt
+	$(call SYNTHESIZE,gdec,$(@D)/synth_files.txt,constraints/gdec_func.sdc,$(@D),gdec_slice) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+# ------------------------------------------------------------
 # Bench on the RTL
 # ------------------------------------------------------------
 
