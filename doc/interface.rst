@@ -152,6 +152,24 @@ scan_out       out  4      Chain outputs
 =============  ===  =====  =================================================================
 
 
+1.7 Interrupt
+-------------
+
+Release 1.1 adds one output, listed below. It lies on the west edge beside
+the AHB-Lite ports.
+
+==============  ===  =====  ==============================================================
+Port            Dir  Width  Description
+==============  ===  =====  ==============================================================
+irq             out  1      Level interrupt on ``hclk``, active high, from a flip-flop
+==============  ===  =====  ==============================================================
+
+``irq`` is high while IRQ_STATUS and IRQ_ENABLE (section 2.1) have a set bit
+in common, one ``hclk`` cycle later. It changes only on rising edges of
+``hclk`` and carries the AHB outputs' budget of the Ludington-GDEC
+Specification, section 10.2. Release 1.0 has no interrupt, and software polls
+each slice's STATUS.
+
 2 Register map
 ==============
 
@@ -169,6 +187,8 @@ Offset         Name             Access  Reset     Fields
 0x014          BEATS            RO      0         Beats sent on the vertex port
 0x018          BURSTS           RO      0         AXI bursts issued
 0x01C          RREADY_LOW       RO      0         Core cycles with axi_rready low
+0x020          IRQ_STATUS       RW1C    0         [3:0] END, one bit a slice (release 1.1)
+0x024          IRQ_ENABLE       RW      0         [3:0] ENABLE, one bit a slice (release 1.1)
 0x100 + 0x00   BASE_LO          RW      0         [31:7] base address bits 31:7
 0x100 + 0x04   BASE_HI          RW      0         [7:0] base address bits 39:32
 0x100 + 0x08   LENGTH           RW      0         [19:0] length in 128-byte lines
@@ -208,6 +228,33 @@ The fields behave as follows.
 The stream fields of STATUS, STREAM_VERTICES and the counters come from one
 snapshot, taken in one core cycle, and a change in the core shows in them
 within 32 ``hclk`` cycles. While CORE_READY is 0 they read 0.
+
+2.1 Interrupt registers
+-----------------------
+
+IRQ_STATUS and IRQ_ENABLE are present from release 1.1. In release 1.0 their
+addresses are outside the map and get the ERROR response of section 3.3. Both
+are on ``hclk`` and reset to 0 by ``hresetn`` alone. Their fields behave as
+follows.
+
+- END[s] is set when slice s's DONE, as STATUS returns it, changes from 0 to
+  1 at a snapshot, whatever the ERROR code (code 7 of an ABORT included).
+  DONE reads 0 from an accepted START until the stream has ended and two
+  snapshots have followed the START's crossing, so every stream that an
+  accepted START begins sets END once when it ends, however short the
+  stream and however slow ``hclk``.
+- END[s] is set in the ``hclk`` cycle after the snapshot that raises DONE,
+  so a transfer that follows a STATUS read returning the new DONE reads END
+  set, unless a write has cleared it in between.
+- Writing 1 to END[s] clears it and writing 0 leaves it. A set and a clear of
+  the same bit in one cycle leave it set.
+- ENABLE[s] lets END[s] raise ``irq``. Changing ENABLE leaves END as it is.
+- ``irq`` follows IRQ_STATUS and IRQ_ENABLE one cycle late. After the write
+  that sets an ENABLE bit over a set END bit, or clears the last END bit that
+  is enabled, ``irq`` changes at the second rising edge of ``hclk`` after the
+  write's data phase begins.
+- END is not a count. A second end of slice s before software clears END[s]
+  leaves one bit set, and STATUS holds the last stream's code.
 
 
 3 Transfers
@@ -402,6 +449,63 @@ after its slice's START, because an earlier one waits while the START crosses.
 +--------------------------------------+----------------------------------------------------------+
 
 
+The table below gives the outcome where events meet on the interrupt
+registers of release 1.1. A reset's window counts ``hclk`` cycles from the
+rising edge at which ``hresetn`` is first seen high.
+
++--------------------------------------+----------------------------------------------------------+
+| Events                               | Outcome                                                  |
++======================================+==========================================================+
+| END[s] set and a write of 1 to END[s]| END[s] stays set. A clear that lands in an earlier cycle |
+| in one cycle                         | clears it, and the set follows.                          |
++--------------------------------------+----------------------------------------------------------+
+| A write to IRQ_ENABLE in the cycle   | END[s] is set as usual. ``irq`` follows the new enable   |
+| that sets END[s]                     | one cycle after both have landed.                        |
++--------------------------------------+----------------------------------------------------------+
+| START of slice s while END[s] is set | END[s] stays set. The new stream's end sets it again,    |
+|                                      | and a clear between the two leaves only the second.      |
++--------------------------------------+----------------------------------------------------------+
+| ABORT that ends a running stream     | The stream ends with code 7 and sets END[s] once.        |
++--------------------------------------+----------------------------------------------------------+
+| ABORT while no stream runs           | No stream ends, DONE does not change and no END bit is   |
+|                                      | set.                                                     |
++--------------------------------------+----------------------------------------------------------+
+| A read-response error                | The stream ends with code 6 and sets END[s] once. The    |
+|                                      | beats that are discarded after it set nothing.           |
++--------------------------------------+----------------------------------------------------------+
+| Ends of several slices               | Independent. Each sets its own END bit.                  |
++--------------------------------------+----------------------------------------------------------+
+| ``hresetn`` alone, slice finished    | END[s] and ENABLE[s] are reset, and the stream that      |
+| and idle                             | ended before the reset sets no END bit afterwards. BUSY  |
+|                                      | reads 1 for two snapshots and then falls with DONE and   |
+|                                      | ERROR showing that stream.                               |
++--------------------------------------+----------------------------------------------------------+
+| ``hresetn`` alone, slice idle        | END[s] and ENABLE[s] are reset, and no END bit is set.   |
+| without a stream                     |                                                          |
++--------------------------------------+----------------------------------------------------------+
+| ``hresetn`` alone, slice running     | The stream carries on. An end within 64 cycles of the    |
+|                                      | release may set END[s] or not (free), and a later end    |
+|                                      | sets it. The first snapshot after the reset at which the |
+|                                      | slice's status has settled sets no END bit, because the  |
+|                                      | earlier DONE was not seen. An end that sets no bit reads |
+|                                      | in STATUS once BUSY falls.                               |
++--------------------------------------+----------------------------------------------------------+
+| ``rst_n`` alone                      | IRQ_STATUS, IRQ_ENABLE and ``irq`` are unchanged. A      |
+|                                      | stream that the reset ends sets no END bit, because DONE |
+|                                      | reads 0 while CORE_READY is 0 and never rises for it,    |
+|                                      | and the first snapshot after CORE_READY rises sets none. |
++--------------------------------------+----------------------------------------------------------+
+| Both resets together                 | As ``hresetn`` alone with every slice idle: everything   |
+|                                      | reads 0 and no END bit is set until a START is accepted. |
++--------------------------------------+----------------------------------------------------------+
+| A transfer in the first cycle after  | Taken, with an OKAY response. IRQ_STATUS and IRQ_ENABLE  |
+| ``hresetn``                          | read 0, and a write to IRQ_ENABLE takes effect.          |
++--------------------------------------+----------------------------------------------------------+
+| A transfer in the first cycle after  | Taken as at any other time, because ``rst_n`` does not   |
+| ``rst_n``                            | reset the register file.                                 |
++--------------------------------------+----------------------------------------------------------+
+
+
 5 Resets
 ========
 
@@ -440,6 +544,10 @@ other domain running.
 |                      |                                      | They then show the core's values,    |
 |                      |                                      | and the counters are not reset.      |
 +----------------------+--------------------------------------+--------------------------------------+
+| IRQ_STATUS,          | Kept. No END bit is set for a stream | Reset to 0. ``irq`` is low from the  |
+| IRQ_ENABLE and irq   | that the reset ends.                 | first rising edge of ``hclk`` at     |
+| (release 1.1)        |                                      | which ``hresetn`` is low.            |
++----------------------+--------------------------------------+--------------------------------------+
 | A command crossing   | Free. It is carried out once after   | Carried out exactly once, with the   |
 | when the reset comes | the reset ends, or lost, and STATUS  | values it was written with, because  |
 |                      | shows which.                         | hresetn does not clear the command   |
@@ -466,6 +574,10 @@ command request. The core sees it fall within three ``clk`` cycles and lowers
 its acknowledge by the fourth, at most 3.3 ns after that edge, and the two
 synchronizer stages on ``hclk`` see the acknowledge low by the fourth edge.
 The register file then leaves reset with every handshake idle.
+The interrupt registers and the ``irq`` flip-flop of release 1.1 have
+synchronous resets on ``hclk`` and need one edge, so the same minimum covers
+them. Only the register that keeps the last DONE has no reset, because for
+the two snapshots after the release the first rise of DONE sets nothing.
 
 5.3 Ports in reset
 ------------------
@@ -480,6 +592,10 @@ No port accepts a transfer while the logic behind it is in reset.
 - The register file takes no transfer while ``hresetn`` is low, and holds
   ``ahb_hreadyout`` high with an OKAY response. It takes a transfer in the
   first cycle after ``hresetn`` rises.
+- ``irq`` is low from the first rising edge of ``hclk`` at which ``hresetn``
+  is low and stays low until an END bit that is enabled is set. It is not
+  gated by ``hresetn`` itself, so no path runs from a west-edge input to it
+  without a flip-flop.
 - CORE_READY reads 0 from shortly after ``rst_n`` falls until the core is
   out of reset, and a START meanwhile is refused with START_IGNORED. A START
   accepted just before CORE_READY falls is the free case of section 5.1.
