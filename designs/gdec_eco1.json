@@ -66,6 +66,7 @@
       "build/gdec_eco1/src/tb/gdec_tb_ahb.sv",
       "build/gdec_eco1/src/tb/gdec_tb_memory.sv",
       "build/gdec_eco1/src/tb/gdec_tb_vertex.sv",
+      "build/gdec_eco1/src/tb/gdec_tb_irq.sv",
       "build/gdec_eco1/src/tb/gdec_tb.sv"
     ],
     "inc": [],
