@@ -1,5 +1,5 @@
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
-index 30a3195..f801163 100644
+index 30a3195..5a548f5 100644
 --- a/tb/gdec_tb.sv
 +++ b/tb/gdec_tb.sv
 @@ -17,6 +17,8 @@ module gdec_tb;
@@ -106,7 +106,275 @@ index 30a3195..f801163 100644
    endtask
  
    task automatic step_finish(int timeout);
-@@ -892,6 +947,7 @@ module gdec_tb;
+@@ -879,6 +934,267 @@ module gdec_tb;
+       @(posedge clk);
+   endtask
+ 
++  // ------------------------------------------------------------
++  // Interrupt sequences
++  // ------------------------------------------------------------
++
++  // One slice of the loaded case, armed without touching the others
++  task automatic arm_slice(int slice);
++    u_vertex.arm(slice, meta_count(slice) - int'(meta_closing(slice)), meta_closing(slice), meta_prefix(slice));
++    u_memory.arm(slice, desc_base(slice), desc_lines(slice), error_spec[slice]);
++    expected_error[slice]   = meta_error(slice);
++    expected_ignored[slice] = 1'b0;
++  endtask
++
++  task automatic wait_slice(int slice, int timeout);
++    int limit;
++
++    limit = int'(cycle) + timeout;
++    while (!u_vertex.complete(slice) && int'(cycle) < limit)
++      @(posedge clk);
++    if (!u_vertex.complete(slice))
++      fail($sformatf("case %s slice %0d stalled after %0d of %0d vertices", case_name, slice,
++                     u_vertex.received[slice], u_vertex.vertex_count[slice]));
++  endtask
++
++  // A stream of LENGTH 0 on slice 2 and the one-line stream of slice 1 of
++  // the case empty, three times each. Each START meets the DONE of the
++  // stream before it, and the second comes while END is still set.
++  task automatic irq_short_streams(string clock);
++    load_case("empty");
++    if (!case_ok)
++      return;
++    program_slice(1);
++    reg_write(slice_reg(2, SLICE_BASE_LO), 32'h0);
++    reg_write(slice_reg(2, SLICE_BASE_HI), 32'h0);
++    reg_write(slice_reg(2, SLICE_LENGTH),  32'h0);
++    reg_write(slice_reg(2, SLICE_LAYOUT),  32'h0);
++
++    for (int round = 0; round < 3; round++)
++      for (int slice = 1; slice <= 2; slice++) begin
++        string what;
++
++        what = $sformatf("%s stream of slice %0d with hclk at %s, round %0d", slice == 1 ? "one-line" : "zero-length",
++                         slice, clock, round);
++        if (slice == 1) begin
++          arm_slice(1);
++        end else begin
++          u_vertex.arm(2, 0, 1'b1, 0);
++          u_memory.arm(2, 40'h0, 0, 32'h0);
++          expected_error[2]   = ERROR_LENGTH;
++          expected_ignored[2] = 1'b0;
++        end
++        irq_acknowledge_on = round > 0;
++        start_slice(slice);
++        if (round == 1)
++          irq_expect(4'(1 << slice), 4'(1 << slice), {"END kept by the START of the ", what});
++        reg_poll(slice_reg(slice, SLICE_STATUS), 32'h3, 32'h2, 200, {"DONE of the ", what});
++        irq_expect(4'(1 << slice), 4'(1 << slice), {"END after the ", what});
++        irq_level(1'b1, {"after the ", what});
++        wait_slice(slice, 4000);
++        check_status(slice);
++        u_vertex.disarm(slice);
++      end
++    irq_acknowledge_on = 1'b1;
++    irq_expect(4'hF, 4'h0, $sformatf("IRQ_STATUS after the short streams with hclk at %s", clock));
++  endtask
++
++  // A START while END is set, and a clear between the two ends
++  task automatic irq_start_over_end();
++    load_case("odd1");
++    if (!case_ok)
++      return;
++    program_slice(0);
++    irq_acknowledge_on = 1'b0;
++    arm_only(0);
++    start_slice(0);
++    finish_case(20000);
++    irq_expect(4'h1, 4'h1, "END[0] after its stream");
++    arm_only(0);
++    start_slice(0);
++    irq_expect(4'h1, 4'h1, "END[0] just after a START over it");
++    reg_write(REG_IRQ_STATUS, 32'h1);
++    irq_expect(4'h1, 4'h0, "END[0] cleared while the next stream runs");
++    finish_case(20000);
++    irq_expect(4'h1, 4'h1, "END[0] set by the next stream's end");
++    irq_acknowledge_on = 1'b1;
++    reg_write(REG_IRQ_STATUS, 32'h1);
++  endtask
++
++  // One stream of slice 1 with a write that lands the given number of
++  // hclk cycles after the START's, of 1 to END[1] or of 1 to ENABLE[1].
++  // irq is high from the second edge after END and ENABLE are both set.
++  int irq_set_cycle;
++
++  task automatic irq_trial(int delay, bit enable_write, output logic [31:0] irq_status);
++    logic [31:0] unused;
++    logic        error;
++
++    reg_write(REG_IRQ_STATUS, 32'hF);
++    reg_write(REG_IRQ_ENABLE, enable_write ? 32'h0 : 32'h2);
++    arm_slice(1);
++    u_irq.watch();
++    start_slice(1);
++    if (delay >= 2) begin
++      wait_hclk(delay - 2);
++      #(DRIVE_DELAY_NS);
++      u_ahb.transfer_now(1'b1, enable_write ? REG_IRQ_ENABLE : REG_IRQ_STATUS, 3'd2, 32'h2, unused, error);
++    end
++    reg_poll(slice_reg(1, SLICE_STATUS), 32'h3, 32'h2, 200, "DONE of slice 1 in an interrupt trial");
++    wait_slice(1, 4000);
++    wait_hclk(4);
++    reg_read(REG_IRQ_STATUS, irq_status);
++    irq_set_cycle = u_irq.rise_cycle - 2;
++    u_vertex.disarm(1);
++    u_memory.disarm(1);
++  endtask
++
++  // Writes of 1 to END and of ENABLE swept across the cycle that sets END
++  task automatic irq_sweep();
++    logic [31:0] value;
++    int          aim;
++    int          write_cycle;
++    int          hits;
++    int          offsets [7] = '{0, -1, 1, -2, 2, -3, 3};
++
++    load_case("empty");
++    if (!case_ok)
++      return;
++    program_slice(1);
++    irq_acknowledge_on = 1'b0;
++
++    irq_trial(-1, 1'b0, value);
++    aim  = irq_set_cycle - u_irq.start_cycle;
++    hits = 0;
++    for (int pass = 0; pass < 3; pass++)
++      foreach (offsets[i]) begin
++        irq_trial(aim + offsets[i], 1'b0, value);
++        write_cycle = u_irq.clear_cycle;
++        if (u_irq.rise_cycle < 0) begin
++          fail($sformatf("END[1] was never seen with a clear %0d cycles after START", aim + offsets[i]));
++          continue;
++        end
++        if (write_cycle == irq_set_cycle)
++          hits++;
++        if (write_cycle <= irq_set_cycle && value[1] !== 1'b1)
++          fail($sformatf("a clear %0d cycles before the set of END[1] left it %b", irq_set_cycle - write_cycle,
++                         value[1]));
++        if (write_cycle > irq_set_cycle && (value[1] !== 1'b0 || u_irq.fall_cycle != write_cycle + 2))
++          fail($sformatf("a clear %0d cycles after the set of END[1] left it %b, irq fell at %0d, not %0d",
++                         write_cycle - irq_set_cycle, value[1], u_irq.fall_cycle, write_cycle + 2));
++        aim = irq_set_cycle - u_irq.start_cycle;
++      end
++    $display("FIGURE irq_clear_set_same_cycle %0d", hits);
++    if (hits == 0)
++      fail("no clear landed in the cycle that set END");
++
++    foreach (offsets[i]) begin
++      irq_trial(aim + offsets[i], 1'b1, value);
++      write_cycle = u_irq.enable_cycle;
++      if (value[1] !== 1'b1)
++        fail($sformatf("END[1] reads %b after an ENABLE write %0d cycles after START", value[1], aim + offsets[i]));
++      if (u_irq.rise_cycle < write_cycle + 2)
++        fail($sformatf("irq rose at %0d, before the ENABLE write of %0d took effect", u_irq.rise_cycle,
++                       write_cycle));
++    end
++
++    reg_write(REG_IRQ_STATUS, 32'hF);
++    irq_enable(4'hF);
++    irq_acknowledge_on = 1'b1;
++  endtask
++
++  // hresetn alone with slice 2 finished, slice 0 held past the settle
++  // window, slice 1 ending while the status settles and slice 3 idle
++  task automatic irq_ahb_reset();
++    logic [31:0] value;
++    logic        error;
++
++    load_case("empty");
++    if (!case_ok)
++      return;
++    u_memory.configure(20, 20, 100, 100, 1'b0);
++    irq_acknowledge_on = 1'b0;
++    for (int s = 0; s < 4; s++) begin
++      u_vertex.disarm(s);
++      u_memory.disarm(s);
++    end
++
++    program_slice(2);
++    arm_slice(2);
++    start_slice(2);
++    wait_slice(2, 20000);
++    reg_poll(slice_reg(2, SLICE_STATUS), 32'h3, 32'h2, 200, "DONE of slice 2 before hresetn");
++    irq_expect(4'hF, 4'h4, "END before hresetn");
++
++    program_slice(0);
++    program_slice(1);
++    arm_slice(0);
++    arm_slice(1);
++    u_memory.hold(0, 16);
++    start_slice(0);
++    while (u_memory.bursts_seen[0] * 16 <= 16)
++      @(posedge clk);
++    wait_cycles(40);
++    start_slice(1);
++    ahb_reset(AHB_RESET_MIN);
++    u_ahb.transfer_now(1'b1, REG_IRQ_ENABLE, 3'd2, 32'hF, value, error);
++    if (error)
++      fail("IRQ_ENABLE write in the first cycle after hresetn answered with ERROR");
++    reg_expect(REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE written in the first cycle after hresetn");
++
++    // Past the settle window the finished and idle slices have set nothing
++    wait_hclk(80);
++    irq_expect(4'hD, 4'h0, "END of the finished, running and idle slices after hresetn");
++    reg_poll(slice_reg(0, SLICE_STATUS), 32'h3, 32'h1, 1, "slice 0 held past the settle window");
++    wait_slice(1, 4000);
++    u_memory.hold(0, -1);
++    finish_case(20000);
++    irq_expect(4'hD, 4'h1, "END after slice 0 ended past the settle window");
++    reg_write(REG_IRQ_STATUS, 32'hF);
++    irq_acknowledge_on = 1'b1;
++    l2_nominal();
++  endtask
++
++  int both_resets_carried = 0;
++
++  // Both resets at their minimum length in each hclk cycle of a START's
++  // crossing, with an access in the first cycle after them
++  task automatic irq_both_resets(int delay);
++    logic [31:0] value;
++    logic        error;
++
++    program_slice(0);
++    arm_only(0);
++    start_slice(0);
++    wait_hclk(delay);
++    fork
++      begin
++        #(DRIVE_DELAY_NS);
++        hresetn = 1'b0;
++        ahb_reset_release(AHB_RESET_MIN);
++      end
++      begin
++        #(DRIVE_DELAY_NS);
++        rst_n = 1'b0;
++        core_reset_release(CORE_RESET_MIN);
++      end
++    join
++    arm_only(0);
++    @(posedge hclk);
++    #(DRIVE_DELAY_NS);
++    u_ahb.transfer_now(1'b0, REG_IRQ_STATUS, 3'd2, 32'h0, value, error);
++    if (error || value !== 32'h0)
++      fail($sformatf("IRQ_STATUS read in the first cycle after both resets gave %h, response %b", value, error));
++    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
++    irq_enable(4'hF);
++    wait_core_ready();
++    settle_slice(0, 1'b0, $sformatf("both resets %0d hclk cycles after a START", delay));
++    if (u_vertex.received[0] == 0 && !u_vertex.closed[0])
++      irq_expect(4'h1, 4'h0, "END of a slice whose START both resets cut");
++    else
++      both_resets_carried++;
++  endtask
++
+   // ------------------------------------------------------------
+   // Runs
+   // ------------------------------------------------------------
+@@ -892,6 +1208,7 @@ module gdec_tb;
      join
      check_identity();
      wait_core_ready();
@@ -114,7 +382,97 @@ index 30a3195..f801163 100644
    endtask
  
    task automatic l2_nominal();
-@@ -1458,7 +1514,7 @@ module gdec_tb;
+@@ -966,7 +1283,13 @@ module gdec_tb;
+     hclk_period_ns = 4.0 * period_ns;
+     u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
+     run_case("odd1", 20000);
++
++    // Short streams, whose end a snapshot can miss unless DONE settles
++    irq_short_streams("four core periods");
++    hclk_period_ns = 10.0;
++    irq_short_streams("100 MHz");
+     hclk_period_ns = HCLK_PERIOD_NS;
++    irq_short_streams("400 MHz");
+   endtask
+ 
+   // Long and random vertex back-pressure, slow and interleaved L2 data
+@@ -1063,6 +1386,11 @@ module gdec_tb;
+     reg_poll(slice_reg(2, SLICE_STATUS), 32'h0000_0173, 32'h0000_0102, 40,
+              "slice 2 STATUS after an idle START with ABORT");
+     reg_expect(slice_reg(1, SLICE_CONTROL), 32'h0, "CONTROL");
++    wait_hclk(80);
++    irq_expect(4'h5, 4'h0, "END of slices 0 and 2 after ABORT while idle");
++
++    l2_nominal();
++    irq_start_over_end();
+ 
+     l2_nominal();
+     run_case("k6n", 40000);
+@@ -1336,14 +1664,29 @@ module gdec_tb;
+       end
+       meet_summary("Read error against a lane fault");
+     end
++
++    irq_sweep();
+   endtask
+ 
+   // rst_n alone in mid-traffic, and starts around its release
+   task automatic test_reset_core();
++    logic [31:0] value;
++    logic        error;
++
+     power_up();
+     l2_nominal();
+     u_vertex.set_ready(READY_RANDOM, 90, 1, 1);
+ 
++    // END[0] left set and ENABLE changed before rst_n, which keeps both
++    load_case("odd1");
++    if (case_ok) begin
++      irq_acknowledge_on = 1'b0;
++      run_case("odd1", 20000);
++      irq_acknowledge_on = 1'b1;
++      irq_expect(4'hF, 4'h1, "END after odd1");
++      irq_enable(4'h5);
++    end
++
+     load_case("contexts");
+     if (case_ok) begin
+       arm_case();
+@@ -1351,6 +1694,8 @@ module gdec_tb;
+       wait_traffic(200);
+       core_reset_assert();
+       disarm_all();
++      irq_expect(4'hF, 4'h1, "END while rst_n is low");
++      reg_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE while rst_n is low");
+ 
+       reg_poll(REG_CORE_STATUS, 32'h1, 32'h0, 40, "CORE_STATUS while rst_n is low");
+       for (int s = 0; s < 4; s++)
+@@ -1365,6 +1710,11 @@ module gdec_tb;
+       reg_expect(slice_reg(3, SLICE_LAYOUT), 32'h2, "LAYOUT written while rst_n is low");
+       reg_write(slice_reg(3, SLICE_LAYOUT), {30'h0, desc_layout(3)});
+       core_reset_release(1);
++      @(posedge hclk);
++      #(DRIVE_DELAY_NS);
++      u_ahb.transfer_now(1'b0, REG_IRQ_STATUS, 3'd2, 32'h0, value, error);
++      if (error || value !== 32'h1)
++        fail($sformatf("IRQ_STATUS read in the first cycle after rst_n gave %h, response %b", value, error));
+       wait_core_ready();
+       for (int s = 0; s < 4; s++) begin
+         reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0001, 32'h0, 40, $sformatf("slice %0d BUSY after rst_n", s));
+@@ -1372,6 +1722,12 @@ module gdec_tb;
+       end
+       wait_cycles(600);
+ 
++      // The streams that rst_n cut set no END, also at the first snapshots
++      irq_expect(4'hF, 4'h1, "END after rst_n cut the streams");
++      reg_expect(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE after rst_n");
++      reg_write(REG_IRQ_STATUS, 32'h1);
++      irq_enable(4'hF);
++
+       arm_case();
+       mark_counters();
+       start_case();
+@@ -1458,11 +1814,11 @@ module gdec_tb;
    task automatic test_reset_ahb();
      logic [31:0] value;
      logic        error;
@@ -122,8 +480,102 @@ index 30a3195..f801163 100644
 +    logic [11:0] refused [6] = '{12'h00C, 12'h028, 12'h11C, 12'h180, 12'hFFC, 12'h102};
  
      power_up();
-     l2_nominal();
-@@ -1642,7 +1698,8 @@ module gdec_tb;
+-    l2_nominal();
+     u_vertex.set_ready(READY_RANDOM, 90, 1, 1);
++    irq_ahb_reset();
+ 
+     load_case("contexts");
+     if (case_ok) begin
+@@ -1472,6 +1828,7 @@ module gdec_tb;
+       wait_traffic(200);
+       ahb_reset(2 * AHB_RESET_MIN);
+       check_registers_clear();
++      irq_enable(4'hF);
+       finish_case(60000);
+       check_counters();
+     end
+@@ -1487,6 +1844,12 @@ module gdec_tb;
+     if (error || value !== 32'h1)
+       fail($sformatf("STATUS read in the first cycle after hresetn gave %h, response %b", value, error));
+     check_registers_clear();
++
++    ahb_reset(AHB_RESET_MIN);
++    u_ahb.transfer_now(1'b0, REG_IRQ_STATUS, 3'd2, 32'h0, value, error);
++    if (error || value !== 32'h0)
++      fail($sformatf("IRQ_STATUS read in the first cycle after hresetn gave %h, response %b", value, error));
++    irq_enable(4'hF);
+     reg_poll(slice_reg(1, SLICE_STATUS), 32'h0000_0173, 32'h0000_0002, 40, "slice 1 STATUS after hresetn");
+ 
+     for (int s = 0; s < 4; s++) begin
+@@ -1544,6 +1907,7 @@ module gdec_tb;
+           hresetn = 1'b0;
+         end
+         ahb_reset_release(AHB_RESET_MIN);
++        irq_enable(4'hF);
+         if (delay < 0)
+           u_vertex.disarm(0);
+         settle_slice(0, 1'b0, $sformatf("hresetn %0d hclk cycles after a START", delay));
+@@ -1557,14 +1921,24 @@ module gdec_tb;
+   // Both resets at their minimum length, alone and together, from the
+   // simulator's start state and from random points of traffic
+   task automatic test_reset_min();
++    logic [31:0] value;
++    logic        error;
++
+     rst_n   = 1'b0;
+     hresetn = 1'b0;
+     fork
+       core_reset_release(CORE_RESET_MIN);
+       ahb_reset_release(AHB_RESET_MIN);
+     join
++    @(posedge hclk);
++    #(DRIVE_DELAY_NS);
++    u_ahb.transfer_now(1'b0, REG_IRQ_STATUS, 3'd2, 32'h0, value, error);
++    if (error || value !== 32'h0)
++      fail($sformatf("IRQ_STATUS read in the first cycle after both resets gave %h, response %b", value, error));
++    reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
+     check_identity();
+     check_registers_clear();
++    irq_enable(4'hF);
+     wait_core_ready();
+     for (int s = 0; s < 4; s++)
+       reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0173, 32'h0, 40, $sformatf("slice %0d STATUS after reset", s));
+@@ -1586,6 +1960,7 @@ module gdec_tb;
+       disarm_all();
+       core_reset_release(CORE_RESET_MIN);
+       wait_core_ready();
++      reg_expect(REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE after rst_n alone");
+       run_case("empty", 20000);
+ 
+       arm_case();
+@@ -1593,6 +1968,8 @@ module gdec_tb;
+       start_case();
+       wait_cycles(random_range(60, 400));
+       ahb_reset(AHB_RESET_MIN);
++      reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after hresetn alone");
++      irq_enable(4'hF);
+       finish_case(20000);
+       check_counters();
+ 
+@@ -1607,9 +1984,17 @@ module gdec_tb;
+         end
+         ahb_reset(AHB_RESET_MIN);
+       join
++      irq_expect(4'hF, 4'h0, "IRQ_STATUS after both resets");
++      reg_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
++      irq_enable(4'hF);
+       wait_core_ready();
+       run_case("empty", 20000);
+     end
++
++    load_case("odd1");
++    for (int delay = 0; delay <= 10 && case_ok; delay++)
++      irq_both_resets(delay);
++    $display("both resets across a START: the stream ran after %0d of 11", both_resets_carried);
+   endtask
+ 
+   // Cases, L2 behaviour and back-pressure drawn from the seed
+@@ -1642,7 +2027,8 @@ module gdec_tb;
      int total;
  
      wait_cycles(20);
@@ -133,7 +585,7 @@ index 30a3195..f801163 100644
      $display("FIGURE cycles %0d", cycle);
      if (total == 0)
        $display("BENCH PASS");
-@@ -1690,12 +1747,12 @@ module gdec_tb;
+@@ -1690,12 +2076,12 @@ module gdec_tb;
    bit           trace_on = $test$plusargs("trace");
    logic [348:0] core_outputs;
    logic [348:0] core_outputs_q = '0;
@@ -151,10 +603,10 @@ index 30a3195..f801163 100644
      if (trace_on && core_outputs !== core_outputs_q) begin
 diff --git a/tb/gdec_tb_irq.sv b/tb/gdec_tb_irq.sv
 new file mode 100644
-index 0000000..565da24
+index 0000000..ec11ae7
 --- /dev/null
 +++ b/tb/gdec_tb_irq.sv
-@@ -0,0 +1,274 @@
+@@ -0,0 +1,277 @@
 +// ============================================================
 +// gdec_tb_irq.sv : interrupt register model and irq checks
 +// ============================================================
@@ -209,6 +661,7 @@ index 0000000..565da24
 +  int          expected_irq = END_UNKNOWN;
 +  int          reset_cycle  = -1;
 +
++  int          start_cycle  = -1;
 +  int          clear_cycle  = -1;
 +  int          enable_cycle = -1;
 +  int          rise_cycle   = -1;
@@ -263,8 +716,8 @@ index 0000000..565da24
 +  // ------------------------------------------------------------
 +
 +  function automatic void read_irq_status(logic [31:0] value);
-+    if ($test$plusargs("irq_debug"))
-+      $display("irqdbg %0d IRQ_STATUS %h", hcycle, value);
++    if ($test$plusargs("irq_trace"))
++      $display("IRQ hclk %0d IRQ_STATUS %h", hcycle, value);
 +    if (value[31:4] !== 28'h0 || $isunknown(value))
 +      fail($sformatf("IRQ_STATUS reads %h", value));
 +    for (int s = 0; s < 4; s++) begin
@@ -285,8 +738,9 @@ index 0000000..565da24
 +    bit busy;
 +    bit done;
 +
-+    if ($test$plusargs("irq_debug"))
-+      $display("irqdbg %0d STATUS%0d %h quiet %0d seen %b may %b end %0d", hcycle, slice, value, quiet, seen_zero[slice], may_set[slice], end_state[slice]);
++    if ($test$plusargs("irq_trace"))
++      $display("IRQ hclk %0d STATUS of slice %0d %h, quiet %0d, DONE seen 0 %b, may set %b, END %s", hcycle, slice, value,
++               quiet, seen_zero[slice], may_set[slice], bit_name(end_state[slice]));
 +
 +    busy = value[0];
 +    done = value[1];
@@ -316,8 +770,8 @@ index 0000000..565da24
 +  // ------------------------------------------------------------
 +
 +  function automatic void write_register(logic [11:0] address, logic [31:0] value);
-+    if ($test$plusargs("irq_debug"))
-+      $display("irqdbg %0d write %h %h", hcycle, address, value);
++    if ($test$plusargs("irq_trace"))
++      $display("IRQ hclk %0d write %h to %h", hcycle, value, address);
 +    if (address == REG_IRQ_STATUS) begin
 +      for (int s = 0; s < 4; s++)
 +        if (value[s]) begin
@@ -330,6 +784,7 @@ index 0000000..565da24
 +      enable_cycle = hcycle;
 +    end else if (address[11:7] == 5'b00010 && address[4:0] == 5'h10 && value[1:0] == 2'b01) begin
 +      may_set[address[6:5]] = 1'b1;
++      start_cycle           = hcycle;
 +    end
 +  endfunction
 +
