@@ -1,5 +1,5 @@
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
-index 30a3195..5a548f5 100644
+index 30a3195..b76059d 100644
 --- a/tb/gdec_tb.sv
 +++ b/tb/gdec_tb.sv
 @@ -17,6 +17,8 @@ module gdec_tb;
@@ -106,7 +106,7 @@ index 30a3195..5a548f5 100644
    endtask
  
    task automatic step_finish(int timeout);
-@@ -879,6 +934,267 @@ module gdec_tb;
+@@ -879,6 +934,279 @@ module gdec_tb;
        @(posedge clk);
    endtask
  
@@ -225,13 +225,16 @@ index 30a3195..5a548f5 100644
 +    u_memory.disarm(1);
 +  endtask
 +
-+  // Writes of 1 to END and of ENABLE swept across the cycle that sets END
++  // Writes of 1 to END and of ENABLE swept across the cycle that sets END.
++  // The set comes a varying number of cycles after the START, as the
++  // snapshots fall, so every delay of the range seen is tried in turn.
 +  task automatic irq_sweep();
 +    logic [31:0] value;
-+    int          aim;
++    int          delay;
++    int          earliest;
++    int          latest;
 +    int          write_cycle;
 +    int          hits;
-+    int          offsets [7] = '{0, -1, 1, -2, 2, -3, 3};
 +
 +    load_case("empty");
 +    if (!case_ok)
@@ -240,35 +243,44 @@ index 30a3195..5a548f5 100644
 +    irq_acknowledge_on = 1'b0;
 +
 +    irq_trial(-1, 1'b0, value);
-+    aim  = irq_set_cycle - u_irq.start_cycle;
-+    hits = 0;
-+    for (int pass = 0; pass < 3; pass++)
-+      foreach (offsets[i]) begin
-+        irq_trial(aim + offsets[i], 1'b0, value);
-+        write_cycle = u_irq.clear_cycle;
-+        if (u_irq.rise_cycle < 0) begin
-+          fail($sformatf("END[1] was never seen with a clear %0d cycles after START", aim + offsets[i]));
-+          continue;
-+        end
-+        if (write_cycle == irq_set_cycle)
-+          hits++;
-+        if (write_cycle <= irq_set_cycle && value[1] !== 1'b1)
-+          fail($sformatf("a clear %0d cycles before the set of END[1] left it %b", irq_set_cycle - write_cycle,
-+                         value[1]));
-+        if (write_cycle > irq_set_cycle && (value[1] !== 1'b0 || u_irq.fall_cycle != write_cycle + 2))
-+          fail($sformatf("a clear %0d cycles after the set of END[1] left it %b, irq fell at %0d, not %0d",
-+                         write_cycle - irq_set_cycle, value[1], u_irq.fall_cycle, write_cycle + 2));
-+        aim = irq_set_cycle - u_irq.start_cycle;
++    earliest = irq_set_cycle - u_irq.start_cycle - 2;
++    latest   = earliest + 4;
++    delay    = earliest;
++    hits     = 0;
++    for (int trial = 0; trial < 40; trial++) begin
++      wait_hclk(trial % 3);
++      irq_trial(delay, 1'b0, value);
++      write_cycle = u_irq.clear_cycle;
++      if (u_irq.rise_cycle < 0) begin
++        fail($sformatf("END[1] was never seen with a clear %0d cycles after START", delay));
++        continue;
 +      end
++      if (write_cycle == irq_set_cycle)
++        hits++;
++      if (u_irq.trace_on)
++        $display("clear trial: START at hclk %0d, clear at %0d, END set at %0d, END then %b", u_irq.start_cycle,
++                 write_cycle, irq_set_cycle, value[1]);
++      if (write_cycle <= irq_set_cycle && value[1] !== 1'b1)
++        fail($sformatf("a clear %0d cycles before the set of END[1] left it %b", irq_set_cycle - write_cycle,
++                       value[1]));
++      if (write_cycle > irq_set_cycle && (value[1] !== 1'b0 || u_irq.fall_cycle != write_cycle + 2))
++        fail($sformatf("a clear %0d cycles after the set of END[1] left it %b, irq fell at %0d, not %0d",
++                       write_cycle - irq_set_cycle, value[1], u_irq.fall_cycle, write_cycle + 2));
++      if (irq_set_cycle - u_irq.start_cycle < earliest)
++        earliest = irq_set_cycle - u_irq.start_cycle;
++      if (irq_set_cycle - u_irq.start_cycle > latest)
++        latest = irq_set_cycle - u_irq.start_cycle;
++      delay = delay >= latest ? earliest : delay + 1;
++    end
 +    $display("FIGURE irq_clear_set_same_cycle %0d", hits);
 +    if (hits == 0)
 +      fail("no clear landed in the cycle that set END");
 +
-+    foreach (offsets[i]) begin
-+      irq_trial(aim + offsets[i], 1'b1, value);
++    for (delay = earliest; delay <= latest; delay++) begin
++      irq_trial(delay, 1'b1, value);
 +      write_cycle = u_irq.enable_cycle;
 +      if (value[1] !== 1'b1)
-+        fail($sformatf("END[1] reads %b after an ENABLE write %0d cycles after START", value[1], aim + offsets[i]));
++        fail($sformatf("END[1] reads %b after an ENABLE write %0d cycles after START", value[1], delay));
 +      if (u_irq.rise_cycle < write_cycle + 2)
 +        fail($sformatf("irq rose at %0d, before the ENABLE write of %0d took effect", u_irq.rise_cycle,
 +                       write_cycle));
@@ -374,7 +386,7 @@ index 30a3195..5a548f5 100644
    // ------------------------------------------------------------
    // Runs
    // ------------------------------------------------------------
-@@ -892,6 +1208,7 @@ module gdec_tb;
+@@ -892,6 +1220,7 @@ module gdec_tb;
      join
      check_identity();
      wait_core_ready();
@@ -382,7 +394,7 @@ index 30a3195..5a548f5 100644
    endtask
  
    task automatic l2_nominal();
-@@ -966,7 +1283,13 @@ module gdec_tb;
+@@ -966,7 +1295,13 @@ module gdec_tb;
      hclk_period_ns = 4.0 * period_ns;
      u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
      run_case("odd1", 20000);
@@ -396,7 +408,7 @@ index 30a3195..5a548f5 100644
    endtask
  
    // Long and random vertex back-pressure, slow and interleaved L2 data
-@@ -1063,6 +1386,11 @@ module gdec_tb;
+@@ -1063,6 +1398,11 @@ module gdec_tb;
      reg_poll(slice_reg(2, SLICE_STATUS), 32'h0000_0173, 32'h0000_0102, 40,
               "slice 2 STATUS after an idle START with ABORT");
      reg_expect(slice_reg(1, SLICE_CONTROL), 32'h0, "CONTROL");
@@ -408,7 +420,7 @@ index 30a3195..5a548f5 100644
  
      l2_nominal();
      run_case("k6n", 40000);
-@@ -1336,14 +1664,29 @@ module gdec_tb;
+@@ -1336,14 +1676,29 @@ module gdec_tb;
        end
        meet_summary("Read error against a lane fault");
      end
@@ -438,7 +450,7 @@ index 30a3195..5a548f5 100644
      load_case("contexts");
      if (case_ok) begin
        arm_case();
-@@ -1351,6 +1694,8 @@ module gdec_tb;
+@@ -1351,6 +1706,8 @@ module gdec_tb;
        wait_traffic(200);
        core_reset_assert();
        disarm_all();
@@ -447,7 +459,7 @@ index 30a3195..5a548f5 100644
  
        reg_poll(REG_CORE_STATUS, 32'h1, 32'h0, 40, "CORE_STATUS while rst_n is low");
        for (int s = 0; s < 4; s++)
-@@ -1365,6 +1710,11 @@ module gdec_tb;
+@@ -1365,6 +1722,11 @@ module gdec_tb;
        reg_expect(slice_reg(3, SLICE_LAYOUT), 32'h2, "LAYOUT written while rst_n is low");
        reg_write(slice_reg(3, SLICE_LAYOUT), {30'h0, desc_layout(3)});
        core_reset_release(1);
@@ -459,7 +471,7 @@ index 30a3195..5a548f5 100644
        wait_core_ready();
        for (int s = 0; s < 4; s++) begin
          reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0001, 32'h0, 40, $sformatf("slice %0d BUSY after rst_n", s));
-@@ -1372,6 +1722,12 @@ module gdec_tb;
+@@ -1372,6 +1734,12 @@ module gdec_tb;
        end
        wait_cycles(600);
  
@@ -472,7 +484,7 @@ index 30a3195..5a548f5 100644
        arm_case();
        mark_counters();
        start_case();
-@@ -1458,11 +1814,11 @@ module gdec_tb;
+@@ -1458,11 +1826,11 @@ module gdec_tb;
    task automatic test_reset_ahb();
      logic [31:0] value;
      logic        error;
@@ -486,7 +498,7 @@ index 30a3195..5a548f5 100644
  
      load_case("contexts");
      if (case_ok) begin
-@@ -1472,6 +1828,7 @@ module gdec_tb;
+@@ -1472,6 +1840,7 @@ module gdec_tb;
        wait_traffic(200);
        ahb_reset(2 * AHB_RESET_MIN);
        check_registers_clear();
@@ -494,7 +506,7 @@ index 30a3195..5a548f5 100644
        finish_case(60000);
        check_counters();
      end
-@@ -1487,6 +1844,12 @@ module gdec_tb;
+@@ -1487,6 +1856,12 @@ module gdec_tb;
      if (error || value !== 32'h1)
        fail($sformatf("STATUS read in the first cycle after hresetn gave %h, response %b", value, error));
      check_registers_clear();
@@ -507,7 +519,7 @@ index 30a3195..5a548f5 100644
      reg_poll(slice_reg(1, SLICE_STATUS), 32'h0000_0173, 32'h0000_0002, 40, "slice 1 STATUS after hresetn");
  
      for (int s = 0; s < 4; s++) begin
-@@ -1544,6 +1907,7 @@ module gdec_tb;
+@@ -1544,6 +1919,7 @@ module gdec_tb;
            hresetn = 1'b0;
          end
          ahb_reset_release(AHB_RESET_MIN);
@@ -515,7 +527,7 @@ index 30a3195..5a548f5 100644
          if (delay < 0)
            u_vertex.disarm(0);
          settle_slice(0, 1'b0, $sformatf("hresetn %0d hclk cycles after a START", delay));
-@@ -1557,14 +1921,24 @@ module gdec_tb;
+@@ -1557,14 +1933,24 @@ module gdec_tb;
    // Both resets at their minimum length, alone and together, from the
    // simulator's start state and from random points of traffic
    task automatic test_reset_min();
@@ -540,7 +552,7 @@ index 30a3195..5a548f5 100644
      wait_core_ready();
      for (int s = 0; s < 4; s++)
        reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0173, 32'h0, 40, $sformatf("slice %0d STATUS after reset", s));
-@@ -1586,6 +1960,7 @@ module gdec_tb;
+@@ -1586,6 +1972,7 @@ module gdec_tb;
        disarm_all();
        core_reset_release(CORE_RESET_MIN);
        wait_core_ready();
@@ -548,7 +560,7 @@ index 30a3195..5a548f5 100644
        run_case("empty", 20000);
  
        arm_case();
-@@ -1593,6 +1968,8 @@ module gdec_tb;
+@@ -1593,6 +1980,8 @@ module gdec_tb;
        start_case();
        wait_cycles(random_range(60, 400));
        ahb_reset(AHB_RESET_MIN);
@@ -557,7 +569,7 @@ index 30a3195..5a548f5 100644
        finish_case(20000);
        check_counters();
  
-@@ -1607,9 +1984,17 @@ module gdec_tb;
+@@ -1607,9 +1996,17 @@ module gdec_tb;
          end
          ahb_reset(AHB_RESET_MIN);
        join
@@ -575,7 +587,7 @@ index 30a3195..5a548f5 100644
    endtask
  
    // Cases, L2 behaviour and back-pressure drawn from the seed
-@@ -1642,7 +2027,8 @@ module gdec_tb;
+@@ -1642,7 +2039,8 @@ module gdec_tb;
      int total;
  
      wait_cycles(20);
@@ -585,7 +597,7 @@ index 30a3195..5a548f5 100644
      $display("FIGURE cycles %0d", cycle);
      if (total == 0)
        $display("BENCH PASS");
-@@ -1690,12 +2076,12 @@ module gdec_tb;
+@@ -1690,12 +2088,12 @@ module gdec_tb;
    bit           trace_on = $test$plusargs("trace");
    logic [348:0] core_outputs;
    logic [348:0] core_outputs_q = '0;
@@ -603,10 +615,10 @@ index 30a3195..5a548f5 100644
      if (trace_on && core_outputs !== core_outputs_q) begin
 diff --git a/tb/gdec_tb_irq.sv b/tb/gdec_tb_irq.sv
 new file mode 100644
-index 0000000..ec11ae7
+index 0000000..29f17a5
 --- /dev/null
 +++ b/tb/gdec_tb_irq.sv
-@@ -0,0 +1,277 @@
+@@ -0,0 +1,278 @@
 +// ============================================================
 +// gdec_tb_irq.sv : interrupt register model and irq checks
 +// ============================================================
@@ -645,6 +657,7 @@ index 0000000..ec11ae7
 +  localparam int END_ONE     = 1;
 +  localparam int END_UNKNOWN = 2;
 +
++  bit          trace_on     = $test$plusargs("irq_trace");
 +  int          errors       = 0;
 +  int          hcycle       = 0;
 +  int          checks       = 0;
@@ -716,7 +729,7 @@ index 0000000..ec11ae7
 +  // ------------------------------------------------------------
 +
 +  function automatic void read_irq_status(logic [31:0] value);
-+    if ($test$plusargs("irq_trace"))
++    if (trace_on)
 +      $display("IRQ hclk %0d IRQ_STATUS %h", hcycle, value);
 +    if (value[31:4] !== 28'h0 || $isunknown(value))
 +      fail($sformatf("IRQ_STATUS reads %h", value));
@@ -738,7 +751,7 @@ index 0000000..ec11ae7
 +    bit busy;
 +    bit done;
 +
-+    if ($test$plusargs("irq_trace"))
++    if (trace_on)
 +      $display("IRQ hclk %0d STATUS of slice %0d %h, quiet %0d, DONE seen 0 %b, may set %b, END %s", hcycle, slice, value,
 +               quiet, seen_zero[slice], may_set[slice], bit_name(end_state[slice]));
 +
@@ -770,7 +783,7 @@ index 0000000..ec11ae7
 +  // ------------------------------------------------------------
 +
 +  function automatic void write_register(logic [11:0] address, logic [31:0] value);
-+    if ($test$plusargs("irq_trace"))
++    if (trace_on)
 +      $display("IRQ hclk %0d write %h to %h", hcycle, value, address);
 +    if (address == REG_IRQ_STATUS) begin
 +      for (int s = 0; s < 4; s++)
