@@ -1,3 +1,122 @@
+diff --git a/model/gdec_model.py b/model/gdec_model.py
+index 387a4a1..755f26c 100644
+--- a/model/gdec_model.py
++++ b/model/gdec_model.py
+@@ -454,6 +454,47 @@ def decode_stream(stream, lines, layout, lanes, available=None, trace=None):
+         position += total
+ 
+ 
++# ============================================================
++# Interrupt registers (release 1.1)
++# ============================================================
++
++SLICES = 4
++
++
++class InterruptRegisters:
++    """IRQ_STATUS, IRQ_ENABLE and the irq flip-flop, one hclk edge a step"""
++
++    def __init__(self):
++        self.end = 0
++        self.enable = 0
++        self.irq = 0
++        self.last_done = [None] * SLICES
++
++    # done, settled and core_ready describe the cycle before the edge, as
++    # STATUS and CORE_STATUS would return them. A DONE not yet seen since a
++    # reset is None, so its first settled value sets nothing.
++    def edge(self, hresetn=True, done=None, settled=None, core_ready=True, clear=0, enable=None):
++        if not hresetn:
++            self.end = 0
++            self.enable = 0
++            self.irq = 0
++            self.last_done = [None] * SLICES
++            return self.irq
++        done = done or [0] * SLICES
++        settled = settled or [1] * SLICES
++        self.irq = 1 if self.end & self.enable else 0
++        rises = 0
++        for slice_index in range(SLICES):
++            seen = settled[slice_index] and core_ready
++            shown = done[slice_index] if seen else 0
++            if seen and self.last_done[slice_index] == 0 and shown == 1:
++                rises |= 1 << slice_index
++            self.last_done[slice_index] = shown if seen else None
++        self.end = (self.end & ~clear & 0xF) | rises
++        if enable is not None:
++            self.enable = enable & 0xF
++        return self.irq
++
+ # ============================================================
+ # Events that end a stream
+ # ============================================================
+@@ -1056,6 +1097,58 @@ def test_ranking(checks):
+                  and ABORT_AFTER_LANE < READ_AFTER_LANE)
+ 
+ 
++def test_interrupt(checks):
++    def run(steps, registers=None):
++        registers = registers or InterruptRegisters()
++        trace = [registers.edge(**step) for step in steps]
++        return registers, trace
++
++    idle = dict(done=[0, 0, 0, 0])
++    ended = dict(done=[1, 0, 0, 0])
++    reset = dict(hresetn=False)
++
++    registers, trace = run([reset, dict(enable=1, **idle), idle, ended, ended, ended])
++    checks.check("interrupt set on the rise of DONE", registers.end == 1 and trace == [0, 0, 0, 0, 1, 1],
++                 f"{registers.end} {trace}")
++
++    registers, trace = run([reset, dict(enable=1, **ended), ended, ended])
++    checks.check("interrupt first DONE after hresetn exempt", registers.end == 0 and trace == [0, 0, 0, 0])
++
++    registers, _ = run([reset, idle, dict(clear=1, **ended)])
++    checks.check("interrupt set wins over a clear", registers.end == 1)
++    registers, _ = run([dict(clear=1, **ended)], registers)
++    checks.check("interrupt clear after the set", registers.end == 0)
++
++    registers, _ = run([reset, idle, ended, idle, idle])
++    checks.check("interrupt START keeps END", registers.end == 1)
++    registers, _ = run([ended], registers)
++    checks.check("interrupt second end sets END again", registers.end == 1)
++
++    unsettled = dict(done=[0, 0, 0, 0], settled=[0, 1, 1, 1])
++    registers, _ = run([reset, idle, unsettled, ended])
++    checks.check("interrupt end while the status settles is free", registers.end == 0)
++    registers, _ = run([reset, idle, ended])
++    checks.check("interrupt end after the settle sets END", registers.end == 1)
++
++    registers, trace = run([reset, dict(enable=0xF, **idle), ended, dict(core_ready=False, **idle),
++                            dict(core_ready=False, **idle), idle, idle])
++    checks.check("interrupt rst_n keeps END and ENABLE", registers.end == 1 and registers.enable == 0xF and
++                 trace[-1] == 1)
++    registers, _ = run([dict(core_ready=False, **ended), ended, ended], InterruptRegisters())
++    checks.check("interrupt first capture after CORE_READY exempt", registers.end == 0)
++
++    registers, trace = run([reset, dict(enable=1, **idle), ended, ended, reset, dict(enable=1, **idle)])
++    checks.check("interrupt irq low from the first edge of hresetn", trace == [0, 0, 0, 1, 0, 0], f"{trace}")
++
++    registers, trace = run([reset, idle, ended, idle, dict(enable=1, **idle), idle, dict(clear=1, **idle), idle,
++                            idle])
++    checks.check("interrupt irq one cycle after ENABLE and after the clear", trace == [0, 0, 0, 0, 0, 1, 1, 0, 0],
++                 f"{trace}")
++
++    registers, _ = run([reset, dict(done=[1, 0, 1, 0], settled=[1, 1, 1, 1]), dict(done=[1, 1, 1, 1])])
++    checks.check("interrupt slices independent", registers.end == 0xA, f"{registers.end:x}")
++
++
+ def self_test(seed):
+     generator = random.Random(seed)
+     checks = Checks()
+@@ -1068,6 +1161,7 @@ def self_test(seed):
+         test_contexts(checks, generator, lanes)
+     test_garbage(checks, generator)
+     test_ranking(checks)
++    test_interrupt(checks)
+     print(f"{checks.passed} passed, {checks.failed} failed")
+     return checks.failed == 0
+ 
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
 index 30a3195..b76059d 100644
 --- a/tb/gdec_tb.sv
