@@ -118,7 +118,7 @@ index 387a4a1..755f26c 100644
      return checks.failed == 0
  
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
-index 30a3195..b76059d 100644
+index 30a3195..c629402 100644
 --- a/tb/gdec_tb.sv
 +++ b/tb/gdec_tb.sv
 @@ -17,6 +17,8 @@ module gdec_tb;
@@ -225,7 +225,7 @@ index 30a3195..b76059d 100644
    endtask
  
    task automatic step_finish(int timeout);
-@@ -879,6 +934,279 @@ module gdec_tb;
+@@ -879,6 +934,280 @@ module gdec_tb;
        @(posedge clk);
    endtask
  
@@ -346,7 +346,8 @@ index 30a3195..b76059d 100644
 +
 +  // Writes of 1 to END and of ENABLE swept across the cycle that sets END.
 +  // The set comes a varying number of cycles after the START, as the
-+  // snapshots fall, so every delay of the range seen is tried in turn.
++  // snapshots fall, so every delay of the range seen is tried in turn and
++  // each START waits a random number of cycles.
 +  task automatic irq_sweep();
 +    logic [31:0] value;
 +    int          delay;
@@ -367,7 +368,7 @@ index 30a3195..b76059d 100644
 +    delay    = earliest;
 +    hits     = 0;
 +    for (int trial = 0; trial < 40; trial++) begin
-+      wait_hclk(trial % 3);
++      wait_hclk(random_range(0, 7));
 +      irq_trial(delay, 1'b0, value);
 +      write_cycle = u_irq.clear_cycle;
 +      if (u_irq.rise_cycle < 0) begin
@@ -505,7 +506,7 @@ index 30a3195..b76059d 100644
    // ------------------------------------------------------------
    // Runs
    // ------------------------------------------------------------
-@@ -892,6 +1220,7 @@ module gdec_tb;
+@@ -892,6 +1221,7 @@ module gdec_tb;
      join
      check_identity();
      wait_core_ready();
@@ -513,7 +514,7 @@ index 30a3195..b76059d 100644
    endtask
  
    task automatic l2_nominal();
-@@ -966,7 +1295,13 @@ module gdec_tb;
+@@ -966,7 +1296,13 @@ module gdec_tb;
      hclk_period_ns = 4.0 * period_ns;
      u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
      run_case("odd1", 20000);
@@ -527,7 +528,7 @@ index 30a3195..b76059d 100644
    endtask
  
    // Long and random vertex back-pressure, slow and interleaved L2 data
-@@ -1063,6 +1398,11 @@ module gdec_tb;
+@@ -1063,6 +1399,11 @@ module gdec_tb;
      reg_poll(slice_reg(2, SLICE_STATUS), 32'h0000_0173, 32'h0000_0102, 40,
               "slice 2 STATUS after an idle START with ABORT");
      reg_expect(slice_reg(1, SLICE_CONTROL), 32'h0, "CONTROL");
@@ -539,7 +540,7 @@ index 30a3195..b76059d 100644
  
      l2_nominal();
      run_case("k6n", 40000);
-@@ -1336,14 +1676,29 @@ module gdec_tb;
+@@ -1336,14 +1677,29 @@ module gdec_tb;
        end
        meet_summary("Read error against a lane fault");
      end
@@ -569,7 +570,7 @@ index 30a3195..b76059d 100644
      load_case("contexts");
      if (case_ok) begin
        arm_case();
-@@ -1351,6 +1706,8 @@ module gdec_tb;
+@@ -1351,6 +1707,8 @@ module gdec_tb;
        wait_traffic(200);
        core_reset_assert();
        disarm_all();
@@ -578,7 +579,7 @@ index 30a3195..b76059d 100644
  
        reg_poll(REG_CORE_STATUS, 32'h1, 32'h0, 40, "CORE_STATUS while rst_n is low");
        for (int s = 0; s < 4; s++)
-@@ -1365,6 +1722,11 @@ module gdec_tb;
+@@ -1365,6 +1723,11 @@ module gdec_tb;
        reg_expect(slice_reg(3, SLICE_LAYOUT), 32'h2, "LAYOUT written while rst_n is low");
        reg_write(slice_reg(3, SLICE_LAYOUT), {30'h0, desc_layout(3)});
        core_reset_release(1);
@@ -590,7 +591,7 @@ index 30a3195..b76059d 100644
        wait_core_ready();
        for (int s = 0; s < 4; s++) begin
          reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0001, 32'h0, 40, $sformatf("slice %0d BUSY after rst_n", s));
-@@ -1372,6 +1734,12 @@ module gdec_tb;
+@@ -1372,6 +1735,12 @@ module gdec_tb;
        end
        wait_cycles(600);
  
@@ -603,7 +604,7 @@ index 30a3195..b76059d 100644
        arm_case();
        mark_counters();
        start_case();
-@@ -1458,11 +1826,11 @@ module gdec_tb;
+@@ -1458,11 +1827,11 @@ module gdec_tb;
    task automatic test_reset_ahb();
      logic [31:0] value;
      logic        error;
@@ -617,7 +618,7 @@ index 30a3195..b76059d 100644
  
      load_case("contexts");
      if (case_ok) begin
-@@ -1472,6 +1840,7 @@ module gdec_tb;
+@@ -1472,6 +1841,7 @@ module gdec_tb;
        wait_traffic(200);
        ahb_reset(2 * AHB_RESET_MIN);
        check_registers_clear();
@@ -625,7 +626,7 @@ index 30a3195..b76059d 100644
        finish_case(60000);
        check_counters();
      end
-@@ -1487,6 +1856,12 @@ module gdec_tb;
+@@ -1487,6 +1857,12 @@ module gdec_tb;
      if (error || value !== 32'h1)
        fail($sformatf("STATUS read in the first cycle after hresetn gave %h, response %b", value, error));
      check_registers_clear();
@@ -638,7 +639,7 @@ index 30a3195..b76059d 100644
      reg_poll(slice_reg(1, SLICE_STATUS), 32'h0000_0173, 32'h0000_0002, 40, "slice 1 STATUS after hresetn");
  
      for (int s = 0; s < 4; s++) begin
-@@ -1544,6 +1919,7 @@ module gdec_tb;
+@@ -1544,6 +1920,7 @@ module gdec_tb;
            hresetn = 1'b0;
          end
          ahb_reset_release(AHB_RESET_MIN);
@@ -646,7 +647,7 @@ index 30a3195..b76059d 100644
          if (delay < 0)
            u_vertex.disarm(0);
          settle_slice(0, 1'b0, $sformatf("hresetn %0d hclk cycles after a START", delay));
-@@ -1557,14 +1933,24 @@ module gdec_tb;
+@@ -1557,14 +1934,24 @@ module gdec_tb;
    // Both resets at their minimum length, alone and together, from the
    // simulator's start state and from random points of traffic
    task automatic test_reset_min();
@@ -671,7 +672,7 @@ index 30a3195..b76059d 100644
      wait_core_ready();
      for (int s = 0; s < 4; s++)
        reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0173, 32'h0, 40, $sformatf("slice %0d STATUS after reset", s));
-@@ -1586,6 +1972,7 @@ module gdec_tb;
+@@ -1586,6 +1973,7 @@ module gdec_tb;
        disarm_all();
        core_reset_release(CORE_RESET_MIN);
        wait_core_ready();
@@ -679,7 +680,7 @@ index 30a3195..b76059d 100644
        run_case("empty", 20000);
  
        arm_case();
-@@ -1593,6 +1980,8 @@ module gdec_tb;
+@@ -1593,6 +1981,8 @@ module gdec_tb;
        start_case();
        wait_cycles(random_range(60, 400));
        ahb_reset(AHB_RESET_MIN);
@@ -688,7 +689,7 @@ index 30a3195..b76059d 100644
        finish_case(20000);
        check_counters();
  
-@@ -1607,9 +1996,17 @@ module gdec_tb;
+@@ -1607,9 +1997,17 @@ module gdec_tb;
          end
          ahb_reset(AHB_RESET_MIN);
        join
@@ -706,7 +707,7 @@ index 30a3195..b76059d 100644
    endtask
  
    // Cases, L2 behaviour and back-pressure drawn from the seed
-@@ -1642,7 +2039,8 @@ module gdec_tb;
+@@ -1642,7 +2040,8 @@ module gdec_tb;
      int total;
  
      wait_cycles(20);
@@ -716,7 +717,7 @@ index 30a3195..b76059d 100644
      $display("FIGURE cycles %0d", cycle);
      if (total == 0)
        $display("BENCH PASS");
-@@ -1690,12 +2088,12 @@ module gdec_tb;
+@@ -1690,12 +2089,12 @@ module gdec_tb;
    bit           trace_on = $test$plusargs("trace");
    logic [348:0] core_outputs;
    logic [348:0] core_outputs_q = '0;
