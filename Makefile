@@ -266,6 +266,74 @@ mutant-compare:
 	exit $$failed
 
 # ------------------------------------------------------------
+# ECO 1: bench and hand mutants on the patched sources
+# ------------------------------------------------------------
+
+ECO1_BENCH_TOP := $(call json_value,designs/gdec_eco1.json,bench.top)
+ECO1_SOURCES   := $(ECO1_RTL) $(ECO1_MODELS) $(ECO1_BENCH_FILES)
+ECO1_RUN_LIST  := python3 -c 'import json; [print(run) for run in json.load(open("designs/gdec_eco1.json"))["bench"]["plusargs"]]'
+
+# Every run of the ECO's design description, in the simulator
+.PHONY: bench-eco1
+bench-eco1: eco1-sources
+	@mkdir -p $(BUILD)/bench_eco1
+	$(ECO1_RUN_LIST) > $(BUILD)/bench_eco1/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  log=$(BUILD)/bench_eco1/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
+	  status=0; \
+	  $(call SIMULATE,$(ECO1_SOURCES),$(ECO1_BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done < $(BUILD)/bench_eco1/runs.txt; \
+	exit $$failed
+
+# The reset run from random two-state starts of the patched design
+.PHONY: bench-random-eco1
+bench-random-eco1: eco1-sources
+	@mkdir -p $(BUILD)/bench_eco1
+	failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(BUILD)/bench_eco1/random_start_$$seed.log; \
+	  status=0; \
+	  $(call SIMULATE_RANDOM,$(ECO1_SOURCES),$(ECO1_BENCH_TOP),+test=reset_min +seed=$$seed +period_ns=0.8333,$(DESIGN_TOP),$$seed) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  random start $$seed"; \
+	  else echo "FAIL  random start $$seed ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Each patch in eco/eco1/mutants changes one operator, condition, constant
+# or reset of the interrupt logic in a copy of the patched RTL. The runs
+# are taken in order until one fails, and a mutant that passes them all
+# survives and fails the target. MUTANTS narrows the set by name.
+ECO1_MUTANTS := $(sort $(wildcard $(ECO1)/mutants/*.patch))
+MUTANTS      ?= $(basename $(notdir $(ECO1_MUTANTS)))
+
+.PHONY: mutants-eco1
+mutants-eco1: eco1-sources
+	rm -rf $(BUILD)/mutants_eco1
+	mkdir -p $(BUILD)/mutants_eco1
+	$(ECO1_RUN_LIST) > $(BUILD)/mutants_eco1/runs.txt
+	survived=0; \
+	for name in $(MUTANTS); do \
+	  copy=$(BUILD)/mutants_eco1/$$name; \
+	  mkdir -p $$copy; \
+	  cp -r $(ECO1_SRC)/rtl $$copy/; \
+	  patch -s -d $$copy -p1 < $(ECO1)/mutants/$$name.patch || { echo "$$name.patch does not apply"; exit 1; }; \
+	  files=$$(echo " $(ECO1_RTL)" | sed "s| $(ECO1_SRC)/rtl/| $$copy/rtl/|g"); \
+	  caught=; \
+	  while read -r run; do \
+	    log=$$copy/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
+	    status=0; \
+	    $(call SIMULATE,$$files $(ECO1_MODELS) $(ECO1_BENCH_FILES),$(ECO1_BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ]; then caught=$$run; break; fi; \
+	  done < $(BUILD)/mutants_eco1/runs.txt; \
+	  if [ -n "$$caught" ]; then echo "caught    $$name by $$caught: $$(grep -m1 ERROR $$log | cut -c1-110)"; \
+	  else echo "SURVIVED  $$name"; survived=1; fi; \
+	done; \
+	exit $$survived
+
+# ------------------------------------------------------------
 # Test command: design descriptions, bench and mutants, at both levels,
 # and the reset run from random start states
 # ------------------------------------------------------------
@@ -457,7 +525,8 @@ handoff: flow-slice flow-top
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/compare $(BUILD)/signoff $(HANDOFF)
+	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/compare $(BUILD)/signoff $(HANDOFF) \
+	  $(BUILD)/bench_eco1 $(BUILD)/mutants_eco1
 
 # A variable's value, for scripts
 print-%:

@@ -1,0 +1,11 @@
+--- a/rtl/gdec_regfile.sv
++++ b/rtl/gdec_regfile.sv
+@@ -246,7 +246,7 @@
+     for (int s = 0; s < 4; s++) begin
+       done_read[s] = done[s] & settled[s];
+       end_set[s]   = done_read[s] & ~done_last[s] & ~done_exempt[s];
+-      end_clear[s] = phase_write & (phase_number == NUMBER_IRQ_STATUS) & hwdata[s];
++      end_clear[s] = phase_write & (phase_number == NUMBER_IRQ_STATUS);
+     end
+   end
+ 
