@@ -10,7 +10,9 @@ by reviewers who had no part in it and who read only the requirements and the
 plan. Every fault was shown with a failing case, and the plan was then fixed.
 The table below gives each case, its severity, the fix or the reason for none,
 and the testbench run or timing run that covers it. Rows 1 to 10 come from the
-first review and rows 11 to 16 from the second.
+first review and rows 11 to 16 from the second. Rows E1 to E3 come from the
+review of ECO 1, the interrupt of release 1.1, whose bench runs on the
+patched sources.
 
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | No. | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
@@ -97,6 +99,30 @@ first review and rows 11 to 16 from the second.
 | 16  | Multi-bit status and counters cross      | medium   | The core holds a snapshot, and a   | reset_core, reset_ahb, |
 |     | through independent synchronizers and    |          | handshake moves it as one set.     | crossing check         |
 |     | can be read torn.                        |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| E1  | END was set where a snapshot's DONE      | high     | END is set where DONE as STATUS    | odd (streams of 0 and  |
+|     | rose. The raw done bit stays 1 until the |          | returns it (done & settled) rises, | 1 lines at three hclk  |
+|     | core takes the next START, so at an hclk |          | and each slice's first settled     | rates), reset_ahb,     |
+|     | of 100 MHz a short stream ends between   |          | capture after hresetn sets         | interrupt model on     |
+|     | two snapshots that both show 1 and irq   |          | nothing.                           | every run              |
+|     | never rises. Read as done & settled, the |          |                                    |                        |
+|     | second capture after hresetn alone would |          |                                    |                        |
+|     | set END for every idle slice that had    |          |                                    |                        |
+|     | finished.                                |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| E2  | The read multiplexer of ahb_hrdata has   | medium   | The cones of the changed outputs   | Equivalence of the     |
+|     | no register before the pin, so an ECO    |          | (ahb_hrdata, irq) are copied with  | ECO's netlist,         |
+|     | that copies only the cones of changed    |          | those of the changed registers.    | IRQ_STATUS and         |
+|     | registers leaves the reads of 0x020 and  |          |                                    | IRQ_ENABLE reads in    |
+|     | 0x024 out, and IRQ_STATUS reads 0.       |          |                                    | every run on the ECO's |
+|     |                                          |          |                                    | netlist                |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| E3  | Every register file flip-flop resets     | low      | The irq flip-flop is reset by      | Interrupt model's      |
+|     | synchronously, so irq stays high for a   |          | hresetn and irq is low from the    | check at every edge    |
+|     | cycle after hresetn falls, and for two   |          | first edge at which hresetn is     | with hresetn low,      |
+|     | if its flip-flop had no reset.           |          | low. irq is not gated by hresetn.  | reset_ahb, reset_min   |
+|     |                                          |          |                                    | from random starts and |
+|     |                                          |          |                                    | in four states         |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 
 The reviewers also recomputed and found sound the slice and block areas, the
