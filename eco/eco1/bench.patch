@@ -117,6 +117,150 @@ index 387a4a1..755f26c 100644
      print(f"{checks.passed} passed, {checks.failed} failed")
      return checks.failed == 0
  
+diff --git a/tb/README.rst b/tb/README.rst
+index 25295c7..ff3529f 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -438,3 +438,139 @@ The three survivors of the rank of events were answered as follows.
+   runs, which held 1,086 changes of a halted lane's code or a stop decision.
+   After the merge, ``make mutant-compare MUTANT=tb/mutants/top_104.patch``
+   repeats the comparison at the block's outputs.
++
++
++8 ECO 1 bench
++=============
++
++Release 1.1 adds the interrupt of the Ludington-GDEC Interface, sections 1.7
++and 2.1. Its bench is this bench with ``eco/eco1/bench.patch``, which make
++applies with the RTL patch of ECO 1 to a copy of ``tb/``, ``model/`` and
++``tests/`` in ``build/gdec_eco1/src``. The patch adds ``gdec_tb_irq.sv``,
++connects ``irq``, enables every END bit after power-up, reads and clears
++END after each stream's status check, and adds the cases below to the twelve
++runs. The bench of release 1.0 is unchanged.
++
++8.1 Interrupt model
++-------------------
++
++``gdec_tb_irq`` watches the AHB-Lite port and ``irq`` at every rising edge
++of ``hclk`` and keeps each END bit as 0, 1 or unknown, and ENABLE exactly.
++A write that lands at the end of its data phase takes effect as the
++interface states, and ``hresetn`` at an edge sets both registers to 0.
++Because the snapshots are not seen at the ports, END is known from the
++events listed below.
++
++=====================================  ===============================================================
++Event                                  Effect on END[s]
++=====================================  ===============================================================
++Write of START alone to slice s        A set may come at any edge from then on
++STATUS read with DONE 0, then 1        A capture raised DONE between them, so END reads 1 from the edge
++                                       that ends the second read, or is unknown if a clear came between
++STATUS read with DONE 1, or BUSY 0     No further set until the next START, and a set that may have
++                                       come leaves END unknown
++Write of 1 to END[s]                   0, or unknown while a set may come
++Read of IRQ_STATUS                     The bit read, after it is compared where it is known
++=====================================  ===============================================================
++
++A DONE read as 0 counts only after the settle window of a reset, 70
++``hclk`` cycles after both resets are high, because DONE reads 0 while the
++status settles after ``hresetn`` and while CORE_READY is 0. At each edge
++``irq`` is compared with END and ENABLE of the cycle two edges back where
++they decide it, and must be 0 at the edge after each edge with ``hresetn``
++low. IRQ_ENABLE must read the written value, and bits 31 to 4 of both
++registers must read 0. ``+irq_trace`` prints each event with its edge.
++
++The reference model's ``InterruptRegisters`` applies the same rules cycle by
++cycle from DONE, the settled status and CORE_READY as STATUS would return
++them, and ``gdec_model.py --self-test`` checks each rule of the interface's
++third table of section 4 against it.
++
++8.2 Cases
++---------
++
++The cases that the patch adds are listed below with their runs.
++
++===============  ===========================================================================
++Run              Interrupt cases
++===============  ===========================================================================
++every run        END of every stream read and cleared once its STATUS shows it, and irq with
++                 every END bit enabled.
++test=odd         A stream of LENGTH 0 on slice 2 (code 3 and a closing record, no burst) and
++                 the one-line stream of slice 1 of the case ``empty``, three times each,
++                 with ``hclk`` at four core periods, at 100 MHz and at 400 MHz. Each START
++                 meets the DONE of the stream before it, and the second comes while END is
++                 set.
++test=errors      ABORT and START with ABORT on idle slices set nothing. A START over a set
++                 END keeps it, a clear while the next stream runs leaves only the second
++                 end, and the existing ABORT and read-response cases each set END once.
++test=meet        A write of 1 to END[1] in each cycle of the range in which a one-line
++                 stream's end sets it, 40 trials after random waits, judged by the edge at
++                 which ``irq`` rises and falls. A clear in the set's own cycle must leave END
++                 set, and ``FIGURE irq_clear_set_same_cycle`` counts those trials. Then a
++                 write of ENABLE in each cycle of that range.
++test=reset_core  END[0] and ENABLE 0x5 kept through ``rst_n`` in mid-traffic, no END for the
++                 streams it cuts, also after the first snapshots, and an IRQ_STATUS read in
++                 the first ``hclk`` cycle after the release.
++test=reset_ahb   ``hresetn`` alone with slice 2 finished, slice 0 running and held past the
++                 settle window, slice 1 ending its one-line stream while the status settles,
++                 and slice 3 idle. IRQ_ENABLE is written in the first cycle after it, the
++                 finished and idle slices set nothing, and slice 0's later end sets END[0].
++                 An IRQ_STATUS read in the first cycle after another ``hresetn``.
++test=reset_min   An IRQ_STATUS read in the first cycle after both resets, both registers
++                 after each reset alone and together, and both resets at their minimum
++                 length in each of the 11 ``hclk`` cycles after a START, with the stream
++                 whole or absent (absent in all 11). ``make bench-random-eco1`` runs it
++                 from random starts, where ``irq`` starts at either value.
++===============  ===========================================================================
++
++8.3 Running and mutants
++-----------------------
++
++``make bench-eco1`` runs the twelve runs of ``designs/gdec_eco1.json`` on
++the patched sources, and ``make bench-random-eco1`` the reset run from six
++random starts. ``make mutants-eco1`` applies each patch of
++``eco/eco1/mutants`` to a copy of the patched RTL and runs the bench until a
++run fails. Each patch changes one operator, condition, constant or reset of
++the interrupt logic. All twelve were caught, as listed below.
++
++======================  ==============================================  ===============
++Mutant                  Change                                          Caught by
++======================  ==============================================  ===============
++clear_all               A write to IRQ_STATUS clears every bit          test=workload
++clear_wins              A clear wins over a set in one cycle            test=meet
++enable_bit3             ENABLE[3] cannot be set                         test=workload
++enable_no_reset         IRQ_ENABLE loses its reset                      test=reset_min
++exemption_held          The exemption after hresetn never ends          test=workload
++irq_no_reset            The irq flip-flop loses its reset               test=workload
++irq_or                  irq from END or ENABLE                          test=workload
++level_set               END set while DONE is 1, not on its rise        test=workload
++no_exemption            First settled DONE after hresetn sets END       test=reset_ahb
++raw_done                END from the raw done bit, without settled      test=odd
++status_no_reset         IRQ_STATUS loses its reset                      test=workload
++status_reads_enable     IRQ_STATUS returns ENABLE                       test=workload
++======================  ==============================================  ===============
++
++The patched bench was also run against the RTL of release 1.0 with ``irq``
++tied low in a copy. Every run failed, at its first IRQ_ENABLE write, which
++the older map answers with ERROR (test=workload with 11 errors, test=odd with
++118).
++
++The figures below come from ``signoff run signoff/gdec_eco1.toml --only
++lock,design,bench,mutants,coverage -j 4`` at commit 96adba0, over the twelve
++runs of the patched bench, which took 5.2 seconds together. The lock check
++was not applicable in that checkout, which had no lock beside it.
++
++==========  ======================  ======================  ========  ===============
++Level       Lines                   Branches                Mutants   Control mutants
++==========  ======================  ======================  ========  ===============
++gdec_eco1   99.9% (1335 of 1336)    99.8% (523 of 524)      30 of 30  19 of 20
++==========  ======================  ======================  ========  ===============
++
++Every line and branch of the interrupt logic was reached. The one point open
++is the default item of the register file's global read decode, as in section
++7, and the surviving control mutant is number 104 of section 7, in the same
++slice logic. The draw put two mutants into the register file. One of them
++is in the interrupt logic (bit 2 of END's clear term stuck at 1), and
++test=odd caught it. The hand mutants above cover the rest of that logic.
++``FIGURE irq_clear_set_same_cycle`` was 6 in that run.
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
 index 30a3195..c629402 100644
 --- a/tb/gdec_tb.sv
