@@ -118,10 +118,10 @@ index 387a4a1..755f26c 100644
      return checks.failed == 0
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 25295c7..ff3529f 100644
+index 25295c7..0de0dfb 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -438,3 +438,139 @@ The three survivors of the rank of events were answered as follows.
+@@ -438,3 +438,142 @@ The three survivors of the rank of events were answered as follows.
    runs, which held 1,086 changes of a halted lane's code or a stop decision.
    After the merge, ``make mutant-compare MUTANT=tb/mutants/top_104.patch``
    repeats the comparison at the block's outputs.
@@ -203,7 +203,10 @@ index 25295c7..ff3529f 100644
 +                 settle window, slice 1 ending its one-line stream while the status settles,
 +                 and slice 3 idle. IRQ_ENABLE is written in the first cycle after it, the
 +                 finished and idle slices set nothing, and slice 0's later end sets END[0].
-+                 An IRQ_STATUS read in the first cycle after another ``hresetn``.
++                 The one-line stream's end swept across the settle window by 16 delays of
++                 ``hresetn`` after its START. END is free there and was set after 7 of
++                 them, and STATUS must show the end once BUSY falls. An IRQ_STATUS read
++                 in the first cycle after another ``hresetn``.
 +test=reset_min   An IRQ_STATUS read in the first cycle after both resets, both registers
 +                 after each reset alone and together, and both resets at their minimum
 +                 length in each of the 11 ``hclk`` cycles after a START, with the stream
@@ -262,7 +265,7 @@ index 25295c7..ff3529f 100644
 +test=odd caught it. The hand mutants above cover the rest of that logic.
 +``FIGURE irq_clear_set_same_cycle`` was 6 in that run.
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
-index 30a3195..c629402 100644
+index 30a3195..826968c 100644
 --- a/tb/gdec_tb.sv
 +++ b/tb/gdec_tb.sv
 @@ -17,6 +17,8 @@ module gdec_tb;
@@ -369,7 +372,7 @@ index 30a3195..c629402 100644
    endtask
  
    task automatic step_finish(int timeout);
-@@ -879,6 +934,280 @@ module gdec_tb;
+@@ -879,6 +934,299 @@ module gdec_tb;
        @(posedge clk);
    endtask
  
@@ -560,6 +563,7 @@ index 30a3195..c629402 100644
 +  task automatic irq_ahb_reset();
 +    logic [31:0] value;
 +    logic        error;
++    int          set_count;
 +
 +    load_case("empty");
 +    if (!case_ok)
@@ -603,6 +607,24 @@ index 30a3195..c629402 100644
 +    finish_case(20000);
 +    irq_expect(4'hD, 4'h1, "END after slice 0 ended past the settle window");
 +    reg_write(REG_IRQ_STATUS, 32'hF);
++
++    // The one-line stream's end swept across the settle window. Whether it
++    // sets END is free, and STATUS must show it once BUSY falls.
++    set_count = 0;
++    for (int delay = 0; delay < 16; delay++) begin
++      program_slice(1);
++      arm_slice(1);
++      start_slice(1);
++      wait_hclk(delay);
++      ahb_reset(AHB_RESET_MIN);
++      irq_enable(4'hF);
++      wait_slice(1, 4000);
++      check_status(1);
++      reg_read(REG_IRQ_STATUS, value);
++      set_count += int'(value[1]);
++      reg_write(REG_IRQ_STATUS, 32'hF);
++    end
++    $display("one-line stream ending while the status settles: END set after %0d of 16", set_count);
 +    irq_acknowledge_on = 1'b1;
 +    l2_nominal();
 +  endtask
@@ -650,7 +672,7 @@ index 30a3195..c629402 100644
    // ------------------------------------------------------------
    // Runs
    // ------------------------------------------------------------
-@@ -892,6 +1221,7 @@ module gdec_tb;
+@@ -892,6 +1240,7 @@ module gdec_tb;
      join
      check_identity();
      wait_core_ready();
@@ -658,7 +680,7 @@ index 30a3195..c629402 100644
    endtask
  
    task automatic l2_nominal();
-@@ -966,7 +1296,13 @@ module gdec_tb;
+@@ -966,7 +1315,13 @@ module gdec_tb;
      hclk_period_ns = 4.0 * period_ns;
      u_vertex.set_ready(READY_ALWAYS, 100, 1, 1);
      run_case("odd1", 20000);
@@ -672,7 +694,7 @@ index 30a3195..c629402 100644
    endtask
  
    // Long and random vertex back-pressure, slow and interleaved L2 data
-@@ -1063,6 +1399,11 @@ module gdec_tb;
+@@ -1063,6 +1418,11 @@ module gdec_tb;
      reg_poll(slice_reg(2, SLICE_STATUS), 32'h0000_0173, 32'h0000_0102, 40,
               "slice 2 STATUS after an idle START with ABORT");
      reg_expect(slice_reg(1, SLICE_CONTROL), 32'h0, "CONTROL");
@@ -684,7 +706,7 @@ index 30a3195..c629402 100644
  
      l2_nominal();
      run_case("k6n", 40000);
-@@ -1336,14 +1677,29 @@ module gdec_tb;
+@@ -1336,14 +1696,29 @@ module gdec_tb;
        end
        meet_summary("Read error against a lane fault");
      end
@@ -714,7 +736,7 @@ index 30a3195..c629402 100644
      load_case("contexts");
      if (case_ok) begin
        arm_case();
-@@ -1351,6 +1707,8 @@ module gdec_tb;
+@@ -1351,6 +1726,8 @@ module gdec_tb;
        wait_traffic(200);
        core_reset_assert();
        disarm_all();
@@ -723,7 +745,7 @@ index 30a3195..c629402 100644
  
        reg_poll(REG_CORE_STATUS, 32'h1, 32'h0, 40, "CORE_STATUS while rst_n is low");
        for (int s = 0; s < 4; s++)
-@@ -1365,6 +1723,11 @@ module gdec_tb;
+@@ -1365,6 +1742,11 @@ module gdec_tb;
        reg_expect(slice_reg(3, SLICE_LAYOUT), 32'h2, "LAYOUT written while rst_n is low");
        reg_write(slice_reg(3, SLICE_LAYOUT), {30'h0, desc_layout(3)});
        core_reset_release(1);
@@ -735,7 +757,7 @@ index 30a3195..c629402 100644
        wait_core_ready();
        for (int s = 0; s < 4; s++) begin
          reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0001, 32'h0, 40, $sformatf("slice %0d BUSY after rst_n", s));
-@@ -1372,6 +1735,12 @@ module gdec_tb;
+@@ -1372,6 +1754,12 @@ module gdec_tb;
        end
        wait_cycles(600);
  
@@ -748,7 +770,7 @@ index 30a3195..c629402 100644
        arm_case();
        mark_counters();
        start_case();
-@@ -1458,11 +1827,11 @@ module gdec_tb;
+@@ -1458,11 +1846,11 @@ module gdec_tb;
    task automatic test_reset_ahb();
      logic [31:0] value;
      logic        error;
@@ -762,7 +784,7 @@ index 30a3195..c629402 100644
  
      load_case("contexts");
      if (case_ok) begin
-@@ -1472,6 +1841,7 @@ module gdec_tb;
+@@ -1472,6 +1860,7 @@ module gdec_tb;
        wait_traffic(200);
        ahb_reset(2 * AHB_RESET_MIN);
        check_registers_clear();
@@ -770,7 +792,7 @@ index 30a3195..c629402 100644
        finish_case(60000);
        check_counters();
      end
-@@ -1487,6 +1857,12 @@ module gdec_tb;
+@@ -1487,6 +1876,12 @@ module gdec_tb;
      if (error || value !== 32'h1)
        fail($sformatf("STATUS read in the first cycle after hresetn gave %h, response %b", value, error));
      check_registers_clear();
@@ -783,7 +805,7 @@ index 30a3195..c629402 100644
      reg_poll(slice_reg(1, SLICE_STATUS), 32'h0000_0173, 32'h0000_0002, 40, "slice 1 STATUS after hresetn");
  
      for (int s = 0; s < 4; s++) begin
-@@ -1544,6 +1920,7 @@ module gdec_tb;
+@@ -1544,6 +1939,7 @@ module gdec_tb;
            hresetn = 1'b0;
          end
          ahb_reset_release(AHB_RESET_MIN);
@@ -791,7 +813,7 @@ index 30a3195..c629402 100644
          if (delay < 0)
            u_vertex.disarm(0);
          settle_slice(0, 1'b0, $sformatf("hresetn %0d hclk cycles after a START", delay));
-@@ -1557,14 +1934,24 @@ module gdec_tb;
+@@ -1557,14 +1953,24 @@ module gdec_tb;
    // Both resets at their minimum length, alone and together, from the
    // simulator's start state and from random points of traffic
    task automatic test_reset_min();
@@ -816,7 +838,7 @@ index 30a3195..c629402 100644
      wait_core_ready();
      for (int s = 0; s < 4; s++)
        reg_poll(slice_reg(s, SLICE_STATUS), 32'h0000_0173, 32'h0, 40, $sformatf("slice %0d STATUS after reset", s));
-@@ -1586,6 +1973,7 @@ module gdec_tb;
+@@ -1586,6 +1992,7 @@ module gdec_tb;
        disarm_all();
        core_reset_release(CORE_RESET_MIN);
        wait_core_ready();
@@ -824,7 +846,7 @@ index 30a3195..c629402 100644
        run_case("empty", 20000);
  
        arm_case();
-@@ -1593,6 +1981,8 @@ module gdec_tb;
+@@ -1593,6 +2000,8 @@ module gdec_tb;
        start_case();
        wait_cycles(random_range(60, 400));
        ahb_reset(AHB_RESET_MIN);
@@ -833,7 +855,7 @@ index 30a3195..c629402 100644
        finish_case(20000);
        check_counters();
  
-@@ -1607,9 +1997,17 @@ module gdec_tb;
+@@ -1607,9 +2016,17 @@ module gdec_tb;
          end
          ahb_reset(AHB_RESET_MIN);
        join
@@ -851,7 +873,7 @@ index 30a3195..c629402 100644
    endtask
  
    // Cases, L2 behaviour and back-pressure drawn from the seed
-@@ -1642,7 +2040,8 @@ module gdec_tb;
+@@ -1642,7 +2059,8 @@ module gdec_tb;
      int total;
  
      wait_cycles(20);
@@ -861,7 +883,7 @@ index 30a3195..c629402 100644
      $display("FIGURE cycles %0d", cycle);
      if (total == 0)
        $display("BENCH PASS");
-@@ -1690,12 +2089,12 @@ module gdec_tb;
+@@ -1690,12 +2108,12 @@ module gdec_tb;
    bit           trace_on = $test$plusargs("trace");
    logic [348:0] core_outputs;
    logic [348:0] core_outputs_q = '0;
