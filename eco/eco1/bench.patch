@@ -118,10 +118,10 @@ index 387a4a1..755f26c 100644
      return checks.failed == 0
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 25295c7..0de0dfb 100644
+index 25295c7..553b614 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -438,3 +438,142 @@ The three survivors of the rank of events were answered as follows.
+@@ -438,3 +438,148 @@ The three survivors of the rank of events were answered as follows.
    runs, which held 1,086 changes of a halted lane's code or a stop decision.
    After the merge, ``make mutant-compare MUTANT=tb/mutants/top_104.patch``
    repeats the comparison at the block's outputs.
@@ -240,6 +240,12 @@ index 25295c7..0de0dfb 100644
 +status_no_reset         IRQ_STATUS loses its reset                      test=workload
 +status_reads_enable     IRQ_STATUS returns ENABLE                       test=workload
 +======================  ==============================================  ===============
++
++The target runs in four states, where a flip-flop without its reset shows
++as unknown at power-up. In the sign-off command's two-state runs
++irq_no_reset passes test=workload, and test=reset_ahb catches it at the edge
++after each edge with ``hresetn`` low, where ``irq`` stays 1 through the
++reset.
 +
 +The patched bench was also run against the RTL of release 1.0 with ``irq``
 +tied low in a copy. Every run failed, at its first IRQ_ENABLE write, which
