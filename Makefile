@@ -273,6 +273,11 @@ ECO1_BENCH_TOP := $(call json_value,designs/gdec_eco1.json,bench.top)
 ECO1_SOURCES   := $(ECO1_RTL) $(ECO1_MODELS) $(ECO1_BENCH_FILES)
 ECO1_RUN_LIST  := python3 -c 'import json; [print(run) for run in json.load(open("designs/gdec_eco1.json"))["bench"]["plusargs"]]'
 
+# The patched reference model's self-test, interrupt rules included
+.PHONY: model-eco1
+model-eco1: eco1-sources
+	python3 $(ECO1_SRC)/model/gdec_model.py --self-test
+
 # Every run of the ECO's design description, in the simulator
 .PHONY: bench-eco1
 bench-eco1: eco1-sources

@@ -118,10 +118,10 @@ index 387a4a1..755f26c 100644
      return checks.failed == 0
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 25295c7..553b614 100644
+index 25295c7..e58f9c0 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -438,3 +438,148 @@ The three survivors of the rank of events were answered as follows.
+@@ -438,3 +438,150 @@ The three survivors of the rank of events were answered as follows.
    runs, which held 1,086 changes of a halted lane's code or a stop decision.
    After the merge, ``make mutant-compare MUTANT=tb/mutants/top_104.patch``
    repeats the comparison at the block's outputs.
@@ -170,8 +170,10 @@ index 25295c7..553b614 100644
 +
 +The reference model's ``InterruptRegisters`` applies the same rules cycle by
 +cycle from DONE, the settled status and CORE_READY as STATUS would return
-+them, and ``gdec_model.py --self-test`` checks each rule of the interface's
-+third table of section 4 against it.
++them, and ``gdec_model.py --self-test`` (``make model-eco1``) checks each
++rule of the interface's third table of section 4 against it in 13 checks.
++With the set made to lose to a clear in a copy of the model, the self-test
++failed on the rule that a set wins.
 +
 +8.2 Cases
 +---------
