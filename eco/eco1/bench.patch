@@ -273,7 +273,7 @@ index 25295c7..e58f9c0 100644
 +test=odd caught it. The hand mutants above cover the rest of that logic.
 +``FIGURE irq_clear_set_same_cycle`` was 6 in that run.
 diff --git a/tb/gdec_tb.sv b/tb/gdec_tb.sv
-index 30a3195..826968c 100644
+index 30a3195..41aa882 100644
 --- a/tb/gdec_tb.sv
 +++ b/tb/gdec_tb.sv
 @@ -17,6 +17,8 @@ module gdec_tb;
@@ -360,7 +360,7 @@ index 30a3195..826968c 100644
 +    reg_expect(REG_IRQ_ENABLE, {28'h0, mask}, "IRQ_ENABLE");
 +  endtask
 +
-+  // irq as the model gives it two edges after a read, or at a given edge
++  // irq two edges after the last access, when END and ENABLE decide it
 +  task automatic irq_level(logic wanted, string name);
 +    wait_hclk(2);
 +    if (irq !== wanted)
