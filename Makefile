@@ -266,18 +266,20 @@ mutant-compare:
 	exit $$failed
 
 # ------------------------------------------------------------
-# Test command: design descriptions, bench and mutants, at both levels,
-# and the reset run from random start states
+# Test command: design descriptions, bench, mutants and coverage of both
+# levels and of ECO 1, and the reset run from random start states
 # ------------------------------------------------------------
 
 CHECK_GROUPS := lock,design,bench,mutants,coverage
 
-.PHONY: check check-slice check-top
-check: check-slice check-top bench-random
+.PHONY: check check-slice check-top check-eco1
+check: check-slice check-top check-eco1 bench-random
 check-slice:
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_slice
 check-top:
 	$(RUN_SIGNOFF) signoff/gdec.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec
+check-eco1: eco1-sources
+	$(RUN_SIGNOFF) signoff/gdec_eco1.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_eco1
 
 # ------------------------------------------------------------
 # Constraints and taps before routing
