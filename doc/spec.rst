@@ -989,3 +989,57 @@ insertion delay, skew, tap arrivals, the register-file clock advance,
 hold-buffer area (under 7% of cell area), the SLVT share (at most 28% of
 cells), the scan chains and flat timing across the spine and all four slices.
 The runs table holds every measured figure with its run.
+
+
+13 ECO 1: interrupt output
+==========================
+
+13.1 Function
+-------------
+
+Release 1.1 adds one level interrupt, ``irq``, so that software need not poll
+each slice's STATUS. The Ludington-GDEC Interface gives the port in section
+1.7, IRQ_STATUS and IRQ_ENABLE in section 2.1, the events that meet in
+section 4 and the resets in section 5. The change is made as a functional
+ECO on the routed top of release 1.0. The slices, the core clock domain and
+every existing register keep their function.
+
+Every new register is in the register file, on ``hclk``, and reads only
+values that are already in the ``hclk`` domain, so the ECO adds no crossing.
+The registers whose next state the ECO adds or changes are listed below.
+
+=====================================  ====  ==========================================================
+Register                               Bits  Change
+=====================================  ====  ==========================================================
+``u_regfile.end_status``               4     New, IRQ_STATUS
+``u_regfile.end_enable``               4     New, IRQ_ENABLE
+``u_regfile.done_last``                4     New, DONE as STATUS returned it one cycle earlier
+``u_regfile.done_exempt``              4     New, set by ``hresetn`` until each slice's status settles
+``u_regfile.irq``                      1     New, drives ``irq``
+``u_regfile.hreadyout``, ``hresp``,    5     Changed, because 0x020 and 0x024 are now in the map
+``error_first``, ``phase_write``,
+``phase_read``
+=====================================  ====  ==========================================================
+
+Of the outputs, ``irq`` is new and ``ahb_hrdata[3:0]`` changes, because the
+read multiplexer before the pin has no register. The patch to the RTL and
+the patch to the bench are kept in ``eco/eco1/``, and make applies them to a
+copy of the sources in the build folder.
+
+13.2 Layout
+-----------
+
+The ECO starts from release 1.0's routed top, which make rebuilds from the
+frozen scripts, and is one scripted stage on that database. The patched RTL is
+synthesized as the top was. The fan-in cones of the registers above and of
+``ahb_hrdata`` and ``irq`` are copied from that netlist into the database,
+ending at register outputs and ports, whose names match. The gates that no
+longer drive anything are removed. The new cells are placed in free rows
+beside the register file, while every existing cell stays fixed.
+
+The 17 new flip-flops are scan flip-flops appended to the register file's
+chain 19 on ``hclk``, which grows from 708 to 725 flip-flops, and their clock
+pins hang on leaves of the existing ``hclk`` tree. The ``irq`` pin is placed
+on the west edge on M4 beside the AHB-Lite pins. Only the new and changed nets
+are routed again, and timing and hold are repaired with new and resized cells
+only.
