@@ -3,8 +3,9 @@
 # ============================================================
 
 # Arguments: the report to write, then the boundary rows that the flat
-# timing of each mode wrote. Every slice, direction and mode must have
+# timing of each mode wrote. FLAT_LEVEL names the top level. Every slice, direction and mode must have
 # exactly one row with a path.
+set level       [expr {[info exists env(FLAT_LEVEL)] ? $env(FLAT_LEVEL) : "gdec"}]
 set report_file [lindex $argv 0]
 set row_files   [lrange $argv 1 end]
 
@@ -64,7 +65,7 @@ foreach file $row_files {
 
 set lines {}
 set listing {}
-lappend lines "Boundary timing of gdec between the spine and each slice"
+lappend lines "Boundary timing of $level between the spine and each slice"
 lappend lines ""
 lappend lines "Each row gives the worst path across the pins of one slice in one direction,"
 lappend lines "from the flat timing of its mode with extracted parasitics, 5% OCV and the"

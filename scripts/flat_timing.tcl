@@ -8,15 +8,17 @@ proc setting {name default} {
 
 set start_time [clock seconds]
 
-# The mode, the routed netlists, their extracted wires and the mode's
-# constraints, unless named otherwise
+# The top level (gdec, or gdec_eco1 with ECO 1), the mode, the routed
+# netlists, their extracted wires and the mode's constraints, unless named
+# otherwise
+set level         [setting FLAT_LEVEL         gdec]
 set mode          [setting FLAT_MODE          func]
-set top_netlist   [setting FLAT_TOP_NETLIST   build/gdec/5_route.v]
-set top_spef      [setting FLAT_TOP_SPEF      build/gdec/5_route.spef]
+set top_netlist   [setting FLAT_TOP_NETLIST   build/$level/5_route.v]
+set top_spef      [setting FLAT_TOP_SPEF      build/$level/5_route.spef]
 set slice_netlist [setting FLAT_SLICE_NETLIST build/gdec_slice/5_route.v]
 set slice_spef    [setting FLAT_SLICE_SPEF    build/gdec_slice/5_route.spef]
-set constraints   [setting FLAT_CONSTRAINTS   constraints/gdec_$mode.sdc]
-set summary_file  [setting FLAT_REPORT        build/gdec/flat_timing_$mode.rpt]
+set constraints   [setting FLAT_CONSTRAINTS   constraints/${level}_$mode.sdc]
+set summary_file  [setting FLAT_REPORT        build/$level/flat_timing_$mode.rpt]
 set paths_file    [file rootname $summary_file]_paths.rpt
 set rows_file     [file rootname $summary_file]_boundaries.tsv
 
@@ -108,7 +110,7 @@ proc finish {} {
   exit [expr {$failed ? 1 : 0}]
 }
 
-note "Flat timing of gdec in mode $mode, with u_slice0 to u_slice3 linked from the slice's netlist"
+note "Flat timing of $level in mode $mode, with u_slice0 to u_slice3 linked from the slice's netlist"
 note ""
 note [format "%-16s %s" "Top netlist"       $top_netlist]
 note [format "%-16s %s" "Top parasitics"    $top_spef]
@@ -117,6 +119,9 @@ note [format "%-16s %s, once for each slice" "Slice parasitics" $slice_spef]
 note [format "%-16s %s" "Constraints"       $constraints]
 
 # Inputs
+if {$level ni {gdec gdec_eco1}} {
+  fail "level $level is neither gdec nor gdec_eco1"
+}
 if {$mode ni {func shift}} {
   fail "mode $mode is neither func nor shift"
 }
