@@ -131,27 +131,29 @@ clock-report-top:
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
 
+# FLAT_LEVEL names the top level that is timed, gdec or gdec_eco1.
 # A fault put into a copy of the top's parasitics, as NET:OHMS added at
 # the net's driver, shows that the reports fail on a slowed boundary net.
 # Its reports go to a folder of their own.
+FLAT_LEVEL      ?= gdec
 FLAT_SPEF_FAULT ?=
-FLAT_DIR      := $(BUILD)/gdec$(if $(FLAT_SPEF_FAULT),/flat_fault)
-FLAT_TOP_SPEF := $(if $(FLAT_SPEF_FAULT),$(FLAT_DIR)/5_route.spef,$(BUILD)/gdec/5_route.spef)
+FLAT_DIR      := $(BUILD)/$(FLAT_LEVEL)$(if $(FLAT_SPEF_FAULT),/flat_fault)
+FLAT_TOP_SPEF := $(if $(FLAT_SPEF_FAULT),$(FLAT_DIR)/5_route.spef,$(BUILD)/$(FLAT_LEVEL)/5_route.spef)
 FLAT_ROWS     := $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/flat_timing_$(mode)_boundaries.tsv)
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
-	$(if $(FLAT_SPEF_FAULT),python3 scripts/spef_fault.py --spef $(BUILD)/gdec/5_route.spef \
+	$(if $(FLAT_SPEF_FAULT),python3 scripts/spef_fault.py --spef $(BUILD)/$(FLAT_LEVEL)/5_route.spef \
 	  --fault '$(FLAT_SPEF_FAULT)' --out $(FLAT_TOP_SPEF))
 	for mode in $(FLAT_MODES); do \
 	  rm -f $(FLAT_DIR)/flat_timing_$$mode.rpt $(FLAT_DIR)/flat_timing_$${mode}_paths.rpt \
 	    $(FLAT_DIR)/flat_timing_$${mode}_boundaries.tsv; \
-	  FLAT_MODE=$$mode FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_REPORT=$(FLAT_DIR)/flat_timing_$$mode.rpt \
+	  FLAT_LEVEL=$(FLAT_LEVEL) FLAT_MODE=$$mode FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_REPORT=$(FLAT_DIR)/flat_timing_$$mode.rpt \
 	    $(call RUN_STAGE,scripts/flat_timing.tcl,$(FLAT_DIR)/flat_timing_$$mode.log) > /dev/null || true; \
 	done
 	rm -f $(FLAT_DIR)/flat_boundaries.rpt
-	tclsh scripts/flat_boundaries.tcl $(FLAT_DIR)/flat_boundaries.rpt $(FLAT_ROWS) > /dev/null || true
+	FLAT_LEVEL=$(FLAT_LEVEL) tclsh scripts/flat_boundaries.tcl $(FLAT_DIR)/flat_boundaries.rpt $(FLAT_ROWS) > /dev/null || true
 	status=0; \
 	for mode in $(FLAT_MODES); do \
 	  cat $(FLAT_DIR)/flat_timing_$$mode.rpt 2>/dev/null || echo "$(FLAT_DIR)/flat_timing_$$mode.rpt missing"; \
