@@ -6,11 +6,13 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
+# The slice, the top (gdec) or the top with ECO 1 (gdec_eco1)
 set level [setting CLOCK_LEVEL gdec]
+set block [expr {$level in {gdec gdec_eco1}}]
 
 # The routed netlists and their extracted wires, unless named otherwise
-set top_netlist   [setting CLOCK_TOP_NETLIST   build/gdec/5_route.v]
-set top_spef      [setting CLOCK_TOP_SPEF      build/gdec/5_route.spef]
+set top_netlist   [setting CLOCK_TOP_NETLIST   build/$level/5_route.v]
+set top_spef      [setting CLOCK_TOP_SPEF      build/$level/5_route.spef]
 set slice_netlist [setting CLOCK_SLICE_NETLIST build/gdec_slice/5_route.v]
 set slice_spef    [setting CLOCK_SLICE_SPEF    build/gdec_slice/5_route.spef]
 
@@ -23,6 +25,17 @@ set slice_skew_limit   60.0
 set block_skew_limit  120.0
 set tap_spread_limit   15.0
 set advance_least      45.0
+
+# The register file's flip-flops that ECO 1 adds on hclk, and their
+# number from the make target
+set eco_flops {
+  u_regfile.done_exempt*
+  u_regfile.done_last*
+  u_regfile.end_status*
+  u_regfile.end_enable*
+  u_regfile.irq*
+}
+set eco_flop_count [setting CLOCK_ECO_FLOPS ""]
 
 # ------------------------------------------------------------
 # Design
@@ -41,6 +54,7 @@ proc result {figure scene value limit kind} {
     switch $kind {
       most  { set pass [expr {$value <= $limit}] }
       least { set pass [expr {$value >= $limit}] }
+      equal { set pass [expr {$value == $limit}] }
       none  { set pass 1 }
     }
     set verdict [expr {$kind eq "none" ? "" : ($pass ? "pass" : "FAIL")}]
@@ -48,7 +62,10 @@ proc result {figure scene value limit kind} {
       incr ::failures
     }
   }
-  set bound [expr {$kind eq "none" ? "" : ($kind eq "most" ? "<= $limit" : ">= $limit")}]
+  set bound [dict get {none "" most "<= " least ">= " equal "= "} $kind]
+  if {$kind ne "none"} {
+    append bound $limit
+  }
   lappend ::results [format "%-44s %-5s %9s %10s  %s" $figure $scene $shown $bound $verdict]
 }
 
@@ -65,8 +82,12 @@ proc finish {} {
   exit 0
 }
 
+if {$level ni {gdec_slice gdec gdec_eco1}} {
+  result "level $level" - "" 0 most
+  finish
+}
 set inputs [list $slice_netlist $slice_spef]
-if {$level eq "gdec"} {
+if {$block} {
   lappend inputs $top_netlist $top_spef
 }
 foreach file $inputs {
@@ -80,15 +101,15 @@ set_thread_count 8
 source flow/cts_corners.tcl
 
 read_verilog $slice_netlist
-if {$level eq "gdec"} {
+if {$block} {
   read_verilog $top_netlist
 }
 # The hierarchy is kept, so that each slice's wires are read under its
-# instance, one corner at a time.
-link_design -hier $level
+# instance, one corner at a time. The ECO keeps the top's module name.
+link_design -hier [expr {$block ? "gdec" : "gdec_slice"}]
 
 set slice_instances {}
-if {$level eq "gdec"} {
+if {$block} {
   foreach inst [get_cells u_slice*] {
     if {[regexp {^u_slice[0-9]+$} [get_full_name $inst]]} {
       lappend slice_instances [get_full_name $inst]
@@ -101,7 +122,7 @@ if {$level eq "gdec"} {
   }
 }
 foreach scene {slow fast} {
-  if {$level eq "gdec"} {
+  if {$block} {
     read_spef -corner $scene $top_spef
     foreach slice $slice_instances {
       read_spef -corner $scene -path $slice $slice_spef
@@ -111,7 +132,7 @@ foreach scene {slow fast} {
   }
 }
 
-set constraints [expr {$level eq "gdec" ? "constraints/gdec_func.sdc" : "constraints/gdec_slice_func.sdc"}]
+set constraints constraints/${level}_func.sdc
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 
@@ -120,9 +141,9 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------
 
 # Early and late arrival of the clock's rising edge at a pin, in ps.
-proc arrival_pair {pin scene} {
+proc arrival_pair {pin scene {clock clk}} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [list $early $late]
   }
   return ""
@@ -132,7 +153,7 @@ proc group_of {name} {
   if {[regexp {^(u_slice[0-9]+)/} $name -> slice]} {
     return $slice
   }
-  return [expr {$::level eq "gdec" ? "spine" : "slice"}]
+  return [expr {$::block ? "spine" : "slice"}]
 }
 
 set flops  {}
@@ -175,7 +196,7 @@ foreach scene {slow fast} {
     continue
   }
   result "insertion, clock pin to flip-flop" $scene [tcl::mathfunc::max {*}$all_late] \
-    $insertion_limit [expr {$level eq "gdec" ? "most" : "none"}]
+    $insertion_limit [expr {$block ? "most" : "none"}]
 
   foreach group [lsort [array names middle]] {
     if {$group eq "spine"} {
@@ -185,7 +206,7 @@ foreach scene {slow fast} {
     result "skew among flip-flops of $group" $scene \
       [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $slice_skew_limit most
   }
-  if {$level eq "gdec"} {
+  if {$block} {
     result "skew among flip-flops of the block" $scene \
       [expr {[tcl::mathfunc::max {*}$all_middle] - [tcl::mathfunc::min {*}$all_middle]}] $block_skew_limit most
 
@@ -232,6 +253,67 @@ foreach scene {slow fast} {
     result "least register file clock advance" $scene [tcl::mathfunc::min {*}$advances] \
       $advance_least [expr {$scene eq "fast" ? "least" : "none"}]
     result "most register file clock advance" $scene [tcl::mathfunc::max {*}$advances] 0 none
+  }
+}
+
+# ------------------------------------------------------------
+# Register file clock
+# ------------------------------------------------------------
+
+# hclk has a tree of its own in the spine, held to the block's skew
+# limit. Every flip-flop that ECO 1 adds must hang on it.
+if {$block} {
+  set fabric_flops {}
+  set eco_pins {}
+  foreach pin [all_registers -clock [get_clocks hclk] -edge_triggered -clock_pins] {
+    set name [get_full_name [$pin instance]]
+    if {[string match ICG* [get_property [get_lib_cells -of_objects [$pin instance]] name]]} {
+      continue
+    }
+    lappend fabric_flops $pin
+    foreach pattern $eco_flops {
+      if {[string match $pattern $name]} {
+        lappend eco_pins $pin
+        break
+      }
+    }
+  }
+  if {$level eq "gdec_eco1" && ![string is integer -strict $eco_flop_count]} {
+    result "ECO flip-flops, CLOCK_ECO_FLOPS not given" - "" 0 equal
+  } elseif {$level eq "gdec_eco1"} {
+    result "ECO flip-flops clocked by hclk" - [llength $eco_pins] $eco_flop_count equal
+  }
+
+  foreach scene {slow fast} {
+    set unread 0
+    set middles {}
+    set lates {}
+    set eco_middles {}
+    foreach pin $fabric_flops {
+      set pair [arrival_pair $pin $scene hclk]
+      if {$pair eq ""} {
+        incr unread
+        continue
+      }
+      lassign $pair early late
+      lappend middles [expr {($early + $late) / 2.0}]
+      lappend lates $late
+      if {$pin in $eco_pins} {
+        lappend eco_middles [lindex $middles end]
+      }
+    }
+    result "hclk flip-flops without a clock arrival" $scene $unread 0 most
+    if {![llength $lates]} {
+      result "hclk insertion, clock pin to flip-flop" $scene "" 0 none
+      continue
+    }
+    result "hclk insertion, clock pin to flip-flop" $scene [tcl::mathfunc::max {*}$lates] 0 none
+    result "skew among hclk flip-flops" $scene \
+      [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] $block_skew_limit most
+    if {[llength $eco_middles]} {
+      result "earliest hclk arrival at an ECO flip-flop" $scene [tcl::mathfunc::min {*}$eco_middles] 0 none
+      result "latest hclk arrival at an ECO flip-flop" $scene [tcl::mathfunc::max {*}$eco_middles] 0 none
+    }
   }
 }
 
