@@ -17,7 +17,7 @@ from check_floorplan import read_lef
 HOLD_AREA_PCT_BELOW = 7.0
 SLVT_SHARE_PCT_MAX  = 28.0
 
-LEVELS = ("gdec_slice", "gdec")
+LEVELS = ("gdec_slice", "gdec", "gdec_eco1")
 
 # Hold repair names each buffer that it adds hold<number>
 HOLD_NAME = re.compile(r"hold\d+")
@@ -51,14 +51,13 @@ def components(path):
     return found
 
 
-def check_level(level):
+def check_level(level, routed):
     print(level)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += [os.path.join(platform, "fakeregfile_64x64.lef"), os.path.join(platform, "fakeregfile_128x64.lef")]
-    if level == "gdec":
+    if level != "gdec_slice":
         lefs.append("build/gdec_slice/gdec_slice.lef")
-    routed = "build/%s/5_route.def" % level
     missing = [path for path in lefs + [routed] if not os.path.exists(path)]
     if missing:
         for path in missing:
@@ -101,13 +100,23 @@ def check_level(level):
            "%.2f%% of %d cells, %d SLVT (at most %.0f%%)" % (slvt_pct, cell_count, slvt_count, SLVT_SHARE_PCT_MAX))
 
 
+# Levels by name, each read from its routed DEF unless --def names one
 def main():
-    levels = sys.argv[1:] or list(LEVELS)
+    arguments = sys.argv[1:]
+    routed = None
+    if "--def" in arguments:
+        index = arguments.index("--def")
+        routed = arguments[index + 1] if index + 1 < len(arguments) else ""
+        del arguments[index:index + 2]
+    levels = arguments or list(LEVELS)
+    if routed is not None and (len(levels) != 1 or not routed):
+        record(False, "arguments", "--def takes a path and goes with exactly one level")
+        levels = []
     for level in levels:
         if level not in LEVELS:
             record(False, "level", "unknown level %s" % level)
             continue
-        check_level(level)
+        check_level(level, routed if routed is not None else "build/%s/5_route.def" % level)
     passed = sum(1 for result in results if result)
     print("%d passed, %d failed" % (passed, len(results) - passed))
     return 0 if results and passed == len(results) else 1
