@@ -38,6 +38,12 @@ LEVELS = {
     },
 }
 
+# The top with ECO 1 is checked on its routed database, which keeps the
+# top's floorplan and placement. Its chains are those of the top's
+# placement, grown by the flip-flops that --added gives.
+LEVELS["gdec_eco1"] = dict(LEVELS["gdec"], routed=True, reference="gdec",
+                           stages=LEVELS["gdec"]["stages"] + sorted(glob.glob("flow/eco1*.tcl")))
+
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
 
 # ------------------------------------------------------------
@@ -310,7 +316,7 @@ def check_slice_pins(layout):
     record(not wrong_layer, "pin layer M4", "%d pins on another layer" % len(wrong_layer))
 
 
-def check_top_pins(layout, blocks, masters):
+def check_top_pins(level, layout, blocks, masters):
     die = layout.die
     boxes = [box_of(layout, masters, name) for name in blocks]
     middle = (die[0] + die[2]) / 2.0
@@ -342,14 +348,31 @@ def check_top_pins(layout, blocks, masters):
         record(not off and abs(mean_x - spine_center) <= SPINE_CENTER_UM, label,
                "%d ports, %d off the edge, centred %.2f um from the spine's middle" % (len(found), len(off), mean_x - spine_center))
 
-    found = centers(r"(ahb_.*|scan_.*|hclk|hresetn)")
+    interrupt = "irq" in layout.pins
+    label = "AHB, scan, hclk%s mid-west" % (", irq" if interrupt else "")
+    found = centers(r"(ahb_.*|scan_.*|hclk|hresetn|irq)")
     if found:
         off = [name for name, (x, y) in found.items() if abs(x - die[0]) > 1.0]
         mean_y = sum(y for x, y in found.values()) / len(found)
-        record(not off and abs(mean_y - height_middle) <= MIDDLE_UM, "AHB, scan, hclk mid-west",
+        record(not off and abs(mean_y - height_middle) <= MIDDLE_UM, label,
                "%d ports, %d off the west edge, centred %.2f um from mid-height" % (len(found), len(off), mean_y - height_middle))
     else:
-        record(False, "AHB, scan, hclk mid-west", "no such ports")
+        record(False, label, "no such ports")
+
+    # The interrupt lies among the AHB pins, on their layer
+    if LEVELS[level].get("reference") or interrupt:
+        if not interrupt:
+            record(False, "irq beside the AHB pins", "no irq port")
+        else:
+            net, layer, box, location, special = layout.pins["irq"]
+            fabric = centers(r"ahb_.*")
+            x, y = centers(r"irq")["irq"]
+            low = min(other_y for other_x, other_y in fabric.values()) if fabric else None
+            high = max(other_y for other_x, other_y in fabric.values()) if fabric else None
+            beside = fabric and abs(x - die[0]) <= 1.0 and layer == "M4" and low - 1.0 <= y <= high + 1.0
+            record(bool(beside), "irq beside the AHB pins",
+                   "%s, %.2f um from the west edge at y %.3f um, AHB pins from %s to %s um"
+                   % (layer, x - die[0], y, "%.3f" % low if fabric else "-", "%.3f" % high if fabric else "-"))
 
     found = centers(r"clk|rst_n")
     far = [name for name, (x, y) in found.items() if (x - die[0]) + (y - die[1]) > CORNER_UM]
@@ -395,7 +418,11 @@ def check_layers(level, layouts):
         record(bool(layers) and not high, "supply and pin layers", "%s" % " ".join(sorted(layers, key=layer_number)))
 
 
-def check_scan(level, layout, masters):
+# Chains of a level, recorded unless quiet, and their lengths
+def check_scan(level, layout, masters, quiet=False):
+    note = (lambda passed, name, detail: None) if quiet else record
+    lengths = {}
+
     def master_of(instance):
         return masters.get(layout.components[instance][0]) if instance in layout.components else None
 
@@ -454,7 +481,7 @@ def check_scan(level, layout, masters):
 
     scan_flops = {name for name, component in layout.components.items() if component[0].startswith("SDFH")}
     plain_flops = [name for name, component in layout.components.items() if re.match(r"DFF", component[0])]
-    record(not plain_flops and bool(scan_flops), "scan flip-flops",
+    note(not plain_flops and bool(scan_flops), "scan flip-flops",
            "%d scan, %d without scan%s" % (len(scan_flops), len(plain_flops), (", such as " + plain_flops[0]) if plain_flops else ""))
 
     chained = set()
@@ -462,7 +489,7 @@ def check_scan(level, layout, masters):
         for scan_in in scan_ins:
             scan_out = LEVELS[level]["outputs"][scan_in]
             if scan_in not in layout.pins:
-                record(False, "chain %s" % scan_in, "no such port")
+                note(False, "chain %s" % scan_in, "no such port")
                 continue
             net = layout.pins[scan_in][0]
             chain, ports, problem, seen = [], [], "", set()
@@ -484,27 +511,46 @@ def check_scan(level, layout, masters):
             chained.update(chain)
             clocks = {clock_root(layout.term_net.get((flop, "CLK"))) for flop in chain}
             ok = not problem and ports == [scan_out] and bool(chain) and clocks == {clock}
-            record(ok, "chain %s" % scan_in, "%d flip-flops to %s, clocks %s%s"
+            if ok:
+                lengths[scan_in] = len(chain)
+            note(ok, "chain %s" % scan_in, "%d flip-flops to %s, clocks %s%s"
                    % (len(chain), " ".join(ports) or "nothing", " ".join(sorted(clocks)) or "none",
                       (", " + problem) if problem else ""))
     loose = scan_flops - chained
-    record(not loose, "every scan flip-flop chained", "%d outside the chains%s" % (len(loose), (", such as " + sorted(loose)[0]) if loose else ""))
+    note(not loose, "every scan flip-flop chained", "%d outside the chains%s" % (len(loose), (", such as " + sorted(loose)[0]) if loose else ""))
+    return lengths
+
+
+# Each chain as long as the reference's, with the flip-flops added
+def check_growth(lengths, reference, added):
+    for scan_in in sorted(reference, key=lambda name: int(re.sub(r"\D", "", name))):
+        wanted = reference[scan_in] + added.get(scan_in, 0)
+        found = lengths.get(scan_in)
+        record(found == wanted, "growth of chain %s" % scan_in, "%s flip-flops, %d in the reference and %d added"
+               % ("no chain" if found is None else found, reference[scan_in], added.get(scan_in, 0)))
+    unknown = set(added) - set(reference)
+    if unknown or not reference:
+        record(False, "reference chains", "%d traced, none for %s" % (len(reference), " ".join(sorted(unknown)) or "-"))
 
 
 # ------------------------------------------------------------
 # Level
 # ------------------------------------------------------------
 
-def check_level(level):
+def check_level(level, added):
     print("%s" % level)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += [os.path.join(platform, "fakeregfile_64x64.lef"), os.path.join(platform, "fakeregfile_128x64.lef")]
-    if level == "gdec":
+    if level != "gdec_slice":
         lefs.append("build/gdec_slice/gdec_slice.lef")
     floorplan_def = "build/%s/1_floorplan.def" % level
     place_def = "build/%s/2_place.def" % level
-    missing = [path for path in lefs + [floorplan_def, place_def] if not os.path.exists(path)]
+    if LEVELS[level].get("routed"):
+        floorplan_def = place_def = "build/%s/5_route.def" % level
+    reference = LEVELS[level].get("reference")
+    reference_def = "build/%s/2_place.def" % reference if reference else None
+    missing = [path for path in lefs + [floorplan_def, place_def, reference_def] if path and not os.path.exists(path)]
     if missing:
         for path in missing:
             record(False, "file", "missing %s" % path)
@@ -514,7 +560,7 @@ def check_level(level):
     for path in lefs:
         read_lef(path, masters)
     floorplan = read_def(floorplan_def)
-    placed = read_def(place_def)
+    placed = floorplan if place_def == floorplan_def else read_def(place_def)
 
     def block_names(layout):
         return sorted(name for name, component in layout.components.items()
@@ -529,18 +575,37 @@ def check_level(level):
     if level == "gdec_slice":
         check_slice_pins(placed)
     else:
-        check_top_pins(placed, block_names(placed), masters)
+        check_top_pins(level, placed, block_names(placed), masters)
     check_layers(level, [floorplan, placed])
-    check_scan(level, placed, masters)
+    lengths = check_scan(level, placed, masters)
+    if reference:
+        if added is None:
+            record(False, "chain growth", "no --added for %s" % level)
+            return
+        check_growth(lengths, check_scan(reference, read_def(reference_def), masters, quiet=True), added)
 
 
+# Levels by name, and --added CHAIN:COUNT,... for a level with a reference
 def main():
-    levels = sys.argv[1:] or sorted(LEVELS)
+    arguments = sys.argv[1:]
+    added = None
+    if "--added" in arguments:
+        index = arguments.index("--added")
+        text = arguments[index + 1] if index + 1 < len(arguments) else ""
+        del arguments[index:index + 2]
+        added = {}
+        for part in text.split(","):
+            match = re.fullmatch(r"(\d+):(\d+)", part)
+            if not match:
+                record(False, "arguments", "--added %r is not CHAIN:COUNT,..." % text)
+                return 1
+            added["scan_in[%s]" % match.group(1)] = int(match.group(2))
+    levels = arguments or sorted(level for level in LEVELS if not LEVELS[level].get("reference"))
     for level in levels:
         if level not in LEVELS:
             record(False, "level", "unknown level %s" % level)
             continue
-        check_level(level)
+        check_level(level, added)
     passed = sum(1 for result in results if result)
     print("%d passed, %d failed" % (passed, len(results) - passed))
     return 0 if results and passed == len(results) else 1
