@@ -432,11 +432,44 @@ def report(name, chains, scan_flops, clocks_wanted):
     return failed
 
 
+# Each chain as long as the same chain of the reference netlist, with the
+# flip-flops that an ECO added
+def growth(arguments, kinds, chains_of, chains):
+    added = {}
+    for part in arguments.added.split(","):
+        match = re.fullmatch(r"(\d+):(\d+)", part)
+        if not match:
+            print("FAIL  --added %s is not CHAIN:COUNT,..." % arguments.added)
+            return 1
+        added[int(match.group(1))] = int(match.group(2))
+    modules = read_netlist(arguments.reference, {})
+    if arguments.top not in modules:
+        print("FAIL  no module %s in %s" % (arguments.top, arguments.reference))
+        return 1
+    reference = trace_level(modules[arguments.top], kinds, chains_of)[1]
+    failed = 0
+    if len(reference) != len(chains) or set(added) - set(range(len(chains))):
+        print("FAIL  %d chains against %d in the reference, growth of %s"
+              % (len(chains), len(reference), arguments.added))
+        return 1
+    for chain, before in zip(chains, reference):
+        wanted = before.length + added.get(chain.index, 0)
+        passed = not chain.problem and not before.problem and chain.length == wanted
+        failed += not passed
+        print("%s  %s chain %2d  %5d flip-flops, %d in the reference and %d added%s"
+              % ("PASS" if passed else "FAIL", arguments.top, chain.index, chain.length, before.length,
+                 added.get(chain.index, 0), "  reference " + before.problem if before.problem else ""))
+    return failed
+
+
 def trace(arguments):
     if bool(arguments.block) != bool(arguments.block_netlist):
         print("FAIL  --block and --block-netlist go together")
         return 1
-    for path in [arguments.netlist, arguments.block_netlist] + arguments.cells:
+    if bool(arguments.reference) != bool(arguments.added):
+        print("FAIL  --reference and --added go together")
+        return 1
+    for path in [arguments.netlist, arguments.block_netlist, arguments.reference] + arguments.cells:
         if path and not os.path.exists(path):
             print("FAIL  missing %s" % path)
             return 1
@@ -465,6 +498,8 @@ def trace(arguments):
     level, chains = trace_level(modules[arguments.top], kinds, chains_of)
     failed += report(arguments.top, chains, level.scan_flops(), expected_clocks(arguments.clocks, len(chains)))
     order.append(modules[arguments.top])
+    if arguments.reference:
+        failed += growth(arguments, kinds, chains_of, chains)
 
     faults = {}
     if arguments.fault:
@@ -533,6 +568,8 @@ def main():
     trace_parser.add_argument("--clocks", help="chains whose clock is not clk, as FIRST-LAST:CLOCK,...")
     trace_parser.add_argument("--block-clocks")
     trace_parser.add_argument("--fault", help="CHAIN:open or CHAIN:tie, put into the copy after the trace")
+    trace_parser.add_argument("--reference", help="netlist of the same top before an ECO")
+    trace_parser.add_argument("--added", help="flip-flops that the ECO added, as CHAIN:COUNT,...")
 
     verdict_parser = commands.add_parser("verdict")
     verdict_parser.add_argument("--out", required=True)
