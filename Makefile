@@ -395,6 +395,71 @@ xcheck:
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(SCAN_BUILD)/xcheck.log)" = "XCHECK PASS" ]
 
 # ------------------------------------------------------------
+# ECO 1: the top's own checks on the ECO's database
+# ------------------------------------------------------------
+
+# The ECO's routed top, with the slices' routed netlists and views, the
+# patched RTL and the patched benches. Chain 19 grows by the register
+# file's new scan flip-flops, and every other chain stays as it was.
+ECO1_ADDED        := 17
+ECO1_SCAN         := $(SCAN_BUILD)/gdec_eco1
+ECO1_XCHECK_FILES := $(ECO1_RTL) $(ECO1_MODELS) $(addprefix $(ECO1_SRC)/tb/xcheck/,xcheck_l2.sv gdec_xcheck_tb.sv)
+
+.PHONY: own-checks-eco1 check-floorplan-eco1 check-cells-eco1 clock-report-eco1 flat-timing-eco1 \
+        scan-flush-eco1 xcheck-eco1 bench-random-eco1
+own-checks-eco1: check-floorplan-eco1 check-cells-eco1 clock-report-eco1 flat-timing-eco1 scan-flush-eco1 \
+                 xcheck-eco1 bench-random-eco1
+
+check-floorplan-eco1:
+	python3 scripts/check_floorplan.py gdec_eco1 --added 19:$(ECO1_ADDED)
+
+# CELLS_DEF names another DEF to check, to see the check fail
+CELLS_DEF ?=
+
+check-cells-eco1:
+	python3 scripts/check_cells.py gdec_eco1 $(if $(CELLS_DEF),--def $(CELLS_DEF))
+
+clock-report-eco1:
+	CLOCK_LEVEL=gdec_eco1 CLOCK_ECO_FLOPS=$(ECO1_ADDED) \
+	  $(call RUN_STAGE,scripts/report_clock.tcl,$(ECO1_BUILD)/clock_report.log) | grep -A200 '^figure'
+
+flat-timing-eco1:
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=gdec_eco1
+
+scan-flush-eco1: $(SCAN_CELLS) $(ECO1_SRC)/sources.done
+	python3 scripts/scan_flush.py trace --top gdec --netlist $(ECO1_BUILD)/5_route.v \
+	  --block gdec_slice --block-netlist $(BUILD)/gdec_slice/5_route.v --clocks 19:hclk \
+	  --reference $(BUILD)/gdec/5_route.v --added 19:$(ECO1_ADDED) \
+	  --cells $(SCAN_CELLS) $(ECO1_MODELS) --out $(ECO1_SCAN) $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATE,$(SCAN_CELLS) $(ECO1_MODELS) $(ECO1_SCAN)/netlist.v \
+	  $(addprefix $(ECO1_SRC)/tb/scan/,scan_flush_check.sv scan_top_tb.sv),scan_top_tb,+chains=$(ECO1_SCAN)/chains.hex) \
+	  > $(ECO1_SCAN)/flush.log 2>&1 || status=$$?; \
+	python3 scripts/scan_flush.py verdict --out $(ECO1_SCAN) --status $$status
+
+xcheck-eco1: $(ECO1_SRC)/sources.done
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SIMULATE,$(ECO1_XCHECK_FILES),gdec_xcheck_tb,$(XCHECK_ARGS) +case=$(ECO1_SRC)/tests/cases/odd4) \
+	  > $(ECO1_BUILD)/xcheck.log 2>&1 || status=$$?; \
+	grep -E '^(X |FAIL|slice|IRQ|VERTICES|[0-9]+ checks|XCHECK)' $(ECO1_BUILD)/xcheck.log || true; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(ECO1_BUILD)/xcheck.log)" = "XCHECK PASS" ]
+
+# The bench reads its cases from the working folder, so it runs in the
+# copy, whose cases the bench patch may add to
+bench-random-eco1: $(ECO1_SRC)/sources.done
+	@mkdir -p $(ECO1_BUILD)/bench
+	failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(abspath $(ECO1_BUILD))/bench/random_start_$$seed.log; \
+	  status=0; \
+	  ( cd $(ECO1_SRC) && $(call SIMULATE_RANDOM,$(abspath $(ECO1_RTL) $(ECO1_MODELS) $(ECO1_BENCH_FILES)),$(BENCH_TOP),+test=reset_min +seed=$$seed +period_ns=0.8333,$(DESIGN_TOP),$$seed) ) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  random start $$seed"; \
+	  else echo "FAIL  random start $$seed ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 
