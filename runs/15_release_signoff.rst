@@ -43,8 +43,8 @@ Level       Mode   Corner  Setup slack     Hold slack
 gdec_slice  func   SS      +25.3 ps        +24.9 ps
 gdec_slice  func   TT      +246.8 ps       +13.8 ps
 gdec_slice  func   FF      +287.5 ps       +5.9 ps
-gdec_slice  shift  SS      +4,785.0 ps     +24.9 ps
-gdec_slice  shift  TT      +4,840.4 ps     +13.8 ps
+gdec_slice  shift  SS      +4,774.5 ps     +24.9 ps
+gdec_slice  shift  TT      +4,838.9 ps     +13.8 ps
 gdec_slice  shift  FF      +4,870.8 ps     +5.9 ps
 gdec        func   SS      +93.6 ps        +27.2 ps
 gdec        func   TT      +182.7 ps       +15.8 ps
@@ -53,6 +53,27 @@ gdec        shift  SS      +278.1 ps       +27.2 ps
 gdec        shift  TT      +439.7 ps       +15.8 ps
 gdec        shift  FF      +528.1 ps       +7.4 ps
 ==========  =====  ======  ==============  ==============
+
+The slice's shift-mode setup at SS and TT first stood in this table as
++4,785.0 ps and +4,840.4 ps. Those figures belong to the worst path that
+ends at a flip-flop, from ``scan_in[3]`` to the scan input of
+``vtx_data[103]``. The worst path of the mode ends at the ``vtx_valid``
+output, whose shift budget is a fifth of the 10 ns period, and the sign-off
+report's figures are those now in the table. The first rows of the
+shift-mode timing at SS are given below (ns).
+
+.. code-block:: text
+
+   output setup  4.774524  vtx_valid$_SDFF_PP0_/QN  to  vtx_valid
+   setup         4.785045  scan_in[3]               to  vtx_data[103]$_DFFE_PP_/SI
+
+Three runs on the same layout gave the same figures to the last digit,
+4.774524 ns at SS and 4.838864 ns at TT. They are this run, a sign-off of the
+tagged commit from a clean clone, and a run of the sign-off command's slack
+check alone (``--only slack -j 4``) from another checkout and build folder.
+The figure does not move between runs or environments. The record check did
+not catch the slip, because ``runs/signoff.csv`` holds only the worst slack
+over both modes, which is that of the functional mode.
 
 The worst paths are listed below.
 
