@@ -11,12 +11,13 @@ Run 17: the top's own checks on ECO 1
 =========
 
 The project's own checks of the top were repeated on the routed top with
-ECO 1 by ``make own-checks-eco1``. The database was the first one that the
-ECO stage wrote in ``build/gdec_eco1`` (its routed DEF's SHA-1 begins with
-c9d2e5e), with the routed slice of release 1.0 inside each slice. The
-four-state run and the random-start resets ran on the patched RTL in
-``build/gdec_eco1/src``. Every check passed, and the whole target took
-2 min 28 s. The main lines are given below.
+ECO 1 by ``make own-checks-eco1``, in a checkout that holds the ECO's stage,
+its bench patch and these checks together. The database was the first one
+that the ECO stage wrote in ``build/gdec_eco1`` (its routed DEF's SHA-1
+begins with c9d2e5e), with the routed slice of release 1.0 inside each
+slice. The four-state run and the random-start resets ran on the patched RTL
+and benches in ``build/gdec_eco1/src``. Every check passed, and the whole
+target took 2 min 20 s. The main lines are given below.
 
 .. code-block:: text
 
@@ -28,7 +29,7 @@ four-state run and the random-start resets ran on the patched RTL in
    scan flush  20 chains passed, chain 19 725 flip-flops, inverting
    xcheck      18692 checks over 4051 core and 1352 fabric cycles after reset, 0 unknown
    xcheck      IRQ_STATUS 0x0000000f, irq 1
-   random      six random start states passed
+   random      six random start states passed, with the interrupt model's checks
 
 2. Figures before and after
 ===========================
@@ -86,12 +87,13 @@ flat-timing-eco1          ``FLAT_SPEF_FAULT=htree_tap_u_slice2_out:50000``    ho
 scan-flush-eco1           ``SCAN_FAULT=19:tie``                               chain 19 134 of 256 bits wrong
 scan-flush-eco1           the routed top of release 1.0 as the ECO's          chain 19 708 flip-flops, 725 wanted
 xcheck-eco1               ``XCHECK_ARGS=+force_irq_x=100``                    irq unknown at hclk cycle 101
-xcheck-eco1               a patch that drops the reset of the irq flip-flop   irq unknown while hresetn is low
-bench-random-eco1         the same patch, with the bench patch of ECO 1       all six random start states fail
+xcheck-eco1               mutant ``irq_no_reset`` of the ECO's bench          irq unknown while hresetn is low
+bench-random-eco1         the same mutant                                     all six random start states fail
 ========================  ==================================================  ==========================================
 
-The fault patch was given to make through ``ECO1_PATCHES`` and kept out of
-the repository. With the faulty parasitics the target ended as below.
+The mutant, which drops the reset of the ``irq`` flip-flop, was added to the
+patches through ``ECO1_PATCHES`` on make's command line. With the faulty
+parasitics the flat timing ended as below.
 
 .. code-block:: text
 
@@ -103,9 +105,6 @@ the repository. With the faulty parasitics the target ended as below.
 4. Not checked
 ==============
 
-The random-start resets of section 1 ran the bench of release 1.0 on the
-patched RTL, because the bench patch of ECO 1 was not yet in the repository.
-A draft of it passed the same six runs and caught the fault above, and the
-runs must be repeated with the patch that lands. The equivalence of the ECO's
-netlist and its sign-off run are not part of this run. Flat timing covers SS
-and FF only, as for the top.
+The equivalence of the ECO's netlist and its sign-off run are not part of
+this run. Flat timing covers SS and FF only, as for the top. A later database
+of the ECO must be checked again with ``make own-checks-eco1``.
