@@ -189,6 +189,48 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.sha1
 	grep -h 'FLOW-040' $(@D)/synth.log
 
 # ------------------------------------------------------------
+# ECO 1: stage
+# ------------------------------------------------------------
+
+# The patch is found by comparing the frozen and the patched synthesis
+# endpoint by endpoint, and applied to the release's routed top, which
+# the frozen stages rebuild. The stamp covers both netlists, the routed
+# top, the stage's scripts and the ECO's constraints.
+ECO1_LIBRARY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBERTY := $(foreach flavour,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(lastword \
+                  $(sort $(wildcard $(ECO1_LIBRARY)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))))
+ECO1_LEFS    := $(filter %_L_1x_220121a.lef %_SL_1x_220121a.lef,$(CELL_LEFS)) $(BUILD)/gdec_slice/gdec_slice.lef
+ECO1_SDC     := constraints/gdec_eco1_func.sdc constraints/gdec_eco1_shift.sdc
+
+$(ECO1_BUILD)/eco1.sha1: FORCE $(BUILD)/gdec/synth.v $(ECO1_BUILD)/synth.v $(BUILD)/gdec/route.done
+	$(call content_stamp,flow/eco1.tcl scripts/eco_cones.py $(FLOW_SHARED) $(SDC_gdec) $(ECO1_SDC) \
+	  $(BUILD)/gdec/synth.v $(ECO1_BUILD)/synth.v $(BUILD)/gdec/route.done,$(ROUTER_THREADS))
+
+$(ECO1_BUILD)/eco1.done: $(ECO1_BUILD)/eco1.sha1
+	touch $@.start
+	python3 scripts/eco_cones.py --frozen $(BUILD)/gdec/synth.v --patched $(ECO1_BUILD)/synth.v \
+	  --routed $(BUILD)/gdec/5_route.v $(addprefix --lef ,$(ECO1_LEFS)) $(addprefix --liberty ,$(ECO1_LIBERTY)) \
+	  --out $(ECO1_BUILD)/eco1_patch.tcl --report $(ECO1_BUILD)/eco1_cones.txt
+	$(call RUN_STAGE,flow/eco1.tcl,$(ECO1_BUILD)/eco1.log) > /dev/null \
+	  || { tail -20 $(ECO1_BUILD)/eco1.log; exit 1; }
+	cat $(ECO1_BUILD)/eco1_figures.txt
+	$(output_stamp)
+
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/eco1.done $(BUILD)/gdec_slice/final.gds flow/gds_merge.py
+	$(GDS_MERGE) --def $(ECO1_BUILD)/5_route.def \
+	  $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/gdec_slice/gdec_slice.lef) \
+	  $(addprefix --gds ,$(CELL_GDS) $(BUILD)/gdec_slice/final.gds) \
+	  --allow-empty 'fakeregfile_.*' --out $@ > $(ECO1_BUILD)/gds.log
+	tail -1 $(ECO1_BUILD)/gds.log
+
+.PHONY: eco1 equiv-eco1
+eco1: $(ECO1_BUILD)/final.gds
+
+# The routed ECO netlist against the patched RTL, as the top is proved
+equiv-eco1:
+	$(call PROVE_EQUAL,gdec_eco1,$(ECO1_BUILD)/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
+
+# ------------------------------------------------------------
 # Bench on the RTL
 # ------------------------------------------------------------
 
