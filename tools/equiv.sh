@@ -20,6 +20,12 @@ clocks=$4
 constants=$5
 boxes=${6:-}
 
+# An ECO level proves the top module of the level it patches.
+case $level in
+  gdec_eco*) top=gdec ;;
+  *)         top=$level ;;
+esac
+
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-600}
 memory=${EQUIV_MEMORY_GB:-8}
@@ -58,7 +64,7 @@ done
 for box in $boxes; do
   words+=(--blackbox "$box")
 done
-gatesyn ref --top "$level" "${words[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${words[@]}" --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/findings.txt" $(cat "$files") > "$work/ref.log" 2>&1
 
 # ------------------------------------------------------------
@@ -103,8 +109,8 @@ cp -r "build/$level/stages" "$work/in/stages"
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(IFS=,; echo "${libs[*]}")]"
   echo "mode: replace"
   echo "golden_x: free"
