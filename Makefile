@@ -223,12 +223,15 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/eco1.done $(BUILD)/gdec_slice/final.gds f
 	  --allow-empty 'fakeregfile_.*' --out $@ > $(ECO1_BUILD)/gds.log
 	tail -1 $(ECO1_BUILD)/gds.log
 
-.PHONY: eco1 equiv-eco1
+.PHONY: eco1 equiv-eco1 equiv-fault-eco1
 eco1: $(ECO1_BUILD)/final.gds
 
-# The routed ECO netlist against the patched RTL, as the top is proved
+# The routed ECO netlist against the patched RTL, as the top is proved,
+# and a copy with one gate changed, which must be found different
 equiv-eco1:
 	$(call PROVE_EQUAL,gdec_eco1,$(ECO1_BUILD)/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
+equiv-fault-eco1:
+	$(call PROVE_FAULT,gdec_eco1,$(ECO1_BUILD)/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
 
 # ------------------------------------------------------------
 # Bench on the RTL
