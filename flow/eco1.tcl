@@ -149,6 +149,26 @@ proc signal {reference} {
 }
 
 # ------------------------------------------------------------
+# Register file
+# ------------------------------------------------------------
+
+set regfile_x 0.0
+set regfile_y 0.0
+set regfile_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_regfile.* [$inst getName]] && [$inst isPlaced]} {
+    lassign [inst_center $inst] x y
+    set regfile_x [expr {$regfile_x + $x}]
+    set regfile_y [expr {$regfile_y + $y}]
+    incr regfile_count
+  }
+}
+set regfile_center [list [expr {int($regfile_x / $regfile_count)}] [expr {int($regfile_y / $regfile_count)}]]
+puts [format "ECO: register file centred at %.1f %.1f um" \
+  [expr {[lindex $regfile_center 0] / double($dbu)}] [expr {[lindex $regfile_center 1] / double($dbu)}]]
+
+
+# ------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------
 
@@ -194,9 +214,10 @@ $irq_bterm setSigType SIGNAL
 set irq_buffer [new_cell BUFx2_ASAP7_75t_L eco1_irq_port]
 attach $irq_buffer Y $irq_net
 
-# The pin goes one pitch below the row of hclk, hresetn, AHB and scan
-# pins on the west edge, in the row's M4 shape.
-set row_low {}
+# The pin goes one pitch above the row of hclk, hresetn, AHB and scan
+# pins on the west edge, in the row's M4 shape. Below the row it would
+# come between rst_n and hclk and change the order of the pins there.
+set row_high {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(hclk|hresetn|ahb_|scan_)} [$bterm getName]]} {
     continue
@@ -204,13 +225,13 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set center [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$row_low eq "" || $center < $row_low} {
-        set row_low $center
+      if {$row_high eq "" || $center > $row_high} {
+        set row_high $center
       }
     }
   }
 }
-set irq_y [expr {double($row_low) / $dbu - 0.096}]
+set irq_y [expr {double($row_high) / $dbu + 0.096}]
 place_pin -pin_name irq -layer M4 -location [list 0.12 $irq_y] -pin_size {0.24 0.024}
 puts [format "ECO: irq pin on M4 at y %.3f um" $irq_y]
 
@@ -357,21 +378,6 @@ proc connected_places {inst} {
   }
   return $places
 }
-
-set regfile_x 0.0
-set regfile_y 0.0
-set regfile_count 0
-foreach inst [$block getInsts] {
-  if {[string match u_regfile.* [$inst getName]] && [$inst isPlaced]} {
-    lassign [inst_center $inst] x y
-    set regfile_x [expr {$regfile_x + $x}]
-    set regfile_y [expr {$regfile_y + $y}]
-    incr regfile_count
-  }
-}
-set regfile_center [list [expr {int($regfile_x / $regfile_count)}] [expr {int($regfile_y / $regfile_count)}]]
-puts [format "ECO: register file centred at %.1f %.1f um" \
-  [expr {[lindex $regfile_center 0] / double($dbu)}] [expr {[lindex $regfile_center 1] / double($dbu)}]]
 
 foreach inst $added {
   $inst setLocation {*}$regfile_center

@@ -12,6 +12,33 @@ def   = "build/gdec_eco1/5_route.def"
 gds   = "build/gdec_eco1/final.gds"
 
 # ------------------------------------------------------------
+# Frozen layout
+# ------------------------------------------------------------
+
+# The ECO starts from release 1.0's routed top. Excepted are the 17 new
+# register file flip-flops, which are new sinks of hclk leaves, the irq
+# pin, and the gates of the old cones that the new ones leave without a
+# load, as the stage lists them in build/gdec_eco1/eco1_removed.txt. New
+# gates, repair buffers, fillers and nets carry the prefix eco1_.
+[frozen]
+start  = "build/gdec/5_route.def"
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = [
+  "u_regfile.done_exempt*", "u_regfile.done_last*", "u_regfile.end_status*", "u_regfile.end_enable*", "u_regfile.irq*",
+  "irq",
+  "_047834_", "_047835_", "_047836_", "_047837_", "_047838_", "_047839_", "_047840_", "_047841_",
+  "_047842_", "_047843_", "_047844_", "_047845_", "_047846_", "_047847_", "_047848_", "_047851_",
+  "_047852_", "_047866_", "_047867_", "_047902_", "_047903_", "_047904_", "_047905_", "_047907_",
+  "_047909_", "_047911_", "_047914_", "_047915_", "_047916_", "_047918_", "_047919_", "_047920_",
+  "_047921_", "_047924_", "_047935_", "_047936_", "_047937_", "_047938_", "_047946_", "_047947_",
+  "_047948_", "_047949_", "_047950_", "_047951_", "_047952_", "_047953_", "_047954_", "_047955_",
+  "_047956_", "_081525_", "_081539_", "_081540_", "_081598_", "_081599_", "_081600_", "rebuffer2155",
+  "rebuffer2156", "rebuffer2167", "rebuffer2168", "rebuffer2175", "rebuffer2186", "rebuffer2187", "rebuffer3252", "rebuffer3330",
+  "rebuffer3378",
+]
+reason = "ECO 1 adds the interrupt's cells, its 17 flip-flops on hclk leaves and chain 19, and the irq pin on the west edge, and removes the gates of the replaced cones of ahb_hrdata[3:0], hreadyout, hresp, error_first, phase_read and phase_write"
+
+# ------------------------------------------------------------
 # Hardened slice and register files
 # ------------------------------------------------------------
 
