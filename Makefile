@@ -103,7 +103,7 @@ PREFIX_gdec       := top
 PLACED_gdec_slice := $(BUILD)/gdec_slice/2_place.def
 PLACED_gdec       := $(BUILD)/gdec/2_place.def
 
-FLOW_SHARED = $(filter-out flow/slice_% flow/top_%,$(wildcard flow/*.tcl))
+FLOW_SHARED = $(filter-out flow/slice_% flow/top_% flow/eco%,$(wildcard flow/*.tcl))
 
 # Scripts that one stage sources beside its own
 SOURCED_gdec_cts := flow/top_htree.tcl
