@@ -39,6 +39,32 @@ except = [
 reason = "ECO 1 adds the interrupt's cells, its 17 flip-flops on hclk leaves and chain 19, and the irq pin on the west edge, and removes the gates of the replaced cones of ahb_hrdata[3:0], hreadyout, hresp, error_first, phase_read and phase_write"
 
 # ------------------------------------------------------------
+# Frozen figures
+# ------------------------------------------------------------
+
+# The ECO's bounds on what it changes in the routed top. No cell of the
+# release may be resized or moved.
+[[goal]]
+figure = "cells_added"
+max    = 300
+
+[[goal]]
+figure = "cells_removed"
+max    = 100
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 800
+
+# ------------------------------------------------------------
 # Hardened slice and register files
 # ------------------------------------------------------------
 
