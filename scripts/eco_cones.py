@@ -4,11 +4,11 @@
 # ============================================================
 
 import argparse
-import os
-import subprocess
 import gzip
+import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -46,9 +46,6 @@ def read_directions(lef_files):
 # Structural Verilog
 # ------------------------------------------------------------
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-F]+|[(){},;.\[\]:]")
-
-
 def clean(name):
     return name[1:] if name.startswith("\\") else name
 
@@ -62,7 +59,6 @@ class Netlist:
         self.outputs = outputs
         text = open(path).read()
         body = text[text.index(";") + 1:text.rindex("endmodule")]
-        buses = {}
         for statement in body.split(";"):
             words = statement.split()
             if not words:
@@ -70,7 +66,6 @@ class Netlist:
             if words[0] in ("input", "output", "inout"):
                 if words[1].startswith("["):
                     high, low = map(int, re.match(r"\[(\d+):(\d+)\]", words[1]).groups())
-                    buses[words[2]] = (high, low)
                     for bit in range(min(high, low), max(high, low) + 1):
                         self.ports[f"{words[2]}[{bit}]"] = words[0]
                 else:
@@ -371,6 +366,9 @@ def prove_pairs(pairs, old_cones, new_cones, work):
     return [value == 0 for value in values]
 
 
+# Every input of a register, slice or other leaf cell, and every output
+# port. Clock pins are left out, because every register's clock at the
+# top comes straight from its clock port's tree.
 def endpoints(netlist, registers, outputs):
     points = {}
     for cell, (master, pins) in netlist.cells.items():
@@ -390,10 +388,6 @@ def endpoints(netlist, registers, outputs):
 # ------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------
-
-def tcl_word(text):
-    return "{" + text + "}"
-
 
 def main():
     parser = argparse.ArgumentParser()
@@ -560,7 +554,7 @@ def main():
         report.write(f"endpoints compared     {len(set(new_points) & set(old_points))}\n")
         report.write(f"endpoints changed      {len(changed_points)}\n")
         report.write(f"  by simulation        {len(differing)}\n")
-        report.write(f"  left unproved        {len(unproved)}\n")
+        report.write(f"  not proved alike     {len(unproved)}\n")
         report.write(f"gates offered to share {len(candidates)}\n")
         report.write(f"new registers          {len(new_registers)}\n")
         report.write(f"new output ports       {len([p for p in added_points if p[0] == 'port'])}\n")
@@ -570,7 +564,8 @@ def main():
             report.write(f"changed  {key} {pin}\n")
         for key, pin in added_points:
             report.write(f"added    {key} {pin}\n")
-    print(open(args.report).read().split("changed  ")[0].strip())
+    with open(args.report) as report:
+        print("".join(line for line in report if not line.startswith(("changed ", "added "))).strip())
 
 
 if __name__ == "__main__":
