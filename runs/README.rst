@@ -48,6 +48,7 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 15   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
 15   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
 15   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
+16   gdec_eco1   3      ECO route   +88.4     0         +7.4      0         0    8,892
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -73,6 +74,7 @@ Run  Record                                             Decided
 13   13_flat_timing_shift_and_boundaries.rst            Both modes flat, 16 boundary rows clean
 14   14_thin_margins.rst                                Register-file advance aimed at FF
 15   15_release_signoff.rst                             Release 1.0, both levels PASS
+16   16_eco1_stage.rst                                  ECO 1 stage, frozen check and timing pass
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
