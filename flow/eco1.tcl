@@ -563,14 +563,28 @@ timing_summary "ECO edits on global routes"
 
 # Repairs may size and buffer the new cells and the changed nets only.
 # Every cell of the routed top and every other net is kept as it is.
+# Cells and nets that the routed top already keeps stay kept afterwards.
+set kept_before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set kept_before inst:[$inst getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set kept_before net:[$net getName] 1
+  }
+}
+puts "ECO: [dict size $kept_before] cells and nets kept by the routed top"
+
 proc keep_start {flag} {
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]]} {
+    if {[dict exists $::start_cells [$inst getName]] && ![dict exists $::kept_before inst:[$inst getName]]} {
       $inst setDoNotTouch $flag
     }
   }
   foreach net [$::block getNets] {
-    if {![dict exists $::touched [$net getName]]} {
+    if {![dict exists $::touched [$net getName]] && ![dict exists $::kept_before net:[$net getName]]} {
       $net setDoNotTouch $flag
     }
   }
