@@ -489,39 +489,56 @@ signoff-top: flow-top signoff-slice
 # Hand-off views
 # ------------------------------------------------------------
 
-# GDS, netlists and extracted wires of both levels, the constraints of
-# each mode as they apply to the routed layouts, the slice's abstract,
-# timing views and port budgets, the H-tree script with its tap arrivals,
-# and the flat timing of both modes with its boundary table. The flat
-# timing must pass, so that no failing report is handed over.
+# Release 1.1 hands over the ECO 1 top, named gdec in every file: its
+# GDS, netlist and extracted wires, the constraints of each mode as they
+# apply to its routed layout, its abstract and timing models, the H-tree
+# script with its tap arrivals, the flat timing of both modes with its
+# boundary table, and the check of its models against the flat block.
+# The slice's GDS, netlist, wires, constraints, abstract, timing views
+# and port budgets go with it as before. The flat timing and the models'
+# check must pass, so that no failing report is handed over.
+# HANDOFF_TOP=gdec hands over the release 1.0 top in the same way.
 HANDOFF     := $(BUILD)/handoff
+HANDOFF_TOP ?= gdec_eco1
 MODES       := func shift
-FLAT_VIEWS  := $(addprefix $(BUILD)/gdec/,flat_timing_func.rpt flat_timing_func_paths.rpt \
-               flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
+
+HANDOFF_GDS_gdec      := $(BUILD)/gdec/final.gds
+HANDOFF_GDS_gdec_eco1 := $(BUILD)/gdec_eco1/final.gds
+VIEW_TARGET_gdec      := top
+VIEW_TARGET_gdec_eco1 := eco1
+
+HANDOFF_BUILD := $(BUILD)/$(HANDOFF_TOP)
+FLAT_VIEWS    := $(addprefix $(HANDOFF_BUILD)/,flat_timing_func.rpt flat_timing_func_paths.rpt \
+                 flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
 
 .PHONY: handoff
-handoff: flow-slice flow-top
-	$(MAKE) --no-print-directory flat-timing FLAT_SPEF_FAULT= > $(BUILD)/gdec/flat_timing.out 2>&1 \
-	  || { tail -6 $(BUILD)/gdec/flat_timing.out; exit 1; }
-	tail -5 $(BUILD)/gdec/flat_timing.out
+handoff: flow-slice $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=$(HANDOFF_TOP) FLAT_SPEF_FAULT= \
+	  > $(HANDOFF_BUILD)/flat_timing.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/flat_timing.out; exit 1; }
+	tail -5 $(HANDOFF_BUILD)/flat_timing.out
+	$(MAKE) --no-print-directory check-views-$(VIEW_TARGET_$(HANDOFF_TOP)) VIEWS_LIB_FAULT= \
+	  > $(HANDOFF_BUILD)/views_check.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/views_check.out; exit 1; }
+	tail -1 $(HANDOFF_BUILD)/views_check.out
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in gdec_slice gdec; do \
-	  cp $(BUILD)/$$level/final.gds   $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/5_route.v    $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/5_route.spef $(HANDOFF)/$$level.spef; \
+	for level in gdec_slice $(HANDOFF_TOP); do \
+	  name=$$([ $$level = gdec_slice ] && echo gdec_slice || echo gdec); \
+	  cp $(BUILD)/$$level/final.gds    $(HANDOFF)/$$name.gds; \
+	  cp $(BUILD)/$$level/5_route.v    $(HANDOFF)/$$name.v; \
+	  cp $(BUILD)/$$level/5_route.spef $(HANDOFF)/$$name.spef; \
 	  for mode in $(MODES); do \
-	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${level}_$$mode.sdc \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${name}_$$mode.sdc \
 	      $(call RUN_STAGE,scripts/handoff_sdc.tcl,$(BUILD)/$$level/handoff_$$mode.log) > /dev/null \
 	      || { tail -20 $(BUILD)/$$level/handoff_$$mode.log; exit 1; }; \
 	  done; \
 	done
 	cp $(addprefix $(BUILD)/gdec_slice/gdec_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
+	cp $(addprefix $(HANDOFF_BUILD)/,$(VIEW_FILES)) $(HANDOFF_BUILD)/views_check/views_check.rpt $(HANDOFF)/
 	python3 scripts/port_budgets.py --config signoff/gdec_slice.toml --out $(HANDOFF)/gdec_slice_budgets.txt
-	cp flow/top_htree.tcl $(BUILD)/gdec/tap_arrivals_routed.rpt $(FLAT_VIEWS) $(HANDOFF)/
+	cp flow/top_htree.tcl $(HANDOFF_BUILD)/tap_arrivals_routed.rpt $(FLAT_VIEWS) $(HANDOFF)/
 	commit=$$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown); \
 	cd $(HANDOFF) && { \
-	  echo "# Hand-off views of Ludington-GDEC, commit $$commit"; \
+	  echo "# Hand-off views of Ludington-GDEC, commit $$commit, block gdec from $(HANDOFF_TOP)"; \
 	  echo "# One SPEF a level serves SS, TT and FF, because the kit's extraction rules are the same at every corner"; \
 	  echo "# Size in bytes, SHA-256 and file"; \
 	  find . -maxdepth 1 -type f ! -name MANIFEST -printf '%f\n' | sort | while read -r file; do \

@@ -12,7 +12,7 @@ set output $::env(HANDOFF_SDC)
 
 set_thread_count 2
 source flow/libraries.tcl
-if {$level eq "gdec"} {
+if {$level ne "gdec_slice"} {
   read_lef     build/gdec_slice/gdec_slice.lef
   read_liberty build/gdec_slice/gdec_slice_slow.lib
 }
