@@ -203,9 +203,9 @@ SLICE_VIEW_FILES := $(BUILD)/gdec_slice/gdec_slice.lef \
                     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gdec_slice/gdec_slice_$(corner).lib)
 
 # What each level's views are made from: the top's routing stage, or
-# the ECO's routed database, which its own stage writes
+# the ECO's stage, which writes the routed ECO top
 VIEW_SOURCE_gdec      := $(BUILD)/gdec/route.done
-VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/5_route.odb
+VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done
 
 # The block's arcs at the ports are checked against the flat block at
 # SS and FF. Setup and hold arcs must agree within 4 ps: the model and
@@ -262,6 +262,12 @@ endef
 
 $(eval $(call block_views,gdec,top))
 $(eval $(call block_views,gdec_eco1,eco1))
+
+# The ECO's stage routes the release's top again in part, and no stage
+# reports its H-tree's taps, so they are read from its routed database
+$(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) $(SLICE_VIEWS) flow/top_taps.tcl
+	VIEW_LEVEL=gdec_eco1 $(call RUN_STAGE,flow/top_taps.tcl,$(BUILD)/gdec_eco1/taps.log) > /dev/null \
+	  || { tail -20 $(BUILD)/gdec_eco1/taps.log; exit 1; }
 
 # ------------------------------------------------------------
 # Bench on the RTL
@@ -512,7 +518,7 @@ FLAT_VIEWS    := $(addprefix $(HANDOFF_BUILD)/,flat_timing_func.rpt flat_timing_
                  flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
 
 .PHONY: handoff
-handoff: flow-slice $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done
+handoff: flow-slice $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done $(HANDOFF_BUILD)/tap_arrivals_routed.rpt
 	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=$(HANDOFF_TOP) FLAT_SPEF_FAULT= \
 	  > $(HANDOFF_BUILD)/flat_timing.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/flat_timing.out; exit 1; }
 	tail -5 $(HANDOFF_BUILD)/flat_timing.out
