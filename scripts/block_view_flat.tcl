@@ -62,7 +62,7 @@ set_timing_derate -cell_delay -late  1.10 $register_files
 # that every path from it starts alike and the worst slack marks the
 # worst arc. The driving cells stay, for the slews they give.
 set clocked_inputs {}
-foreach port [lrange [all_inputs -no_clocks] 0 [setting VIEW_PORT_LIMIT end]] {
+foreach port [all_inputs -no_clocks] {
   set end [lindex [find_timing_paths -path_delay max -from $port -group_path_count 1] 0]
   if {$end ne "" && [$end startpoint_clock] ne "NULL" && [$end startpoint_clock] ne ""} {
     dict lappend clocked_inputs [get_name [$end startpoint_clock]] $port
@@ -161,7 +161,7 @@ dict for {clock ports} $clocked_inputs {
         row setup $name $clock $timing_corner $edge bounded - -
         row hold  $name $clock $timing_corner $edge bounded - -
       }
-      lappend ::bounded_inputs $port
+      lappend bounded_inputs $port
       continue
     }
 
@@ -197,7 +197,7 @@ foreach clock $clocks {
   set clock_start($clock,min) [clock_source $clock max]
   puts "Clock arrival after the driving cell of $clock, late and early: $clock_start($clock,max) $clock_start($clock,min)"
 }
-foreach port [lrange [all_outputs] 0 [setting VIEW_PORT_LIMIT end]] {
+foreach port [all_outputs] {
   set name [get_full_name $port]
   foreach clock $clocks {
     set clock_port [get_ports $clock]
