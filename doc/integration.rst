@@ -20,8 +20,9 @@ The runs table records the run that produced them and its sign-off verdict.
 View                gdec                                    gdec_slice
 ==================  ======================================  ======================================
 GDS                 Routed block, slices merged             Routed slice
-LEF abstract        not built                               Outline, pins, M1 to M5 blocked
-Liberty             not built                               SS, TT and FF, one corner a session
+LEF abstract        Outline, pins, M1 to M9 blocked         Outline, pins, M1 to M5 blocked
+Liberty             SS, TT and FF, one corner a session,    SS, TT and FF, one corner a session
+                    checked against flat timing
 Netlist             Routed, with scan chains                Routed, with scan chains
 SPEF                Routed block, serves SS, TT and FF      Routed slice, serves SS, TT and FF
 SDC                 func and shift                          func and shift
@@ -39,6 +40,17 @@ the clock of each mode. The kit has one set of extraction rules
 (``rcx_patterns.rules``, with a single density model), so each level's SPEF
 is extracted once and serves SS, TT and FF. The sign-off command's own
 extraction of the slice at the three corners gave three identical files.
+
+The block's timing models are written like the slice's, one corner a
+session, with each slice taken from its own view of that corner and no
+driving cell on the ports. Their setup and hold arcs carry the block's 5%
+OCV, and their clock-to-output arcs are nominal, so the chip derates the
+delay arcs as it derates any cell and leaves the check arcs as they are.
+``views_check.rpt`` compares every port arc of the SS and FF models with
+flat timing of the spine and the four slices, read at the same slews and
+loads. In run 17 the setup and hold arcs agreed within 3.0 ps and the arcs to
+outputs within 6.6 ps. The outputs' arcs come out short, because the models
+leave out the resistance of the output wires working into the chip's load.
 
 The constraints of each mode are written out against the routed layout of
 their level, so their port delays count from a named register of that layout

@@ -73,6 +73,7 @@ Run  Record                                             Decided
 13   13_flat_timing_shift_and_boundaries.rst            Both modes flat, 16 boundary rows clean
 14   14_thin_margins.rst                                Register-file advance aimed at FF
 15   15_release_signoff.rst                             Release 1.0, both levels PASS
+17   17_block_views.rst                                 Block models within 3.0 and 6.6 ps of flat
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
