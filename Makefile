@@ -189,87 +189,6 @@ $(ECO1_BUILD)/synth.v: $(ECO1_BUILD)/synth.sha1
 	grep -h 'FLOW-040' $(@D)/synth.log
 
 # ------------------------------------------------------------
-# Block views
-# ------------------------------------------------------------
-
-# The block's LEF abstract and its timing models at SS, TT and FF, for a
-# chip that places it as a macro named gdec. Each corner takes a session
-# of its own, with the slices by their own views of that corner and the
-# constraints read without their driving cells. views-top builds them
-# for the release 1.0 top and views-eco1 for the ECO 1 top.
-VIEW_CORNERS     := slow typical fast
-VIEW_FILES       := gdec.lef $(foreach corner,$(VIEW_CORNERS),gdec_$(corner).lib)
-SLICE_VIEW_FILES := $(BUILD)/gdec_slice/gdec_slice.lef \
-                    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gdec_slice/gdec_slice_$(corner).lib)
-
-# What each level's views are made from: the top's routing stage, or
-# the ECO's stage, which writes the routed ECO top
-VIEW_SOURCE_gdec      := $(BUILD)/gdec/route.done
-VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done
-
-# The block's arcs at the ports are checked against the flat block at
-# SS and FF. Setup and hold arcs must agree within 4 ps: the model and
-# the flat session time the same paths and differ only where the
-# slices' views stand in for their netlists. Arcs to outputs may differ
-# by 8 ps, because the model leaves out the resistance of each output's
-# wire working into the chip's load. The constraints' 5% derate applies
-# to the model's clock-to-output arcs, as the chip derates any cell.
-VIEWS_CHECK_TOLERANCE  := 4
-VIEWS_OUTPUT_TOLERANCE := 8
-VIEWS_LATE_DERATE      := 1.05
-VIEWS_EARLY_DERATE     := 0.95
-
-# A fault put into a copy of the SS model, as PORT:ARC:PS with ARC one of
-# setup, hold, output_late and output_early, shows that the check fails
-# on a shifted arc. Its reports go to a folder of their own.
-VIEWS_LIB_FAULT ?=
-
-# $(1) level, $(2) target suffix
-define block_views
-$(BUILD)/$(1)/views.sha1: FORCE $(VIEW_SOURCE_$(1)) $(SLICE_VIEWS)
-	$$(call content_stamp,flow/top_views.tcl flow/libraries.tcl constraints/$(1)_func.sdc \
-	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(SLICE_VIEW_FILES),$$(ROUTER_THREADS))
-
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha1
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
-	    $$(call RUN_STAGE,flow/top_views.tcl,$(BUILD)/$(1)/views_$$$$corner.log) > /dev/null \
-	    || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
-	done
-	cd $(BUILD)/$(1) && sha1sum $(VIEW_FILES) > views.done
-
-.PHONY: views-$(2) check-views-$(2)
-views-$(2): $(BUILD)/$(1)/views.done
-
-check-views-$(2): $(BUILD)/$(1)/views.done
-	@mkdir -p $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)
-	$$(if $$(VIEWS_LIB_FAULT),python3 scripts/liberty_fault.py --lib $(BUILD)/$(1)/gdec_slow.lib \
-	  --fault '$$(VIEWS_LIB_FAULT)' --out $(BUILD)/$(1)/views_check_fault/gdec_slow.lib)
-	for corner in SS FF; do \
-	  rm -f $(BUILD)/$(1)/views_check/flat_$$$$corner.tsv; \
-	  VIEW_LEVEL=$(1) VIEW_TIMING_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
-	    VIEW_FLAT_ROWS=$(BUILD)/$(1)/views_check/flat_$$$$corner.tsv \
-	    $$(call RUN_STAGE,scripts/block_view_flat.tcl,$(BUILD)/$(1)/views_check/flat_$$$$corner.log) > /dev/null \
-	    || { tail -20 $(BUILD)/$(1)/views_check/flat_$$$$corner.log; exit 1; }; \
-	done
-	python3 scripts/check_block_views.py \
-	  --pair SS:$$(if $$(VIEWS_LIB_FAULT),$(BUILD)/$(1)/views_check_fault,$(BUILD)/$(1))/gdec_slow.lib:$(BUILD)/$(1)/views_check/flat_SS.tsv \
-	  --pair FF:$(BUILD)/$(1)/gdec_fast.lib:$(BUILD)/$(1)/views_check/flat_FF.tsv \
-	  --check-tolerance $(VIEWS_CHECK_TOLERANCE) --output-tolerance $(VIEWS_OUTPUT_TOLERANCE) \
-	  --late-derate $(VIEWS_LATE_DERATE) --early-derate $(VIEWS_EARLY_DERATE) \
-	  --out $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)/views_check.rpt
-endef
-
-$(eval $(call block_views,gdec,top))
-$(eval $(call block_views,gdec_eco1,eco1))
-
-# The ECO's stage routes the release's top again in part, and no stage
-# reports its H-tree's taps, so they are read from its routed database
-$(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) $(SLICE_VIEWS) flow/top_taps.tcl
-	VIEW_LEVEL=gdec_eco1 $(call RUN_STAGE,flow/top_taps.tcl,$(BUILD)/gdec_eco1/taps.log) > /dev/null \
-	  || { tail -20 $(BUILD)/gdec_eco1/taps.log; exit 1; }
-
-# ------------------------------------------------------------
 # Bench on the RTL
 # ------------------------------------------------------------
 
@@ -490,6 +409,87 @@ signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
 	$(RUN_SIGNOFF) signoff/gdec.toml
+
+# ------------------------------------------------------------
+# Block views
+# ------------------------------------------------------------
+
+# The block's LEF abstract and its timing models at SS, TT and FF, for a
+# chip that places it as a macro named gdec. Each corner takes a session
+# of its own, with the slices by their own views of that corner and the
+# constraints read without their driving cells. views-top builds them
+# for the release 1.0 top and views-eco1 for the ECO 1 top.
+VIEW_CORNERS     := slow typical fast
+VIEW_FILES       := gdec.lef $(foreach corner,$(VIEW_CORNERS),gdec_$(corner).lib)
+SLICE_VIEW_FILES := $(BUILD)/gdec_slice/gdec_slice.lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gdec_slice/gdec_slice_$(corner).lib)
+
+# What each level's views are made from: the top's routing stage, or
+# the ECO's stage, which writes the routed ECO top
+VIEW_SOURCE_gdec      := $(BUILD)/gdec/route.done
+VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done
+
+# The block's arcs at the ports are checked against the flat block at
+# SS and FF. Setup and hold arcs must agree within 4 ps: the model and
+# the flat session time the same paths and differ only where the
+# slices' views stand in for their netlists. Arcs to outputs may differ
+# by 8 ps, because the model leaves out the resistance of each output's
+# wire working into the chip's load. The constraints' 5% derate applies
+# to the model's clock-to-output arcs, as the chip derates any cell.
+VIEWS_CHECK_TOLERANCE  := 4
+VIEWS_OUTPUT_TOLERANCE := 8
+VIEWS_LATE_DERATE      := 1.05
+VIEWS_EARLY_DERATE     := 0.95
+
+# A fault put into a copy of the SS model, as PORT:ARC:PS with ARC one of
+# setup, hold, output_late and output_early, shows that the check fails
+# on a shifted arc. Its reports go to a folder of their own.
+VIEWS_LIB_FAULT ?=
+
+# $(1) level, $(2) target suffix
+define block_views
+$(BUILD)/$(1)/views.sha1: FORCE $(VIEW_SOURCE_$(1)) $(SLICE_VIEWS)
+	$$(call content_stamp,flow/top_views.tcl flow/libraries.tcl constraints/$(1)_func.sdc \
+	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(SLICE_VIEW_FILES),$$(ROUTER_THREADS))
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha1
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
+	    $$(call RUN_STAGE,flow/top_views.tcl,$(BUILD)/$(1)/views_$$$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	cd $(BUILD)/$(1) && sha1sum $(VIEW_FILES) > views.done
+
+.PHONY: views-$(2) check-views-$(2)
+views-$(2): $(BUILD)/$(1)/views.done
+
+check-views-$(2): $(BUILD)/$(1)/views.done
+	@mkdir -p $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)
+	$$(if $$(VIEWS_LIB_FAULT),python3 scripts/liberty_fault.py --lib $(BUILD)/$(1)/gdec_slow.lib \
+	  --fault '$$(VIEWS_LIB_FAULT)' --out $(BUILD)/$(1)/views_check_fault/gdec_slow.lib)
+	for corner in SS FF; do \
+	  rm -f $(BUILD)/$(1)/views_check/flat_$$$$corner.tsv; \
+	  VIEW_LEVEL=$(1) VIEW_TIMING_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
+	    VIEW_FLAT_ROWS=$(BUILD)/$(1)/views_check/flat_$$$$corner.tsv \
+	    $$(call RUN_STAGE,scripts/block_view_flat.tcl,$(BUILD)/$(1)/views_check/flat_$$$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD)/$(1)/views_check/flat_$$$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_block_views.py \
+	  --pair SS:$$(if $$(VIEWS_LIB_FAULT),$(BUILD)/$(1)/views_check_fault,$(BUILD)/$(1))/gdec_slow.lib:$(BUILD)/$(1)/views_check/flat_SS.tsv \
+	  --pair FF:$(BUILD)/$(1)/gdec_fast.lib:$(BUILD)/$(1)/views_check/flat_FF.tsv \
+	  --check-tolerance $(VIEWS_CHECK_TOLERANCE) --output-tolerance $(VIEWS_OUTPUT_TOLERANCE) \
+	  --late-derate $(VIEWS_LATE_DERATE) --early-derate $(VIEWS_EARLY_DERATE) \
+	  --out $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)/views_check.rpt
+endef
+
+$(eval $(call block_views,gdec,top))
+$(eval $(call block_views,gdec_eco1,eco1))
+
+# The ECO's stage routes the release's top again in part, and no stage
+# reports its H-tree's taps, so they are read from its routed database
+$(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) $(SLICE_VIEWS) flow/top_taps.tcl
+	VIEW_LEVEL=gdec_eco1 $(call RUN_STAGE,flow/top_taps.tcl,$(BUILD)/gdec_eco1/taps.log) > /dev/null \
+	  || { tail -20 $(BUILD)/gdec_eco1/taps.log; exit 1; }
 
 # ------------------------------------------------------------
 # Hand-off views
