@@ -1,10 +1,10 @@
 ..
    ============================================================
-   17_block_views.rst : block LEF and Liberty, checked flat
+   18_block_views.rst : block LEF and Liberty, checked flat
    ============================================================
 
 =====================================================================
-Run 17: the block's abstract and timing models, checked against flat
+Run 18: the block's abstract and timing models, checked against flat
 =====================================================================
 
 1. What ran
