@@ -48,9 +48,10 @@ OCV, and their clock-to-output arcs are nominal, so the chip derates the
 delay arcs as it derates any cell and leaves the check arcs as they are.
 ``views_check.rpt`` compares every port arc of the SS and FF models with
 flat timing of the spine and the four slices, read at the same slews and
-loads. In run 18 the setup and hold arcs agreed within 3.0 ps and the arcs to
-outputs within 6.6 ps. The outputs' arcs come out short, because the models
-leave out the resistance of the output wires working into the chip's load.
+loads. In run 18, on the ECO 1 top, the setup and hold arcs agreed within
+3.0 ps and the arcs to outputs within 5.4 ps. Most arcs to outputs come out
+short, because the models leave out the resistance of the output wires
+working into the chip's load.
 
 The constraints of each mode are written out against the routed layout of
 their level, so their port delays count from a named register of that layout

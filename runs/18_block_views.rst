@@ -146,7 +146,20 @@ late arcs of ``ahb_hrdata[31]``, ``[29]`` and ``[23]`` now lie 3.3, 2.6 and
 1.8 ps above flat timing. On the release 1.0 top no clock-to-output arc lay
 more than 1 ps above it.
 
-5. The check on a bad model
+5. Hand-off
+===========
+
+``make handoff`` now hands over the ECO 1 top as ``gdec``. Run on that
+database, it ran the flat timing of both modes (setup +20.1 ps at SS and hold
++5.8 ps at FF in the functional mode, setup +267.4 ps in shift mode, the
+boundary table clean) and the models' check, and collected 27 files with
+their manifest in 5 min 32 s. The ECO's constraints of both modes carry
+``irq`` as an AHB output, and its tap arrivals were read from its routed
+database (209.4 to 209.7 ps at SS, 141.0 to 141.6 ps at FF).
+``make handoff HANDOFF_TOP=gdec`` collected the release 1.0 top in the same
+way in 7 min 18 s, the slice's and the top's GDS merged again included.
+
+6. The check on a bad model
 ===========================
 
 ``make check-views-top VIEWS_LIB_FAULT='ahb_haddr[0]:hold:10'`` shifted the
@@ -159,7 +172,7 @@ check failed on that arc alone:
     SS hold ahb_haddr[0] against hclk (fall): Liberty -3.4 ps, flat -13.4 ps, difference +10.0 ps
     BLOCK VIEWS FAIL
 
-6. Not checked
+7. Not checked
 ==============
 
 The typical models are written but not compared, because flat timing runs at
