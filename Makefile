@@ -583,42 +583,140 @@ signoff-top: flow-top signoff-slice
 	$(RUN_SIGNOFF) signoff/gdec.toml
 
 # ------------------------------------------------------------
+# Block views
+# ------------------------------------------------------------
+
+# The block's LEF abstract and its timing models at SS, TT and FF, for a
+# chip that places it as a macro named gdec. Each corner takes a session
+# of its own, with the slices by their own views of that corner and the
+# constraints read without their driving cells. views-top builds them
+# for the release 1.0 top and views-eco1 for the ECO 1 top.
+VIEW_CORNERS     := slow typical fast
+VIEW_FILES       := gdec.lef $(foreach corner,$(VIEW_CORNERS),gdec_$(corner).lib)
+SLICE_VIEW_FILES := $(BUILD)/gdec_slice/gdec_slice.lef \
+                    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gdec_slice/gdec_slice_$(corner).lib)
+
+# What each level's views are made from: the top's routing stage, or
+# the ECO's stage, which writes the routed ECO top
+VIEW_SOURCE_gdec      := $(BUILD)/gdec/route.done
+VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done
+
+# The block's arcs at the ports are checked against the flat block at
+# SS and FF. Setup and hold arcs must agree within 4 ps: the model and
+# the flat session time the same paths and differ only where the
+# slices' views stand in for their netlists. Arcs to outputs may differ
+# by 8 ps, because the model leaves out the resistance of each output's
+# wire working into the chip's load. The constraints' 5% derate applies
+# to the model's clock-to-output arcs, as the chip derates any cell.
+VIEWS_CHECK_TOLERANCE  := 4
+VIEWS_OUTPUT_TOLERANCE := 8
+VIEWS_LATE_DERATE      := 1.05
+VIEWS_EARLY_DERATE     := 0.95
+
+# A fault put into a copy of the SS model, as PORT:ARC:PS with ARC one of
+# setup, hold, output_late and output_early, shows that the check fails
+# on a shifted arc. Its reports go to a folder of their own.
+VIEWS_LIB_FAULT ?=
+
+# $(1) level, $(2) target suffix
+define block_views
+$(BUILD)/$(1)/views.sha1: FORCE $(VIEW_SOURCE_$(1)) $(SLICE_VIEWS)
+	$$(call content_stamp,flow/top_views.tcl flow/libraries.tcl constraints/$(1)_func.sdc \
+	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(SLICE_VIEW_FILES),$$(ROUTER_THREADS))
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha1
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
+	    $$(call RUN_STAGE,flow/top_views.tcl,$(BUILD)/$(1)/views_$$$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
+	done
+	cd $(BUILD)/$(1) && sha1sum $(VIEW_FILES) > views.done
+
+.PHONY: views-$(2) check-views-$(2)
+views-$(2): $(BUILD)/$(1)/views.done
+
+check-views-$(2): $(BUILD)/$(1)/views.done
+	@mkdir -p $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)
+	$$(if $$(VIEWS_LIB_FAULT),python3 scripts/liberty_fault.py --lib $(BUILD)/$(1)/gdec_slow.lib \
+	  --fault '$$(VIEWS_LIB_FAULT)' --out $(BUILD)/$(1)/views_check_fault/gdec_slow.lib)
+	for corner in SS FF; do \
+	  rm -f $(BUILD)/$(1)/views_check/flat_$$$$corner.tsv; \
+	  VIEW_LEVEL=$(1) VIEW_TIMING_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
+	    VIEW_FLAT_ROWS=$(BUILD)/$(1)/views_check/flat_$$$$corner.tsv \
+	    $$(call RUN_STAGE,scripts/block_view_flat.tcl,$(BUILD)/$(1)/views_check/flat_$$$$corner.log) > /dev/null \
+	    || { tail -20 $(BUILD)/$(1)/views_check/flat_$$$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_block_views.py \
+	  --pair SS:$$(if $$(VIEWS_LIB_FAULT),$(BUILD)/$(1)/views_check_fault,$(BUILD)/$(1))/gdec_slow.lib:$(BUILD)/$(1)/views_check/flat_SS.tsv \
+	  --pair FF:$(BUILD)/$(1)/gdec_fast.lib:$(BUILD)/$(1)/views_check/flat_FF.tsv \
+	  --check-tolerance $(VIEWS_CHECK_TOLERANCE) --output-tolerance $(VIEWS_OUTPUT_TOLERANCE) \
+	  --late-derate $(VIEWS_LATE_DERATE) --early-derate $(VIEWS_EARLY_DERATE) \
+	  --out $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)/views_check.rpt
+endef
+
+$(eval $(call block_views,gdec,top))
+$(eval $(call block_views,gdec_eco1,eco1))
+
+# The ECO's stage routes the release's top again in part, and no stage
+# reports its H-tree's taps, so they are read from its routed database
+$(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) $(SLICE_VIEWS) flow/top_taps.tcl
+	VIEW_LEVEL=gdec_eco1 $(call RUN_STAGE,flow/top_taps.tcl,$(BUILD)/gdec_eco1/taps.log) > /dev/null \
+	  || { tail -20 $(BUILD)/gdec_eco1/taps.log; exit 1; }
+
+# ------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------
 
-# GDS, netlists and extracted wires of both levels, the constraints of
-# each mode as they apply to the routed layouts, the slice's abstract,
-# timing views and port budgets, the H-tree script with its tap arrivals,
-# and the flat timing of both modes with its boundary table. The flat
-# timing must pass, so that no failing report is handed over.
+# Release 1.1 hands over the ECO 1 top, named gdec in every file: its
+# GDS, netlist and extracted wires, the constraints of each mode as they
+# apply to its routed layout, its abstract and timing models, the H-tree
+# script with its tap arrivals, the flat timing of both modes with its
+# boundary table, and the check of its models against the flat block.
+# The slice's GDS, netlist, wires, constraints, abstract, timing views
+# and port budgets go with it as before. The flat timing and the models'
+# check must pass, so that no failing report is handed over.
+# HANDOFF_TOP=gdec hands over the release 1.0 top in the same way.
 HANDOFF     := $(BUILD)/handoff
+HANDOFF_TOP ?= gdec_eco1
 MODES       := func shift
-FLAT_VIEWS  := $(addprefix $(BUILD)/gdec/,flat_timing_func.rpt flat_timing_func_paths.rpt \
-               flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
+
+HANDOFF_GDS_gdec      := $(BUILD)/gdec/final.gds
+HANDOFF_GDS_gdec_eco1 := $(BUILD)/gdec_eco1/final.gds
+VIEW_TARGET_gdec      := top
+VIEW_TARGET_gdec_eco1 := eco1
+
+HANDOFF_BUILD := $(BUILD)/$(HANDOFF_TOP)
+FLAT_VIEWS    := $(addprefix $(HANDOFF_BUILD)/,flat_timing_func.rpt flat_timing_func_paths.rpt \
+                 flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
 
 .PHONY: handoff
-handoff: flow-slice flow-top
-	$(MAKE) --no-print-directory flat-timing FLAT_SPEF_FAULT= > $(BUILD)/gdec/flat_timing.out 2>&1 \
-	  || { tail -6 $(BUILD)/gdec/flat_timing.out; exit 1; }
-	tail -5 $(BUILD)/gdec/flat_timing.out
+handoff: flow-slice $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done $(HANDOFF_BUILD)/tap_arrivals_routed.rpt
+	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=$(HANDOFF_TOP) FLAT_SPEF_FAULT= \
+	  > $(HANDOFF_BUILD)/flat_timing.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/flat_timing.out; exit 1; }
+	tail -5 $(HANDOFF_BUILD)/flat_timing.out
+	$(MAKE) --no-print-directory check-views-$(VIEW_TARGET_$(HANDOFF_TOP)) VIEWS_LIB_FAULT= \
+	  > $(HANDOFF_BUILD)/views_check.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/views_check.out; exit 1; }
+	tail -1 $(HANDOFF_BUILD)/views_check.out
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in gdec_slice gdec; do \
-	  cp $(BUILD)/$$level/final.gds   $(HANDOFF)/$$level.gds; \
-	  cp $(BUILD)/$$level/5_route.v    $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/5_route.spef $(HANDOFF)/$$level.spef; \
+	for level in gdec_slice $(HANDOFF_TOP); do \
+	  name=$$([ $$level = gdec_slice ] && echo gdec_slice || echo gdec); \
+	  cp $(BUILD)/$$level/final.gds    $(HANDOFF)/$$name.gds; \
+	  cp $(BUILD)/$$level/5_route.v    $(HANDOFF)/$$name.v; \
+	  cp $(BUILD)/$$level/5_route.spef $(HANDOFF)/$$name.spef; \
 	  for mode in $(MODES); do \
-	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${level}_$$mode.sdc \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${name}_$$mode.sdc \
 	      $(call RUN_STAGE,scripts/handoff_sdc.tcl,$(BUILD)/$$level/handoff_$$mode.log) > /dev/null \
 	      || { tail -20 $(BUILD)/$$level/handoff_$$mode.log; exit 1; }; \
 	  done; \
 	done
 	cp $(addprefix $(BUILD)/gdec_slice/gdec_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
+	cp $(addprefix $(HANDOFF_BUILD)/,$(VIEW_FILES)) $(HANDOFF_BUILD)/views_check/views_check.rpt $(HANDOFF)/
 	python3 scripts/port_budgets.py --config signoff/gdec_slice.toml --out $(HANDOFF)/gdec_slice_budgets.txt
-	cp flow/top_htree.tcl $(BUILD)/gdec/tap_arrivals_routed.rpt $(FLAT_VIEWS) $(HANDOFF)/
+	cp flow/top_htree.tcl $(HANDOFF_BUILD)/tap_arrivals_routed.rpt $(FLAT_VIEWS) $(HANDOFF)/
 	commit=$$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown); \
 	cd $(HANDOFF) && { \
-	  echo "# Hand-off views of Ludington-GDEC, commit $$commit"; \
+	  echo "# Hand-off views of Ludington-GDEC, commit $$commit, block gdec from $(HANDOFF_TOP)"; \
 	  echo "# One SPEF a level serves SS, TT and FF, because the kit's extraction rules are the same at every corner"; \
 	  echo "# Size in bytes, SHA-256 and file"; \
 	  find . -maxdepth 1 -type f ! -name MANIFEST -printf '%f\n' | sort | while read -r file; do \

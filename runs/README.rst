@@ -77,6 +77,7 @@ Run  Record                                             Decided
 15   15_release_signoff.rst                             Release 1.0, both levels PASS
 16   16_eco1_stage.rst                                  ECO 1 stage, frozen check and timing pass
 17   17_eco1_own_checks.rst                             The top's own checks pass on ECO 1
+18   18_block_views.rst                                 Block models within 3.0 and 6.6 ps of flat
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
