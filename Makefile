@@ -570,17 +570,22 @@ xcheck-eco1: $(ECO1_SRC)/sources.done
 # Sign-off
 # ------------------------------------------------------------
 
-# Every level from its sources to GDS, then the sign-off command on the
-# slice and on the top, then the project's own checks: floorplan, cells,
-# clock tree, flat timing, scan flush, unknown outputs, random starts and
-# the equivalence of each routed netlist with its RTL
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+# Every level from its sources to GDS, ECO 1 included, then the sign-off
+# command on the slice, on the release 1.0 top and on the top with ECO 1,
+# then the project's own checks on both tops: floorplan, cells, clock
+# tree, flat timing, scan flush, unknown outputs, random starts, the
+# equivalence of each routed netlist with its RTL, and the block's
+# models against flat timing
+.PHONY: signoff signoff-slice signoff-top signoff-eco1
+signoff: signoff-slice signoff-top signoff-eco1
 	$(MAKE) check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random equiv
+	$(MAKE) own-checks-eco1 equiv-eco1 check-views-eco1
 signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
 	$(RUN_SIGNOFF) signoff/gdec.toml
+signoff-eco1: eco1 signoff-top
+	$(RUN_SIGNOFF) signoff/gdec_eco1.toml
 
 # ------------------------------------------------------------
 # Block views
