@@ -1037,9 +1037,49 @@ ending at register outputs and ports, whose names match. The gates that no
 longer drive anything are removed. The new cells are placed in free rows
 beside the register file, while every existing cell stays fixed.
 
+The register file's flip-flops lie in the spine, and its read multiplexer
+reaches along the channel between the two west slices to the AHB-Lite pins,
+so the new cells take the free rows beside both.
+
 The 17 new flip-flops are scan flip-flops appended to the register file's
 chain 19 on ``hclk``, which grows from 708 to 725 flip-flops, and their clock
 pins hang on leaves of the existing ``hclk`` tree. The ``irq`` pin is placed
-on the west edge on M4 beside the AHB-Lite pins. Only the new and changed nets
-are routed again, and timing and hold are repaired with new and resized cells
-only.
+on the west edge on M4 beside the AHB-Lite pins, one pitch above the row of
+``hclk``, AHB-Lite and scan pins, so that no existing pin changes its
+neighbour. Only the new and changed nets are routed again, and timing and
+hold are repaired with new and resized cells only.
+
+13.3 Frozen figures
+-------------------
+
+The ECO keeps release 1.0's placement, clock tree, pins, pin order and
+outline, apart from the cells, flip-flops and pin that it adds and the gates
+that it removes. Its bounds on the sign-off command's frozen figures are
+listed below. The copied cones hold about 150 gates beside the 17
+flip-flops, and repair adds buffers on the long wires to the west-edge port
+buffers, so 300 cells leave room for twice the repair. The replaced cones
+hold about 60 gates. No existing cell may be resized or moved, because every
+one of them is fixed. A rerouted net is one that the ECO touches or whose
+wires the router moves beside them, about twice the nets of the new cells.
+
+==============  =====
+Figure          Bound
+==============  =====
+cells_added     300
+cells_removed   100
+cells_resized   0
+cells_moved     0
+nets_rerouted   800
+==============  =====
+
+13.4 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, ``gdec_eco1``, with the top's
+limits, the patched RTL and its synthesis, the frozen table against release
+1.0's routed top and the bounds above. Its own target is the ``irq`` output
+budget of 1.1 ns of the 2.5 ns ``hclk`` period, as for the AHB-Lite outputs.
+The project's own checks (flat timing with the boundary table, clock report,
+cell shares, floorplan and scan, scan flush and four-state run) are repeated
+on the ECO's database. Release 1.0's design stays buildable and signed off
+from the same checkout.
