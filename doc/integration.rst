@@ -64,7 +64,7 @@ in both GDS files are their LEF abstracts (section 8).
 ======
 
 The block's signal pins are listed below by edge, from the routed layout of
-run 11. Each pin is 0.024 x 0.24 um, with its inner end 0.24 um inside the
+run 11 and, for ``irq``, of run 16. Each pin is 0.024 x 0.24 um, with its inner end 0.24 um inside the
 die edge. Within an edge the ports follow in name order, and the bits of a
 bus in index order, from south to north or from west to east.
 
@@ -75,6 +75,7 @@ South       axi\_                                            320    M5     0.096
 North       vtx\_                                            268    M5     0.096       x 157.404 to 183.036
 West        hclk, hresetn, ahb\_, scan_en, scan_in,          130    M4     0.096       y 143.916 to 156.300
             scan_mode, scan_out
+West        irq (release 1.1)                                1      M4     0.096       y 156.396
 West        clk, rst_n                                       2      M4     0.384       y 2.460 and 2.844
 ==========  ===============================================  =====  =====  ==========  ========================
 
@@ -168,7 +169,8 @@ shift  1        1          held at 1       10 ns        10 ns
 the test enable of every clock gate. Scan is full, with 20 chains, each
 within one clock domain. Bit k of ``scan_in`` and bit k of ``scan_out`` are
 the two ends of chain k. The chains are listed below, as traced in the routed
-netlists of run 11 by the scan flush (testbench notes, section 6.1).
+netlists of run 11, and of run 17 for release 1.1, by the scan flush
+(testbench notes, section 6.1).
 
 ==============================  ==========  =====  ==========  =============
 Chains                          Part        Clock  Flip-flops  Polarity
@@ -178,6 +180,7 @@ Chains                          Part        Clock  Flip-flops  Polarity
 16                              spine       clk    4,328       non-inverting
 17, 18                          spine       clk    4,329       inverting
 19                              reg. file   hclk   708         non-inverting
+19 (release 1.1)                reg. file   hclk   725         inverting
 ==============================  ==========  =====  ==========  =============
 
 Here s is the slice number, 0 to 3. The scan flip-flops have only an
