@@ -123,7 +123,7 @@ Router DRC              0            0
 
 The stage took 18 s in the router with 8 threads, of which detailed routing
 took 2 s, and the cone comparison 67 s. ``make eco1`` rebuilt the patch, the
-stage and the merged GDS in under three minutes. ``make equiv-eco1`` proved
+stage and the merged GDS in 2 min 31 s, and a second call did nothing. ``make equiv-eco1`` proved
 the routed netlist equal to the patched RTL in 8 s, and
 ``make equiv-fault-eco1`` found its changed gate at ``ahb_hrdata[2]``. The
 scan flush of the ECO's netlist passed on all 20 chains, with chain 19 at
@@ -158,5 +158,16 @@ Cell area (um2)         8,892.5
 IR drop (%)             0.54
 ======================  ==========
 
-The bench, coverage, mutants, the netlist simulation and the decks were not
-run here.
+A separate run with ``--only decks`` passed both decks on the same
+database, as below. The DRC deck ran on its drawn sample of 217 of the
+die's 1,085 windows.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 436 s
+   PASS  drc          3 of 3 items passed, 2542 s
+           note: the deck ran on 217 of the die's 1085 windows; --seed draws others
+           note: 156074 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The bench, coverage, mutants, the netlist simulation, the flat timing and
+the four-state run were not run on the ECO's database here.
