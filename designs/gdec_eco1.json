@@ -100,7 +100,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/gdec_func.sdc"
+      "constraints/gdec_eco1_func.sdc"
     ]
   },
   "goal": {

@@ -21,6 +21,29 @@ gdec,setup_slack_ns,0.093624
 gdec,synth_cells,47519
 gdec,timed_endpoints,56251
 gdec,wire_length_um,425818
+gdec_eco1,bench_cycles,8693
+gdec_eco1,bench_irq_clear_set_same_cycle,6
+gdec_eco1,bench_k4_symbols_per_kcycle,8000
+gdec_eco1,bench_k6_symbols_per_kcycle,11771
+gdec_eco1,bench_rready_low_cycles,0
+gdec_eco1,bench_sparse_symbols_per_kcycle,4003
+gdec_eco1,bench_symbols_per_kcycle,11987
+gdec_eco1,bench_symbols_per_kcycle_latency_150,11987
+gdec_eco1,bench_symbols_per_kcycle_latency_200,11987
+gdec_eco1,bench_symbols_per_kcycle_latency_300,11969
+gdec_eco1,cell_area_um2,8892.49
+gdec_eco1,core_area_um2,99457.5
+gdec_eco1,die_area_um2,102206
+gdec_eco1,excepted_endpoints,2616
+gdec_eco1,exceptions,16
+gdec_eco1,hold_slack_ns,0.007444
+gdec_eco1,max_delays_ns,0.8333
+gdec_eco1,period_ns,0.8333
+gdec_eco1,power_mw,30.6672
+gdec_eco1,setup_slack_ns,0.093605
+gdec_eco1,synth_cells,47531
+gdec_eco1,timed_endpoints,56321
+gdec_eco1,wire_length_um,429101
 gdec_slice,bench_cycles,8603
 gdec_slice,bench_k4_symbols_per_kcycle,8000
 gdec_slice,bench_k6_symbols_per_kcycle,11771
