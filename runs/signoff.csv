@@ -39,7 +39,7 @@ gdec_eco1,exceptions,16
 gdec_eco1,hold_slack_ns,0.007444
 gdec_eco1,max_delays_ns,0.8333
 gdec_eco1,period_ns,0.8333
-gdec_eco1,power_mw,30.6672
+gdec_eco1,power_mw,632.645
 gdec_eco1,setup_slack_ns,0.093605
 gdec_eco1,synth_cells,47531
 gdec_eco1,timed_endpoints,56321
