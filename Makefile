@@ -233,16 +233,20 @@ equiv-eco1:
 equiv-fault-eco1:
 	$(call PROVE_FAULT,gdec_eco1,$(ECO1_BUILD)/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec_slice)
 
-# The ECO's new cells, drawn larger, and their wires on the routed top
+# The routed top with ECO 1, and the ECO's new cells, drawn larger, with
+# their wires
 ECO1_IMAGE := doc/images/gdec_eco1_cells.png
 
 .PHONY: eco1-image
 eco1-image: $(ECO1_BUILD)/eco1.done
+	IMAGE_VIEW=routing IMAGE_DEF=$(ECO1_BUILD)/5_route.def IMAGE_LEFS=$(BUILD)/gdec_slice/gdec_slice.lef \
+	  IMAGE_PNG=doc/images/gdec_eco1_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
 	python3 scripts/eco_image.py --def $(ECO1_BUILD)/5_route.def \
 	  $(addprefix --lef ,$(filter %_L_1x_220121a.lef %_SL_1x_220121a.lef,$(CELL_LEFS))) \
 	  --prefix eco1_ $(addprefix --prefix u_regfile.,done_ end_ irq) --exclude FILLER \
 	  --width 900 --out $(ECO1_IMAGE)
-	ls -l $(ECO1_IMAGE)
+	ls -l doc/images/gdec_eco1_routed.png $(ECO1_IMAGE)
 
 # ------------------------------------------------------------
 # Bench on the RTL
