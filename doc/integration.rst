@@ -314,8 +314,9 @@ shift clock, on ``clk`` and on ``hclk`` for the register file's chain.
 10 Open items
 =============
 
-Both levels are signed off, and no row stands in ``signoff/pending``. The
-items below stay open or are known weaknesses.
+Both levels of release 1.0 and the top with ECO 1 are signed off, and no
+row stands in ``signoff/pending``. The items below stay open or are known
+weaknesses.
 
 - The register files have a typical-only timing view and no layout
   (section 8), so every figure that rests on them is an estimate, and the
@@ -329,3 +330,14 @@ items below stay open or are known weaknesses.
   is listed with its reason, and the sign-off command does not verify it.
 - Only the shift mode is constrained for test. No capture mode is timed, and
   no scan pattern beyond the scan flush has been made.
+- ``scan_en`` reaches the register file's chain with little hold margin at
+  FF, +1.6 ps in release 1.0 and +1.0 ps with ECO 1, whose ``irq``
+  flip-flop shares a clock leaf with the register file (run 17). Its budget
+  of 2,000 ps late and 0 ps early is the project's own choice.
+- The block's TT model is written like the others but is not compared with
+  flat timing, which runs at SS and FF only. Arcs to outputs are allowed
+  8 ps against flat timing, because the models leave out each output wire's
+  resistance into the chip's load (run 18).
+- ``irq`` lies at the north end of the west row of pins, beside the scan
+  pins, because a pin between two existing ones would change the pin order
+  that the ECO keeps frozen.
