@@ -155,8 +155,8 @@ scan_out       out  4      Chain outputs
 1.7 Interrupt
 -------------
 
-Release 1.1 adds one output, listed below. It lies on the west edge beside
-the AHB-Lite ports.
+Release 1.1 adds one output, listed below. It lies on the west edge at the
+north end of the row of AHB-Lite and scan pins.
 
 ==============  ===  =====  ==============================================================
 Port            Dir  Width  Description
