@@ -22,6 +22,7 @@ KEEPOUT_Y_UM      = 0.5
 CORNER_UM         = 10.0
 SPINE_CENTER_UM   = 2.0
 MIDDLE_UM         = 8.0
+ROW_PITCH_UM      = 0.1
 
 LEVELS = {
     "gdec_slice": {
@@ -359,20 +360,22 @@ def check_top_pins(level, layout, blocks, masters):
     else:
         record(False, label, "no such ports")
 
-    # The interrupt lies among the AHB pins, on their layer
+    # The interrupt ends the west row of hclk, AHB and scan pins, on their
+    # layer and within one pin pitch of the row
     if LEVELS[level].get("reference") or interrupt:
         if not interrupt:
-            record(False, "irq beside the AHB pins", "no irq port")
+            record(False, "irq at the end of the AHB row", "no irq port")
         else:
             net, layer, box, location, special = layout.pins["irq"]
-            fabric = centers(r"ahb_.*")
+            row = centers(r"(ahb_.*|scan_.*|hclk|hresetn)")
             x, y = centers(r"irq")["irq"]
-            low = min(other_y for other_x, other_y in fabric.values()) if fabric else None
-            high = max(other_y for other_x, other_y in fabric.values()) if fabric else None
-            beside = fabric and abs(x - die[0]) <= 1.0 and layer == "M4" and low - 1.0 <= y <= high + 1.0
-            record(bool(beside), "irq beside the AHB pins",
-                   "%s, %.2f um from the west edge at y %.3f um, AHB pins from %s to %s um"
-                   % (layer, x - die[0], y, "%.3f" % low if fabric else "-", "%.3f" % high if fabric else "-"))
+            low = min(other_y for other_x, other_y in row.values()) if row else None
+            high = max(other_y for other_x, other_y in row.values()) if row else None
+            beside = (row and abs(x - die[0]) <= 1.0 and layer == "M4"
+                      and (abs(y - high) <= ROW_PITCH_UM or abs(y - low) <= ROW_PITCH_UM))
+            record(bool(beside), "irq at the end of the AHB row",
+                   "%s, %.2f um from the west edge at y %.3f um, row from %s to %s um"
+                   % (layer, x - die[0], y, "%.3f" % low if row else "-", "%.3f" % high if row else "-"))
 
     found = centers(r"clk|rst_n")
     far = [name for name, (x, y) in found.items() if (x - die[0]) + (y - die[1]) > CORNER_UM]
