@@ -50,6 +50,11 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 15   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
 16   gdec_eco1   3      ECO route   +88.4     0         +7.4      0         0    8,892
 17   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
+19   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
+20   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
+20   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
+20   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
+20   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -78,6 +83,8 @@ Run  Record                                             Decided
 16   16_eco1_stage.rst                                  ECO 1 stage, frozen check and timing pass
 17   17_eco1_own_checks.rst                             The top's own checks pass on ECO 1
 18   18_block_views.rst                                 Block models within 3.0 and 6.6 ps of flat
+19   19_eco1_recorded_signoff.rst                       ECO 1's figures recorded, power renewed
+20   20_release_1_1_signoff.rst                         Three levels PASS, irq pin rule corrected
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -85,5 +92,7 @@ Run  Record                                             Decided
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level. The sign-off command writes it when run with ``--record`` and
-compares later runs with it in its record check. It was written by the
-whole runs of run 14, and run 15 matched it at both levels.
+compares later runs with it in its record check. The rows of ``gdec_slice``
+and ``gdec`` were written by the whole runs of run 14, and those of
+``gdec_eco1`` by run 19, whose power figure was renewed with the slices'
+own runs counted. Runs 15 and 20 matched them at every level.
