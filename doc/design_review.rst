@@ -111,18 +111,18 @@ patched sources.
 |     | finished.                                |          |                                    |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | E2  | The read multiplexer of ahb_hrdata has   | medium   | The cones of the changed outputs   | Equivalence of the     |
-|     | no register before the pin, so an ECO    |          | (ahb_hrdata, irq) are copied with  | ECO's netlist,         |
-|     | that copies only the cones of changed    |          | those of the changed registers.    | IRQ_STATUS and         |
-|     | registers leaves the reads of 0x020 and  |          |                                    | IRQ_ENABLE reads in    |
-|     | 0x024 out, and IRQ_STATUS reads 0.       |          |                                    | every run on the ECO's |
-|     |                                          |          |                                    | netlist                |
+|     | no register before the pin, so an ECO    |          | (ahb_hrdata, irq) are copied with  | ECO's netlist (runs    |
+|     | that copies only the cones of changed    |          | those of the changed registers.    | 16, 20), IRQ_STATUS    |
+|     | registers leaves the reads of 0x020 and  |          |                                    | and IRQ_ENABLE reads   |
+|     | 0x024 out, and IRQ_STATUS reads 0.       |          |                                    | in every gate run on   |
+|     |                                          |          |                                    | the ECO's netlist (20) |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | E3  | Every register file flip-flop resets     | low      | The irq flip-flop is reset by      | Interrupt model's      |
 |     | synchronously, so irq stays high for a   |          | hresetn and irq is low from the    | check at every edge    |
 |     | cycle after hresetn falls, and for two   |          | first edge at which hresetn is     | with hresetn low,      |
 |     | if its flip-flop had no reset.           |          | low. irq is not gated by hresetn.  | reset_ahb, reset_min   |
-|     |                                          |          |                                    | from random starts and |
-|     |                                          |          |                                    | in four states         |
+|     |                                          |          |                                    | from random starts,    |
+|     |                                          |          |                                    | four-state run (20)    |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 
 The reviewers also recomputed and found sound the slice and block areas, the
