@@ -55,6 +55,10 @@ Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC 
 20   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
 20   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
 20   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
+21   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
+21   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
+21   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
+21   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
 ===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -85,6 +89,7 @@ Run  Record                                             Decided
 18   18_block_views.rst                                 Block models within 3.0 and 6.6 ps of flat
 19   19_eco1_recorded_signoff.rst                       ECO 1's figures recorded, power renewed
 20   20_release_1_1_signoff.rst                         Three levels PASS, irq pin rule corrected
+21   21_release_1_1_clean_clone.rst                     Release 1.1, three levels and every script PASS
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -95,4 +100,4 @@ each level. The sign-off command writes it when run with ``--record`` and
 compares later runs with it in its record check. The rows of ``gdec_slice``
 and ``gdec`` were written by the whole runs of run 14, and those of
 ``gdec_eco1`` by run 19, whose power figure was renewed with the slices'
-own runs counted. Runs 15 and 20 matched them at every level.
+own runs counted. Runs 15, 20 and 21 matched them at every level.
