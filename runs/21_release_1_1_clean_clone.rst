@@ -40,3 +40,18 @@ The layouts, netlists and parasitics were the same as in run 20 (routed DEF
 SHA-1 of the ECO's top 7772fcf in both), and so were all the figures of run
 20's table. The record check of every level passed against
 ``runs/signoff.csv``.
+
+Plain ``make`` (``make handoff``) then ran in the same clone and build
+folder in 304 s. It repeated the flat timing and the block models' check,
+both passing, and wrote the 27 files of the hand-off with their manifest,
+headed as below.
+
+.. code-block:: text
+
+   # Hand-off views of Ludington-GDEC, commit 1b44634, block gdec from gdec_eco1
+        112905  6a7610cd...  gdec.lef
+       1923680  e7d9b283...  gdec_slow.lib
+       1840848  c10cdff7...  gdec_typical.lib
+       1828967  0b6cdf2a...  gdec_fast.lib
+        299016  64344ba6...  gdec_func.sdc
+        299216  b99e2704...  gdec_shift.sdc
