@@ -1,0 +1,33 @@
+# gdec4_slice: the specification's limits for one slice partition of the four-lane derivative
+
+kind = "block"
+kit  = "asap7"
+
+# Planned slice size is 70,000 cells; this is the ceiling of twice that.
+cells = 140000
+
+[limits]
+# The block's 3% static drop is shared: 1.0% inside a slice, 2.0% at the top.
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_64x64  = 1.0
+macro_mw.fakeregfile_128x64 = 1.5
+
+# Core clock, functional mode
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.8333
+uncertainty_ns = [0.010, 0.025]
+
+# Scan shift, every clock
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.025]
