@@ -249,6 +249,56 @@ eco1-image: $(ECO1_BUILD)/eco1.done
 	ls -l doc/images/gdec_eco1_routed.png $(ECO1_IMAGE)
 
 # ------------------------------------------------------------
+# Derivative gdec4: sources and synthesis
+# ------------------------------------------------------------
+
+# Release 1.1's RTL, models, bench, reference model and cases are copied
+# into the build folder, with ECO 1's patches and then the derivative's
+# applied there. The derivative's patch sets four lanes a slice and names
+# the hardened modules gdec4 and gdec4_slice.
+GDEC4         := derivative/gdec4
+GDEC4_SRC     := $(BUILD)/gdec4/src
+GDEC4_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard $(GDEC4)/*.patch))
+
+GDEC4_RTL       := $(call json_value,designs/gdec4.json,files)
+GDEC4_SLICE_RTL := $(call json_value,designs/gdec4_slice.json,files)
+
+$(GDEC4_SRC)/sources.sha1: FORCE
+	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(GDEC4_PATCHES))
+
+$(GDEC4_SRC)/sources.done: $(GDEC4_SRC)/sources.sha1
+	rm -rf $(addprefix $(GDEC4_SRC)/,$(ECO1_COPIED))
+	cp -r $(ECO1_COPIED) $(GDEC4_SRC)/
+	for patch in $(GDEC4_PATCHES); do \
+	  patch -s -d $(GDEC4_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+.PHONY: gdec4-sources synth-gdec4 synth-gdec4-slice synth-gdec4-top
+gdec4-sources: $(GDEC4_SRC)/sources.done
+synth-gdec4: synth-gdec4-slice synth-gdec4-top
+synth-gdec4-slice: $(BUILD)/gdec4_slice/synth.v
+synth-gdec4-top: $(BUILD)/gdec4/synth.v
+
+$(BUILD)/gdec4_slice/synth.sha1: $(GDEC4_SRC)/sources.done FORCE
+	$(call content_stamp,$(GDEC4_SLICE_RTL) $(SYNTH_SCRIPT) constraints/gdec4_slice_func.sdc constraints/gdec_slice_func.sdc,$(SYNTHESIZE))
+
+$(BUILD)/gdec4/synth.sha1: $(GDEC4_SRC)/sources.done FORCE
+	$(call content_stamp,$(GDEC4_RTL) $(SYNTH_SCRIPT) constraints/gdec4_func.sdc constraints/gdec_eco1_func.sdc constraints/gdec_func.sdc,$(SYNTHESIZE))
+
+$(BUILD)/gdec4_slice/synth.v: $(BUILD)/gdec4_slice/synth.sha1
+	printf '%s\n' $(GDEC4_SLICE_RTL) > $(@D)/synth_files.txt
+	$(call SYNTHESIZE,gdec4_slice,$(@D)/synth_files.txt,constraints/gdec4_slice_func.sdc,$(@D),) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+$(BUILD)/gdec4/synth.v: $(BUILD)/gdec4/synth.sha1
+	printf '%s\n' $(GDEC4_RTL) > $(@D)/synth_files.txt
+	$(call SYNTHESIZE,gdec4,$(@D)/synth_files.txt,constraints/gdec4_func.sdc,$(@D),gdec4_slice) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(@D)/synth.log
+
+# ------------------------------------------------------------
 # Bench on the RTL
 # ------------------------------------------------------------
 

@@ -1,0 +1,5 @@
+# ============================================================
+# gdec4_slice_shift.sdc : four-lane slice, scan shift mode
+# ============================================================
+
+source constraints/gdec_slice_shift.sdc
