@@ -98,15 +98,33 @@ STAGES_gdec_slice := floorplan pdn place abstract cts route
 STAGES_gdec       := floorplan pdn place cts route
 PREFIX_gdec_slice := slice
 PREFIX_gdec       := top
+TARGET_gdec_slice := slice
+TARGET_gdec       := top
+
+# The derivative's levels run the same scripts with their names set
+STAGES_gdec4_slice    := $(STAGES_gdec_slice)
+STAGES_gdec4          := $(STAGES_gdec)
+PREFIX_gdec4_slice    := slice
+PREFIX_gdec4          := top
+TARGET_gdec4_slice    := gdec4-slice
+TARGET_gdec4          := gdec4-top
+LEVEL_ENV_gdec4_slice := LEVEL_SLICE=gdec4_slice
+LEVEL_ENV_gdec4       := LEVEL_SLICE=gdec4_slice LEVEL_TOP=gdec4
+SDC_gdec4_slice       := constraints/gdec4_slice_func.sdc constraints/gdec4_slice_shift.sdc $(SDC_gdec_slice)
+SDC_gdec4             := constraints/gdec4_func.sdc constraints/gdec4_shift.sdc \
+                         constraints/gdec_eco1_func.sdc constraints/gdec_eco1_shift.sdc $(SDC_gdec)
 
 # The databases that the early checks read
 PLACED_gdec_slice := $(BUILD)/gdec_slice/2_place.def
 PLACED_gdec       := $(BUILD)/gdec/2_place.def
+PLACED_gdec4_slice := $(BUILD)/gdec4_slice/2_place.def
+PLACED_gdec4       := $(BUILD)/gdec4/2_place.def
 
 FLOW_SHARED = $(filter-out flow/slice_% flow/top_% flow/eco%,$(wildcard flow/*.tcl))
 
 # Scripts that one stage sources beside its own
-SOURCED_gdec_cts := flow/top_htree.tcl
+SOURCED_gdec_cts  := flow/top_htree.tcl
+SOURCED_gdec4_cts := flow/top_htree.tcl
 
 stage_index    = $(strip $(foreach index,1 2 3 4 5 6 7 8 9,$(if $(filter $(2),$(word $(index),$(STAGES_$(1)))),$(index))))
 previous_stage = $(word $(call stage_index,$(1),$(2)),synth $(STAGES_$(1)))
@@ -119,12 +137,12 @@ $(BUILD)/$(1)/$(2).sha1: FORCE $(3)
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha1
 	touch $$@.start
-	$$(call RUN_STAGE,flow/$(PREFIX_$(1))_$(2).tcl,$(BUILD)/$(1)/$(2).log) > /dev/null \
+	$(LEVEL_ENV_$(1)) $$(call RUN_STAGE,flow/$(PREFIX_$(1))_$(2).tcl,$(BUILD)/$(1)/$(2).log) > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 	$$(output_stamp)
 
-.PHONY: $(2)-$(PREFIX_$(1))
-$(2)-$(PREFIX_$(1)): $(BUILD)/$(1)/$(2).done
+.PHONY: $(2)-$(TARGET_$(1))
+$(2)-$(TARGET_$(1)): $(BUILD)/$(1)/$(2).done
 endef
 
 # Every top stage reads the routed slice's abstract and timing views at
@@ -136,6 +154,12 @@ SLICE_VIEWS := $(if $(wildcard flow/slice_route_views.tcl),$(BUILD)/gdec_slice/r
 
 $(foreach stage,$(STAGES_gdec_slice),$(eval $(call flow_stage,gdec_slice,$(stage),$(call previous_done,gdec_slice,$(stage)))))
 $(foreach stage,$(STAGES_gdec),$(eval $(call flow_stage,gdec,$(stage),$(call previous_done,gdec,$(stage)) $(SLICE_VIEWS))))
+
+# The derivative's top reads its own slice's routed views
+GDEC4_SLICE_VIEWS := $(BUILD)/gdec4_slice/route_views.done
+
+$(foreach stage,$(STAGES_gdec4_slice),$(eval $(call flow_stage,gdec4_slice,$(stage),$(call previous_done,gdec4_slice,$(stage)))))
+$(foreach stage,$(STAGES_gdec4),$(eval $(call flow_stage,gdec4,$(stage),$(call previous_done,gdec4,$(stage)) $(GDEC4_SLICE_VIEWS))))
 
 # Views of further corners, the routed slice's views, GDS, the floorplan
 # check and pictures

@@ -2,12 +2,13 @@
 # slice_cts.tcl : slice clock tree, register file advance, repair
 # ============================================================
 
+source flow/levels.tcl
 set stage_start [clock seconds]
 set_thread_count 8
 source flow/cts_corners.tcl
 
-read_db  build/gdec_slice/2_place.odb
-read_sdc constraints/gdec_slice_func.sdc
+read_db  $::slice_dir/2_place.odb
+read_sdc constraints/${::slice_level}_func.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -297,7 +298,7 @@ set_dont_touch [lmap buffer $memory_buffers {get_nets [[[$buffer findITerm Y] ge
 # Port budgets follow the tree: the constraints are read again, and
 # count from the flip-flops' mean arrival.
 set ::clock_tree_built 1
-read_sdc constraints/gdec_slice_func.sdc
+read_sdc constraints/${::slice_level}_func.sdc
 estimate_parasitics -placement
 timing_summary "the tree, before repair"
 
@@ -365,7 +366,7 @@ foreach scene {slow fast} {
 
   # The top balances its own sinks against this until the routed views
   # give it afresh.
-  set channel [open build/gdec_slice/clock_latency_$scene.txt w]
+  set channel [open $::slice_dir/clock_latency_$scene.txt w]
   puts $channel [format "%.2f" $mean]
   close $channel
 }
@@ -378,6 +379,6 @@ foreach scene {slow fast} {
 report_clock_skew -digits 1
 report_design_area
 
-write_db  build/gdec_slice/3_cts.odb
-write_def build/gdec_slice/3_cts.def
+write_db  $::slice_dir/3_cts.odb
+write_def $::slice_dir/3_cts.def
 runtime_report "clock tree" $stage_start

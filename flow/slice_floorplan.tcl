@@ -2,12 +2,13 @@
 # slice_floorplan.tcl : slice outline, memories, taps and pins
 # ============================================================
 
+source flow/levels.tcl
 set_thread_count 8
 source flow/libraries.tcl
 source flow/checks.tcl
 
-read_verilog build/gdec_slice/synth.v
-link_design gdec_slice
+read_verilog $::slice_dir/synth.v
+link_design $::slice_level
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -403,6 +404,6 @@ tapcell \
 report_design_area
 check_macros
 
-write_db  build/gdec_slice/1_floorplan.odb
-write_def build/gdec_slice/1_floorplan.def
+write_db  $::slice_dir/1_floorplan.odb
+write_def $::slice_dir/1_floorplan.def
 stage_verdict "slice floorplan"

@@ -2,10 +2,11 @@
 # slice_pdn.tcl : slice supply rails, M5 straps and memory vias
 # ============================================================
 
+source flow/levels.tcl
 set_thread_count 8
 source flow/libraries.tcl
 
-read_db build/gdec_slice/1_floorplan.odb
+read_db $::slice_dir/1_floorplan.odb
 
 # ------------------------------------------------------------
 # Supply nets
@@ -88,5 +89,5 @@ foreach {net_name center} {VDD 0.576 VSS 0.0} {
   puts [format "%s pin: %d shapes in %d pieces" $net_name [llength $shapes] [llength [$bpin getBoxes]]]
 }
 
-write_db  build/gdec_slice/1_pdn.odb
-write_def build/gdec_slice/1_pdn.def
+write_db  $::slice_dir/1_pdn.odb
+write_def $::slice_dir/1_pdn.def

@@ -2,13 +2,14 @@
 # slice_place.tcl : slice scan insertion and timing-driven placement
 # ============================================================
 
+source flow/levels.tcl
 set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/checks.tcl
 
-read_db  build/gdec_slice/1_pdn.odb
-read_constraints constraints/gdec_slice_func.sdc
+read_db  $::slice_dir/1_pdn.odb
+read_constraints constraints/${::slice_level}_func.sdc
 
 # ------------------------------------------------------------
 # Scan flip-flops
@@ -65,6 +66,6 @@ report_tns -digits 1
 report_design_area
 check_constraints
 
-write_db  build/gdec_slice/2_place.odb
-write_def build/gdec_slice/2_place.def
+write_db  $::slice_dir/2_place.odb
+write_def $::slice_dir/2_place.def
 stage_verdict "slice placement"

@@ -2,14 +2,15 @@
 # slice_route.tcl : slice global and detailed routing, fill
 # ============================================================
 
+source flow/levels.tcl
 set stage_start [clock seconds]
 set_thread_count 8
 source flow/cts_corners.tcl
 source flow/checks.tcl
 
-read_db build/gdec_slice/3_cts.odb
+read_db $::slice_dir/3_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/gdec_slice_func.sdc
+read_constraints constraints/${::slice_level}_func.sdc
 
 set block [ord::get_db_block]
 
@@ -24,9 +25,9 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # detours. M5 also loses the tracks under its straps.
 set_global_routing_layer_adjustment M2-M5 0.25
 
-set congestion_report build/gdec_slice/4_congestion.rpt
+set congestion_report $::slice_dir/4_congestion.rpt
 if {[catch {global_route -congestion_report_file $congestion_report} message]} {
-  write_db build/gdec_slice/4_groute_failed.odb
+  write_db $::slice_dir/4_groute_failed.odb
   error "global routing left overflow, see $congestion_report: $message"
 }
 
@@ -50,8 +51,8 @@ repair_antennas -ratio_margin 10
 estimate_parasitics -global_routing
 timing_summary "repair on global routes"
 
-write_db  build/gdec_slice/4_groute.odb
-write_def build/gdec_slice/4_groute.def
+write_db  $::slice_dir/4_groute.odb
+write_def $::slice_dir/4_groute.def
 runtime_report "global route" $stage_start
 
 # Detailed routing takes most of the stage, so it starts only from a
@@ -70,7 +71,7 @@ if {$setup_worst < -25.0 || min($hold_worst_slow, $hold_worst_fast) < -10.0} {
 # ------------------------------------------------------------
 
 set route_start [clock seconds]
-set drc_report build/gdec_slice/5_route_drc.rpt
+set drc_report $::slice_dir/5_route_drc.rpt
 detailed_route \
   -output_drc           $drc_report \
   -bottom_routing_layer M2 \
@@ -92,9 +93,9 @@ check_placement
 
 # The database and the DEF are written before extraction, which drops
 # the router's patches.
-write_db      build/gdec_slice/5_route.odb
-write_def     build/gdec_slice/5_route.def
-write_verilog build/gdec_slice/5_route.v
+write_db      $::slice_dir/5_route.odb
+write_def     $::slice_dir/5_route.def
+write_verilog $::slice_dir/5_route.v
 
 # ------------------------------------------------------------
 # Extraction and timing
@@ -104,9 +105,9 @@ write_verilog build/gdec_slice/5_route.v
 # on its own, so the fast corner's hold sees the same wires as the
 # slow corner's setup.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/gdec_slice/5_route.spef
+write_spef $::slice_dir/5_route.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene build/gdec_slice/5_route.spef
+  read_spef -corner $scene $::slice_dir/5_route.spef
 }
 
 timing_summary "detailed route, extracted"

@@ -4,6 +4,7 @@
 
 # One corner a session, named by the environment, because a session
 # with several corners gives the fast model the slow clock-to-output.
+source flow/levels.tcl
 set view_corner   [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set timing_corner [dict get {slow SS typical TT fast FF} $view_corner]
 
@@ -14,9 +15,9 @@ source flow/libraries.tcl
 # of the clock tree stage (VIEW_SOURCE=3_cts), whose wires are
 # estimates.
 set view_source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "5_route"}]
-read_db build/gdec_slice/$view_source.odb
+read_db $::slice_dir/$view_source.odb
 if {$view_source eq "5_route"} {
-  read_spef build/gdec_slice/5_route.spef
+  read_spef $::slice_dir/5_route.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -27,11 +28,11 @@ if {$view_source eq "5_route"} {
 # tree the port budgets count from the flip-flops' mean arrival.
 set view_without_drivers 1
 set ::clock_tree_built   1
-read_sdc constraints/gdec_slice_func.sdc
+read_sdc constraints/${::slice_level}_func.sdc
 
-write_timing_model -library_name gdec_slice_$view_corner build/gdec_slice/gdec_slice_$view_corner.lib
+write_timing_model -library_name ${::slice_level}_$view_corner $::slice_dir/${::slice_level}_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/gdec_slice/gdec_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::slice_dir/$::slice_level.lef
 }
 
 # The latency from the clock pin to the flip-flops, which the top's
@@ -51,7 +52,7 @@ foreach pin $pins {
   }
 }
 set latency [expr {$sum / $count}]
-set channel [open build/gdec_slice/clock_latency_$view_corner.txt w]
+set channel [open $::slice_dir/clock_latency_$view_corner.txt w]
 puts $channel [format "%.2f" $latency]
 close $channel
 puts [format "Slice clock latency at %s: %.1f ps mean over %d flip-flops" $view_corner $latency $count]

@@ -2,13 +2,14 @@
 # top_cts.tcl : block clock trunk, H-tree, spine trees, repair
 # ============================================================
 
+source flow/levels.tcl
 set stage_start [clock seconds]
 set_thread_count 8
-set hardened_views build/gdec_slice/gdec_slice
+set hardened_views $::slice_dir/$::slice_level
 source flow/cts_corners.tcl
 
-read_db  build/gdec/2_place.odb
-read_sdc constraints/gdec_func.sdc
+read_db  $::top_dir/2_place.odb
+read_sdc constraints/${::top_level}_func.sdc
 
 # Trunk and H-tree nets reach no register, so they take M6 and M7.
 set_wire_rc -clock -layer M5
@@ -74,7 +75,7 @@ proc tap_mean {scene} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set slice_latency [read_figure build/gdec_slice/clock_latency_slow.txt]
+set slice_latency [read_figure $::slice_dir/clock_latency_slow.txt]
 # One delay buffer more in front of a branch returns the gap to the
 # target that is then left. The second procedure takes it back.
 proc add_delay {side master name target} {
@@ -145,7 +146,7 @@ set_dont_touch [lmap buffer $clock_structure {get_nets [[output_net $buffer] get
 # ------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/gdec_func.sdc
+read_sdc constraints/${::top_level}_func.sdc
 estimate_parasitics -placement
 timing_summary "the tree, before repair"
 
@@ -165,7 +166,7 @@ check_placement
 # ------------------------------------------------------------
 
 estimate_parasitics -placement
-report_tap_arrivals build/gdec/tap_arrivals.rpt
+report_tap_arrivals $::top_dir/tap_arrivals.rpt
 
 set total_area 0.0
 set hold_area  0.0
@@ -185,7 +186,7 @@ puts [format "Hold repair: %.1f um2, %.2f%% of %.1f um2 of spine cells" \
 
 foreach scene {slow fast} {
   set taps [tap_mean $scene]
-  set latency [read_figure build/gdec_slice/clock_latency_$scene.txt]
+  set latency [read_figure $::slice_dir/clock_latency_$scene.txt]
   puts [format "Clock at %s: taps %.1f ps, slice flip-flops about %.1f ps, spine north %.1f ps, south %.1f ps" \
     $scene $taps [expr {$taps + $latency}] [spine_mean north $scene] [spine_mean south $scene]]
 }
@@ -197,6 +198,6 @@ foreach scene {slow fast} {
 }
 report_design_area
 
-write_db  build/gdec/3_cts.odb
-write_def build/gdec/3_cts.def
+write_db  $::top_dir/3_cts.odb
+write_def $::top_dir/3_cts.def
 runtime_report "clock tree" $stage_start

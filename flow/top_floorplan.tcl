@@ -2,15 +2,16 @@
 # top_floorplan.tcl : block outline, slices, spine, taps and pins
 # ============================================================
 
+source flow/levels.tcl
 set_thread_count 8
 source flow/libraries.tcl
 source flow/checks.tcl
 
-read_lef     build/gdec_slice/gdec_slice.lef
-read_liberty build/gdec_slice/gdec_slice_slow.lib
+read_lef     $::slice_dir/$::slice_level.lef
+read_liberty $::slice_dir/${::slice_level}_slow.lib
 
-read_verilog build/gdec/synth.v
-link_design gdec
+read_verilog $::top_dir/synth.v
+link_design $::top_level
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -34,7 +35,7 @@ proc snap_up {value grid} {
 set spine_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] eq "gdec_slice"} {
+  if {[$master getName] eq $::slice_level} {
     set slice_by_name([$inst getName]) $inst
   } else {
     set spine_area [expr {$spine_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -176,7 +177,16 @@ place_row [ports_matching {vtx_*}] north M5 $spine_track 0.096
 # AHB, scan and hclk at mid-height on the west edge, entering along
 # the channel on M4.
 set channel_track [expr {[snap_down [expr {$core_margin + $core_height / 2}] 0.048] + 0.012}]
-place_row [ports_matching {hclk hresetn ahb_* scan_*}] west M4 $channel_track 0.096
+set west_row [ports_matching {hclk hresetn ahb_* scan_*}]
+place_row $west_row west M4 $channel_track 0.096
+
+# irq, on a top that has it, one pitch beyond the north end of that
+# row, as the ECO 1 top has it
+set irq_port [ports_matching {irq}]
+if {[llength $irq_port]} {
+  set row_north [expr {$channel_track + ([llength $west_row] - 1) * 0.096 / 2.0}]
+  place_pin -pin_name irq -layer M4 -location [list 0.12 [expr {$row_north + 0.096}]] -pin_size {0.24 0.024}
+}
 
 # Clock and reset at the southwest corner.
 place_row {clk rst_n} west M4 [expr {$core_margin + 0.012 + 0.48}] 0.384
@@ -198,6 +208,6 @@ tapcell \
 report_design_area
 check_macros
 
-write_db  build/gdec/1_floorplan.odb
-write_def build/gdec/1_floorplan.def
+write_db  $::top_dir/1_floorplan.odb
+write_def $::top_dir/1_floorplan.def
 stage_verdict "top floorplan"

@@ -166,4 +166,4 @@ detailed_placement
 # Tap arrivals on estimated wires
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
-report_tap_arrivals build/gdec/tap_arrivals.rpt
+report_tap_arrivals $::top_dir/tap_arrivals.rpt

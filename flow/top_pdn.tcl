@@ -2,11 +2,12 @@
 # top_pdn.tcl : block rails, M6 and M7 straps, M8 and M9 mesh
 # ============================================================
 
+source flow/levels.tcl
 set_thread_count 8
 source flow/libraries.tcl
-read_lef build/gdec_slice/gdec_slice.lef
+read_lef $::slice_dir/$::slice_level.lef
 
-read_db build/gdec/1_floorplan.odb
+read_db $::top_dir/1_floorplan.odb
 
 # ------------------------------------------------------------
 # Supply nets
@@ -51,12 +52,12 @@ add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
 # ------------------------------------------------------------
 
 # Over a slice only its M5 supply pins take vias from the M6 straps.
-define_pdn_grid -name slices -macro -cells gdec_slice -voltage_domains CORE \
+define_pdn_grid -name slices -macro -cells $::slice_level -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
 
 add_pdn_connect -grid slices -layers {M5 M6}
 
 pdngen
 
-write_db  build/gdec/1_pdn.odb
-write_def build/gdec/1_pdn.def
+write_db  $::top_dir/1_pdn.odb
+write_def $::top_dir/1_pdn.def

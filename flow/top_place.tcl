@@ -2,16 +2,17 @@
 # top_place.tcl : spine scan insertion and timing-driven placement
 # ============================================================
 
+source flow/levels.tcl
 set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/checks.tcl
 
-read_lef     build/gdec_slice/gdec_slice.lef
-read_liberty build/gdec_slice/gdec_slice_slow.lib
+read_lef     $::slice_dir/$::slice_level.lef
+read_liberty $::slice_dir/${::slice_level}_slow.lib
 
-read_db  build/gdec/1_pdn.odb
-read_constraints constraints/gdec_func.sdc
+read_db  $::top_dir/1_pdn.odb
+read_constraints constraints/${::top_level}_func.sdc
 
 # ------------------------------------------------------------
 # Scan flip-flops
@@ -73,6 +74,6 @@ report_tns -digits 1
 report_design_area
 check_constraints
 
-write_db  build/gdec/2_place.odb
-write_def build/gdec/2_place.def
+write_db  $::top_dir/2_place.odb
+write_def $::top_dir/2_place.def
 stage_verdict "top placement"

@@ -2,15 +2,16 @@
 # top_route.tcl : block global and detailed routing, fill
 # ============================================================
 
+source flow/levels.tcl
 set stage_start [clock seconds]
 set_thread_count 8
-set hardened_views build/gdec_slice/gdec_slice
+set hardened_views $::slice_dir/$::slice_level
 source flow/cts_corners.tcl
 source flow/checks.tcl
 
-read_db build/gdec/3_cts.odb
+read_db $::top_dir/3_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/gdec_func.sdc
+read_constraints constraints/${::top_level}_func.sdc
 
 set block [ord::get_db_block]
 
@@ -27,9 +28,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # detours. M5 to M7 also lose the tracks under their straps.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-set congestion_report build/gdec/4_congestion.rpt
+set congestion_report $::top_dir/4_congestion.rpt
 if {[catch {global_route -congestion_report_file $congestion_report} message]} {
-  write_db build/gdec/4_groute_failed.odb
+  write_db $::top_dir/4_groute_failed.odb
   error "global routing left overflow, see $congestion_report: $message"
 }
 
@@ -53,8 +54,8 @@ repair_antennas -ratio_margin 10
 estimate_parasitics -global_routing
 timing_summary "repair on global routes"
 
-write_db  build/gdec/4_groute.odb
-write_def build/gdec/4_groute.def
+write_db  $::top_dir/4_groute.odb
+write_def $::top_dir/4_groute.def
 runtime_report "global route" $stage_start
 
 # Detailed routing takes most of the stage, so it starts only from a
@@ -73,7 +74,7 @@ if {$setup_worst < -25.0 || min($hold_worst_slow, $hold_worst_fast) < -10.0} {
 # ------------------------------------------------------------
 
 set route_start [clock seconds]
-set drc_report build/gdec/5_route_drc.rpt
+set drc_report $::top_dir/5_route_drc.rpt
 detailed_route \
   -output_drc           $drc_report \
   -bottom_routing_layer M2 \
@@ -95,9 +96,9 @@ check_placement
 
 # The database and the DEF are written before extraction, which drops
 # the router's patches.
-write_db      build/gdec/5_route.odb
-write_def     build/gdec/5_route.def
-write_verilog build/gdec/5_route.v
+write_db      $::top_dir/5_route.odb
+write_def     $::top_dir/5_route.def
+write_verilog $::top_dir/5_route.v
 
 # ------------------------------------------------------------
 # Extraction and timing
@@ -107,13 +108,13 @@ write_verilog build/gdec/5_route.v
 # on its own, so the fast corner's hold sees the same wires as the
 # slow corner's setup.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/gdec/5_route.spef
+write_spef $::top_dir/5_route.spef
 foreach scene {slow fast} {
-  read_spef -corner $scene build/gdec/5_route.spef
+  read_spef -corner $scene $::top_dir/5_route.spef
 }
 
 timing_summary "detailed route, extracted"
-report_tap_arrivals build/gdec/tap_arrivals_routed.rpt
+report_tap_arrivals $::top_dir/tap_arrivals_routed.rpt
 foreach scene {slow fast} {
   report_checks -path_delay max -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -scenes $scene -format end -group_path_count 10 -digits 1

@@ -2,6 +2,8 @@
 # top_views.tcl : routed block abstract and one corner's model
 # ============================================================
 
+source flow/levels.tcl
+
 # One corner a session, because a session with several corners gives
 # the fast model the slow clock-to-output. The level is gdec or
 # gdec_eco1, and the macro is named gdec at both.
@@ -15,8 +17,8 @@ set_thread_count 8
 source flow/libraries.tcl
 
 # Slices by their own routed views of the same corner
-read_lef     build/gdec_slice/gdec_slice.lef
-read_liberty build/gdec_slice/gdec_slice_$view_corner.lib
+read_lef     $::slice_dir/$::slice_level.lef
+read_liberty $::slice_dir/${::slice_level}_$view_corner.lib
 
 read_db   $view_dir/5_route.odb
 read_spef $view_dir/5_route.spef
