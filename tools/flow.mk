@@ -61,15 +61,18 @@ routed-images: $(BUILD)/gdec_slice/route.done $(BUILD)/gdec/route.done
 # The routed slice's LEF and timing models replace those of the
 # placement, one corner a session. The stamp keeps the views' sums, so
 # the top's floorplan redoes its work when they change.
-ROUTED_VIEWS := $(addprefix $(BUILD)/gdec_slice/,gdec_slice.lef \
-                $(foreach corner,slow typical fast,gdec_slice_$(corner).lib clock_latency_$(corner).txt))
-
-$(BUILD)/gdec_slice/route_views.done: $(BUILD)/gdec_slice/route.done flow/slice_route_views.tcl
+# $(1) slice level
+define routed_slice_views
+$(BUILD)/$(1)/route_views.done: $(BUILD)/$(1)/route.done flow/slice_route_views.tcl
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(call RUN_STAGE,flow/slice_route_views.tcl,$(BUILD)/gdec_slice/route_views_$$corner.log) \
-	    > /dev/null || { tail -20 $(BUILD)/gdec_slice/route_views_$$corner.log; exit 1; }; \
+	  $(LEVEL_ENV_$(1)) VIEW_CORNER=$$$$corner $$(call RUN_STAGE,flow/slice_route_views.tcl,$(BUILD)/$(1)/route_views_$$$$corner.log) \
+	    > /dev/null || { tail -20 $(BUILD)/$(1)/route_views_$$$$corner.log; exit 1; }; \
 	done
-	sha1sum $(ROUTED_VIEWS) > $@
+	sha1sum $(addprefix $(BUILD)/$(1)/,$(1).lef $(foreach corner,slow typical fast,$(1)_$(corner).lib clock_latency_$(corner).txt)) > $$@
+endef
+
+$(eval $(call routed_slice_views,gdec_slice))
+$(eval $(call routed_slice_views,gdec4_slice))
 
 .PHONY: route-views-slice
 route-views-slice: $(BUILD)/gdec_slice/route_views.done
@@ -87,19 +90,24 @@ CELL_GDS     := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asa
 GDS_MERGE    := python3 flow/gds_merge.py --tech $(PLATFORM)/KLayout/asap7.lyt
 
 # The kit's register files have no layout: they stay as their LEF
-# abstracts in the slice's GDS.
-$(BUILD)/gdec_slice/final.gds: $(BUILD)/gdec_slice/route.done flow/gds_merge.py
-	$(GDS_MERGE) --def $(BUILD)/gdec_slice/5_route.def \
-	  $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS)) $(addprefix --gds ,$(CELL_GDS)) \
-	  --allow-empty 'fakeregfile_.*' --out $@ > $(BUILD)/gdec_slice/gds.log
-	tail -1 $(BUILD)/gdec_slice/gds.log
+# abstracts in the slice's GDS. $(1) slice level, $(2) top level
+define level_gds
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/route.done flow/gds_merge.py
+	$$(GDS_MERGE) --def $(BUILD)/$(1)/5_route.def \
+	  $$(addprefix --lef ,$$(CELL_LEFS) $$(MEMORY_LEFS)) $$(addprefix --gds ,$$(CELL_GDS)) \
+	  --allow-empty 'fakeregfile_.*' --out $$@ > $(BUILD)/$(1)/gds.log
+	tail -1 $(BUILD)/$(1)/gds.log
 
-$(BUILD)/gdec/final.gds: $(BUILD)/gdec/route.done $(BUILD)/gdec_slice/final.gds flow/gds_merge.py
-	$(GDS_MERGE) --def $(BUILD)/gdec/5_route.def \
-	  $(addprefix --lef ,$(CELL_LEFS) $(MEMORY_LEFS) $(BUILD)/gdec_slice/gdec_slice.lef) \
-	  $(addprefix --gds ,$(CELL_GDS) $(BUILD)/gdec_slice/final.gds) \
-	  --allow-empty 'fakeregfile_.*' --out $@ > $(BUILD)/gdec/gds.log
-	tail -1 $(BUILD)/gdec/gds.log
+$(BUILD)/$(2)/final.gds: $(BUILD)/$(2)/route.done $(BUILD)/$(1)/final.gds flow/gds_merge.py
+	$$(GDS_MERGE) --def $(BUILD)/$(2)/5_route.def \
+	  $$(addprefix --lef ,$$(CELL_LEFS) $$(MEMORY_LEFS) $(BUILD)/$(1)/$(1).lef) \
+	  $$(addprefix --gds ,$$(CELL_GDS) $(BUILD)/$(1)/final.gds) \
+	  --allow-empty 'fakeregfile_.*' --out $$@ > $(BUILD)/$(2)/gds.log
+	tail -1 $(BUILD)/$(2)/gds.log
+endef
+
+$(eval $(call level_gds,gdec_slice,gdec))
+$(eval $(call level_gds,gdec4_slice,gdec4))
 
 .PHONY: gds-slice gds-top
 gds-slice: $(BUILD)/gdec_slice/final.gds
