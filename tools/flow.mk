@@ -74,8 +74,9 @@ endef
 $(eval $(call routed_slice_views,gdec_slice))
 $(eval $(call routed_slice_views,gdec4_slice))
 
-.PHONY: route-views-slice
+.PHONY: route-views-slice route-views-gdec4-slice
 route-views-slice: $(BUILD)/gdec_slice/route_views.done
+route-views-gdec4-slice: $(BUILD)/gdec4_slice/route_views.done
 
 # ------------------------------------------------------------
 # GDS
@@ -109,9 +110,11 @@ endef
 $(eval $(call level_gds,gdec_slice,gdec))
 $(eval $(call level_gds,gdec4_slice,gdec4))
 
-.PHONY: gds-slice gds-top
+.PHONY: gds-slice gds-top gds-gdec4-slice gds-gdec4-top
 gds-slice: $(BUILD)/gdec_slice/final.gds
 gds-top: $(BUILD)/gdec/final.gds
+gds-gdec4-slice: $(BUILD)/gdec4_slice/final.gds
+gds-gdec4-top: $(BUILD)/gdec4/final.gds
 
 # ------------------------------------------------------------
 # Clock report
