@@ -54,6 +54,16 @@ routed-images: $(BUILD)/gdec_slice/route.done $(BUILD)/gdec/route.done
 	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
 	ls -l doc/images/gdec_slice_routed.png doc/images/gdec_routed.png
 
+.PHONY: routed-images-gdec4
+routed-images-gdec4: $(BUILD)/gdec4_slice/route.done $(BUILD)/gdec4/route.done
+	IMAGE_VIEW=routing IMAGE_DEF=$(BUILD)/gdec4_slice/5_route.def IMAGE_LEFS= \
+	  IMAGE_PNG=doc/images/gdec4_slice_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
+	IMAGE_VIEW=routing IMAGE_DEF=$(BUILD)/gdec4/5_route.def IMAGE_LEFS=$(BUILD)/gdec4_slice/gdec4_slice.lef \
+	  IMAGE_PNG=doc/images/gdec4_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit scripts/layout_image.tcl
+	ls -l doc/images/gdec4_slice_routed.png doc/images/gdec4_routed.png
+
 # ------------------------------------------------------------
 # Routed slice views
 # ------------------------------------------------------------
