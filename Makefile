@@ -676,6 +676,15 @@ signoff-top: flow-top signoff-slice
 signoff-eco1: eco1 signoff-top
 	$(RUN_SIGNOFF) signoff/gdec_eco1.toml
 
+# The four-lane derivative: both levels from their patched sources to
+# GDS, then the sign-off command on the slice and on the top
+.PHONY: signoff-gdec4 signoff-gdec4-slice signoff-gdec4-top
+signoff-gdec4: signoff-gdec4-slice signoff-gdec4-top
+signoff-gdec4-slice: gds-gdec4-slice route-views-gdec4-slice
+	$(RUN_SIGNOFF) signoff/gdec4_slice.toml
+signoff-gdec4-top: gds-gdec4-top signoff-gdec4-slice
+	$(RUN_SIGNOFF) signoff/gdec4.toml
+
 # ------------------------------------------------------------
 # Block views
 # ------------------------------------------------------------
