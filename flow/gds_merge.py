@@ -4,11 +4,21 @@
 # ============================================================
 
 import argparse
+import mmap
 import os
 import re
+import struct
 import sys
 
 import klayout.db as db
+
+# Header time of the library and every structure, fixed so that one layout always gives the same file
+FIXED_TIME = (2000, 1, 1, 0, 0, 0)
+
+# GDS record types
+BGNLIB = 0x0102
+BGNSTR = 0x0502
+ENDLIB = 0x0400
 
 
 def lef_macros(paths):
@@ -23,6 +33,24 @@ def cell_names(path):
     layout = db.Layout()
     layout.read(path)
     return {cell.name for cell in layout.each_cell()}
+
+
+def stamp_time(path, stamp):
+    words = struct.pack(">12h", *stamp, *stamp)
+    with open(path, "r+b") as stream, mmap.mmap(stream.fileno(), 0) as data:
+        position = 0
+        while position + 4 <= len(data):
+            length, kind = struct.unpack_from(">HH", data, position)
+            if length < 4 or position + length > len(data):
+                raise ValueError(f"{path}: broken record at byte {position}")
+            if kind in (BGNLIB, BGNSTR):
+                if length != 28:
+                    raise ValueError(f"{path}: time record of {length} bytes at byte {position}")
+                data[position + 4:position + 28] = words
+            if kind == ENDLIB:
+                return
+            position += length
+    raise ValueError(f"{path}: no ENDLIB record")
 
 
 def main():
@@ -73,7 +101,18 @@ def main():
         print(f"error: {len(refused)} cells have no layout", file=sys.stderr)
         return 1
 
-    layout.write(arguments.out)
+    # KLayout writes the time of the run or zeros, never a given date, so
+    # the zeros it writes are replaced afterwards.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    layout.write(arguments.out, save)
+    try:
+        stamp_time(arguments.out, FIXED_TIME)
+    except ValueError as error:
+        print(f"error: {error}", file=sys.stderr)
+        os.remove(arguments.out)
+        return 1
     print(f"wrote {arguments.out}: top {top.name}, {len(placed)} cells placed, {len(found & placed)} from GDS")
     return 0
 
