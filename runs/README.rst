@@ -90,6 +90,7 @@ Run  Record                                             Decided
 19   19_eco1_recorded_signoff.rst                       ECO 1's figures recorded, power renewed
 20   20_release_1_1_signoff.rst                         Three levels PASS, irq pin rule corrected
 21   21_release_1_1_clean_clone.rst                     Release 1.1, three levels and every script PASS
+23   23_gds_merge_fixed_time.rst                        One GDS file for one layout, fixed header time
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
