@@ -209,11 +209,33 @@ feeds each net at its M9 pins. The chip must join every M9 strap of both
 nets, and the block's drop must be checked again if the chip feeds it at
 fewer points. The static drop limit of 3% is shared as 1.0% inside a slice
 and 2.0% at the top, because the drops of the two levels add. The measured
-drops of run 14 add up to 1.60% on ``VDD`` and 1.48% on ``VSS``.
+drops of run 21 add up to 1.594% on ``VDD`` and 1.482% on ``VSS``.
 
-On the sustained workload at the typical corner a slice draws 150.5 mW and
-the block 632.7 mW (run 14). The register files are taken at 1.0 mW for each
-model macro and 1.5 mW for each stream buffer, so the figures are estimates.
+On the sustained workload at the typical corner a slice draws 150.5 mW, and
+the block 632.6 mW with ECO 1 and 632.7 mW as release 1.0 (run 21). The
+register files' power is the power of the kit's typical Liberty view, about
+6.60 mW a model macro and 6.70 mW a stream buffer on the workload, with the
+specification's 1.0 mW and 1.5 mW added to it, not put in its place. The
+power and the drops are therefore above what the specification assumes, and
+the drops pass their limits with it. The split is listed below. A block
+figure is the spine's own cells from the top's run plus four times the
+slice's total from its own run.
+
+==============================================  =======  =======  =========
+Part (mW)                                       Slice    Spine    Block
+==============================================  =======  =======  =========
+Register files, kit's Liberty view              85.9     0        343.6
+Register files, specification's 1.0 and 1.5 mW  13.5     0        54.0
+Other logic                                     42.6     23.4     193.8
+Clock network                                   8.5      7.3      41.2
+Total                                           150.5    30.7     632.6
+Leakage, included above                         1.81     0.08     7.33
+==============================================  =======  =======  =========
+
+The spine and block columns are those of the top with ECO 1. The release 1.0
+top differs only in its other logic, 193.9 mW, and its total, 632.7 mW. The
+Ludington-GDEC Specification, section 11.2, gives both. The figures rest on
+the register files' typical view, so they are estimates.
 
 
 7 Slice abstract
@@ -270,8 +292,8 @@ Item                                        What rests on the register files' vi
 ==========================================  ======================================================
 Timing at SS and FF                         Setup and hold at their pins and the lanes' read path
 Register-file clock advance                 Its 45 ps floor at FF, which serves their hold
-Power                                       1.0 and 1.5 mW each at full rate, from the
-                                            specification, not from a model of their own
+Power                                       The power of their typical Liberty view, with
+                                            the specification's 1.0 and 1.5 mW each added
 Static drop                                 Their current enters the grid at their LEF pins
 GDS, DRC and LVS                            Both GDS files hold their LEF abstracts, so their
                                             inside is neither drawn nor checked

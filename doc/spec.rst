@@ -962,21 +962,52 @@ the height of the core.
 
 The static drop limit of 3% is shared as 1.0% inside a slice and 2.0% at the
 top, because the drops of the two levels add. The measured drops are listed
-below (run 14).
+below (run 21, release 1.1 from a clean clone). Both tops give the same
+drops.
 
 =======  =======  ========  ========  ========
 Net      Slice    Top       Sum       Limit
 =======  =======  ========  ========  ========
-VDD      0.81%    0.79%     1.60%     3%
-VSS      0.79%    0.69%     1.48%     3%
+VDD      0.806%   0.788%    1.594%    3%
+VSS      0.793%   0.689%    1.482%    3%
 =======  =======  ========  ========  ========
 
-Each model macro is taken at 1.0 mW and each stream buffer at 1.5 mW at full
-rate, which is 13.5 mW a slice and 54 mW for the register files of the block.
-The logic's power is taken from the activity of the sustained workload at the
-typical corner. It is 150.5 mW a slice and 632.7 mW for the block (run 14).
-Both figures and the drops rest on the register files' typical view and LEF,
-so they are estimates.
+Power is taken from the activity of the sustained workload at the typical
+corner, with the routed layout and its extracted parasitics. The register
+files have a power model in the kit's typical Liberty view, which gives each
+model macro about 6.60 mW on the workload (6.46 mW of it internal) and the
+stream buffer 6.70 mW. The sign-off configuration adds the specification's
+1.0 mW for each model macro and 1.5 mW for each stream buffer to that figure,
+and does not replace it. The power and the drops are therefore above what
+the specification assumes, by the whole Liberty power of the register files,
+and the drops still pass their limits with it.
+
+The split of the power is listed below (run 21). A block figure is the power
+of the spine's own cells from the top's run plus four times the slice's total
+from the slice's own run, which is how the sign-off run composes it. The
+clock network is the trees' buffers and the clock gates, and the other logic
+holds every other standard cell, flip-flops included. Leakage is part of the
+rows above it and is listed again on its own. The columns marked 1.0 are the
+top of release 1.0, and those marked ECO 1 the top with ECO 1.
+
+==============================================  =======  ========  ========  =========  =========
+Part (mW)                                       Slice    Spine,    Spine,    Block,     Block,
+                                                         1.0       ECO 1     1.0        ECO 1
+==============================================  =======  ========  ========  =========  =========
+Register files, kit's Liberty view              85.9     0         0         343.6      343.6
+Register files, specification's 1.0 and 1.5 mW  13.5     0         0         54.0       54.0
+Other logic                                     42.6     23.4      23.4      193.9      193.8
+Clock network                                   8.5      7.3       7.3       41.2       41.2
+Total                                           150.5    30.7      30.7      632.7      632.6
+Leakage, included above                         1.81     0.08      0.08      7.33       7.33
+==============================================  =======  ========  ========  =========  =========
+
+A slice's 150.5 mW is thus 99.4 mW of register files and 51.1 mW of standard
+cells. In either block 397.6 mW are register files, 54.0 mW of them added
+by the specification. The register files' 1.68 mW of leakage a slice
+is part of their Liberty power. Activity comes from a simulation without cell
+delays, so glitch power is left out. The figures and the drops rest on the
+register files' typical view and LEF, so they are estimates.
 
 
 12 Sign-off figures
