@@ -12,7 +12,9 @@ The table below gives each case, its severity, the fix or the reason for none,
 and the testbench run or timing run that covers it. Rows 1 to 10 come from the
 first review and rows 11 to 16 from the second. Rows E1 to E3 come from the
 review of ECO 1, the interrupt of release 1.1, whose bench runs on the
-patched sources.
+patched sources. Rows D1 to D3 come from the review of the derivative
+``gdec4``, the four-lane block of release 2.0, by one reviewer who read only
+the requirements and the plan.
 
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | No. | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
@@ -124,12 +126,43 @@ patched sources.
 |     |                                          |          |                                    | from random starts,    |
 |     |                                          |          |                                    | four-state run (20)    |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
+| D1  | With meshlets of 64 vertices the         | high     | The workload's meshlets hold 60    | gdec4 workload at or   |
+|     | workload's meshlets take 65 words, so    |          | vertices, 15 a lane and 61 words,  | above 15,840 (run 24), |
+|     | every stream ends with error 2 and the   |          | and the case generator refuses a   | generator refusal of a |
+|     | workload prints no rate. With 63 or 62   |          | meshlet of more than 64 words.     | 65-word meshlet        |
+|     | vertices lane 0 decodes 16 of them,      |          |                                    | (testbench notes)      |
+|     | which caps the block at 15,750 or 15,500 |          |                                    |                        |
+|     | symbols per thousand cycles, below the   |          |                                    |                        |
+|     | goal of 15,840.                          |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| D2  | The cell ceilings copied from release    | none     | None needed. The specification     | Trial synthesis record |
+|     | 1.x were asked about for a slice of      |          | states the ceilings and takes the  | (run 22)               |
+|     | 79,850 cells. They hold: 140,000 a slice |          | derivative's size from its own     |                        |
+|     | and 50,000 for the spine, and sign-off   |          | synthesis.                         |                        |
+|     | takes 110,000 cells in one level. The    |          |                                    |                        |
+|     | block's 367,000 synthesized cells lie    |          |                                    |                        |
+|     | above the requirements' estimate of      |          |                                    |                        |
+|     | 305,000.                                 |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| D3  | The plan gave the spine's read FIFOs     | low      | The plan says eight beats, as      | gdec4 workload, with   |
+|     | four beats in one place and eight, as    |          | built.                             | the cycles with        |
+|     | built, in another. At four lanes with    |          |                                    | axi_rready low (run    |
+|     | the bench's fixed L2 latency a FIFO      |          |                                    | 24)                    |
+|     | holds at most three or four beats, so    |          |                                    |                        |
+|     | neither fails.                           |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
 
 The reviewers also recomputed and found sound the slice and block areas, the
 slice pin count against its M4 edge, the insertion budget, the slow-corner
 delays of lane stages C2 and C3, the forwarding distances at K = 4, 6 and 8,
 the I/O budgets, and the cell counts against the capacity of the sign-off
-runs.
+runs. For the derivative the reviewer found sound the 17 register files of a
+slice and 68 of the block, the slice and block outlines, the clock tree's
+lengths, insertion, skew and tap spread, the slice's 254 pins on its
+spine-facing edge, power and drop, the load on the AXI port, the L2 latency
+cover, the vertex port at K = 8, 6 and 4, the goal's arithmetic, and the
+derivative's sources, made on top of ECO 1's patch with the locked files
+untouched. The interrupt, the resets and scan do not depend on ``LANES``.
 
 2 Runs that cover findings 3, 4 and 10
 ======================================
