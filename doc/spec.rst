@@ -57,7 +57,8 @@ LANES  Cells   Flip-flops  Against 70,000
 =====  ======  ==========  ==================
 
 ``LANES`` is 3, the value nearest the plan. The sizes that follow from it are
-listed below. The stream format depends on ``LANES`` too.
+listed below. The stream format depends on ``LANES`` too. The derivative
+``gdec4`` of release 2.0 sets ``LANES`` to 4 (section 14).
 
 ======================================  ========================================
 Quantity                                At LANES = 3
@@ -1114,3 +1115,285 @@ The project's own checks (flat timing with the boundary table, clock report,
 cell shares, floorplan and scan, scan flush and four-state run) are repeated
 on the ECO's database. Release 1.0's design stays buildable and signed off
 from the same checkout.
+
+
+14 Derivative gdec4
+===================
+
+14.1 Levels
+-----------
+
+Release 2.0 is the derivative ``gdec4``, the block at the plan's size with
+four lanes a slice. It carries the interrupt of ECO 1 in its RTL from the
+start. Every target of the block holds for it unchanged, apart from the
+throughput goal, which is 3,960 x 4 = 15,840 symbols per thousand cycles, and
+the outlines, which grow. Releases 1.0 and 1.1 stay buildable and signed off
+from the same checkout.
+
+The derivative's sources are those of release 1.1, the RTL with ECO 1's
+patch, with a patch of their own that sets ``SLICE_LANES`` to 4 and renames
+the two hardened modules ``gdec4`` and ``gdec4_slice``. Make applies both
+patches to a copy in the build folder, so the locked RTL of release 1.x is
+never edited. The rename keeps the views of the two products (LEF, Liberty,
+GDS cell and netlist) from ever sharing a name. Instance, port, clock, mode
+and prefix names are those of release 1.1, ``irq`` included.
+
+The levels are listed below with the figures of their trial synthesis (run
+22). The slice's count includes its register files, as in section 1.1, and
+its cell area includes their 4,026.2 um2. The spine's count leaves out the
+slices.
+
+=============  =============  ====================  ======  ==========  ==========  ==========================================
+Level          Top module     Placed as             Cells   Flip-flops  Area (um2)  Macros
+=============  =============  ====================  ======  ==========  ==========  ==========================================
+gdec4_slice    gdec4_slice    u_slice0 to u_slice3  79,850  18,025      15,431.2    16 fakeregfile_64x64, 1 fakeregfile_128x64
+gdec4          gdec4          top                   47,606  13,711      7,095.0     4 gdec4_slice
+=============  =============  ====================  ======  ==========  ==========  ==========================================
+
+The slice has the count of the four-lane trial of run 01. The spine is about
+the size of release 1.1's, about 47,800 cells, because nothing in it depends
+on ``LANES``. The block holds 4 x 79,850 + 47,606 = 367,006 synthesized cells
+and 68 register files. That lies above the requirements' estimate of 305,000
+cells, so the derivative's planned size is taken from its own synthesis. The
+cell ceilings are those of release 1.x, 140,000 for a slice and 50,000 for
+the spine, and a slice of 79,850 cells lies within the 110,000 cells that
+sign-off takes in one level.
+
+14.2 Sizes and rates
+--------------------
+
+The sizes that follow from ``LANES`` = 4 are listed below.
+
+======================================  ========================================
+Quantity                                At LANES = 4
+======================================  ========================================
+Model macros in a slice                 4 x LANES = 16
+Register files in a slice               16 + 1 stream buffer = 17
+Register files in the block             4 x 17 = 68
+Peak decode rate                        4 x LANES = 16 symbols a cycle
+Throughput goal                         3,960 x LANES = 15,840 symbols per
+                                        thousand cycles, 99% of the peak
+Requesters on the stream buffer's       Header parse and 4 lanes, 5 in all
+read port
+======================================  ========================================
+
+The stream buffer's read port serves its requesters in round robin, starting
+after the last one served, so a request waits for at most four others. The
+rates at each layout are listed below.
+
+===  ==============  =====================  ===================  ==================  ==============
+K    Layout          Lanes offer            Port passes          Block rate          Bound
+===  ==============  =====================  ===================  ==================  ==============
+8    both            2 vertices a cycle     2 vertices a cycle   16 symbols a cycle  lanes and port
+6    one of the two  2.67 vertices a cycle  2 vertices a cycle   12 symbols a cycle  port
+4    neither         4 vertices a cycle     2 vertices a cycle   8 symbols a cycle   port
+===  ==============  =====================  ===================  ==================  ==============
+
+The workload's meshlets of 60 vertices take 61 words each, and a slice
+decodes one in 120 cycles at K = 8. A slice then reads 0.51 words a cycle,
+which is 51% of the stream buffer's write port and of its read port, and the
+block 130 bits of AXI data a cycle, 51% of the read channel. A slice needs a
+burst every 31.5 cycles, and the spine issues at most one in 16 cycles.
+Reconstruction spends 61 of every 120 cycles on a meshlet, and the header
+parse reads one header in 120 cycles against its limit of one in five.
+
+14.3 Stream format at four lanes
+--------------------------------
+
+The format of section 2 holds with ``LANES`` = 4. The header's four part
+lengths P0 to P3 are all used, and check 2 of section 2.2 adds all four.
+Vertex i of a meshlet is decoded by lane i mod 4, so lane l has
+ceil((V - l) / 4) vertices in the meshlet. The parts are interleaved by rounds
+over four lanes. For example, with parts of 3, 1, 2 and 2 words the meshlet
+holds the header, then lane 0 word 0, lane 1 word 0, lane 2 word 0, lane 3
+word 0, lane 0 word 1, lane 2 word 1, lane 3 word 1 and lane 0 word 2.
+
+A stream made for three lanes decodes wrongly on four, and the other way
+round. CONFIG's LANES field (Ludington-GDEC Interface, section 7) tells
+software which format the block takes.
+
+14.4 Workload rate
+------------------
+
+The sustained workload decodes K = 8 streams on all four slices with meshlets
+of 60 vertices. At about 64 stream bits a vertex such a meshlet is 60 part
+words and its header, 61 words, within the format's 64, and every lane
+decodes 15 vertices of it, so no lane sets the pace. Meshlets of 64 vertices
+would take 65 words and end every stream with error 2. With 63 or 62 vertices
+lane 0 would decode 16 of them, which caps the block at 63/64 or 62/64 of its
+peak, 15,750 or 15,500 symbols per thousand cycles. The case generator
+refuses a meshlet of more than 64 words.
+
+At K = 8 the lanes offer two vertices a cycle, exactly what the vertex port
+passes, so the port has no spare rate. A beat takes at most one vertex from
+each slice, and the merge sends a half beat whenever no second slice has a
+vertex ready. The unused half is lost, and the vertex that would have filled
+it waits. Waiting vertices collect between the lanes and the merge, about 12
+a slice (a finished vertex in each lane, reconstruction with its output FIFO
+of three, the slice's port register and the four entries of its spine
+station), and a slice whose path is full stalls its lanes. Once the paths
+hold vertices of at least two slices at every beat, every beat is full and
+the port paces the lanes at their own peak. The merge therefore loses at most
+about the 48 vertices that the four paths hold, each time they run empty,
+and not a share of every cycle.
+
+The rate is derived below for the workload's window, which starts when the
+last slice sends its first vertex and lasts at least 4,000 cycles. The
+lanes' own losses are taken as those of release 1.x, whose workload measured
+11,987 of its lanes' 12,000 symbols per thousand cycles (run 11), where the
+port had spare rate.
+
+==========================================================  ==============
+Item                                                        Symbols per
+                                                            thousand cycles
+==========================================================  ==============
+Peak, 16 lanes at one symbol a cycle                        16,000
+Lanes' own losses, 0.11% as measured at three lanes         about 17
+Merge, 48 vertices of 8 symbols once in 4,000 cycles        at most 96
+Rate                                                        at least
+                                                            about 15,890
+Goal, 99% of the peak                                       15,840
+==========================================================  ==============
+
+The derivation leaves a margin of about 50 symbols per thousand cycles. The
+workload measures the rate and prints it as ``FIGURE symbols_per_kcycle``.
+
+14.5 L2 latency cover
+---------------------
+
+The stream buffer's 128 words are shared out as in section 8.2, for a slice
+that reads 0.51 words a cycle. The shares are listed below.
+
+============================================================  ==========
+Use of the stream buffer                                      Words
+============================================================  ==========
+Credit step, words freed but not yet requested                15
+Spread between the slowest and the fastest lane               16
+Read-ahead, one word waiting in each lane                     4
+Serialization, a wait of up to 16 cycles for a burst          8
+Words in flight in the credit loop                            85
+Total                                                         128
+============================================================  ==========
+
+The spread allows four rounds of four words. At 0.51 words a cycle, 85 words
+cover a round trip of 167 cycles, and with the 14 fixed cycles of section 8.2
+a slice keeps its full rate up to an L2 latency of about 150 cycles. The
+workload runs its L2 model at 100 cycles, and the latency runs at 150, 200
+and 300 cycles show where the rate starts to fall.
+
+14.6 Slice floorplan
+--------------------
+
+The floorplan script sizes the slice from its own netlist at 63% utilization,
+with the steps of section 9.1. The derivation is given below (run 22).
+
+================================================  =====================
+Item                                              Value
+================================================  =====================
+Standard cells, placement view                    11,486.8 um2
+Model macros, 16 x 8.36 x 28.0 um                 3,745.3 um2
+Stream buffer, 8.36 x 33.6 um                     280.9 um2
+Total                                             15,513.0 um2
+Core at 63% utilization                           24,624 um2
+Core height, square root rounded up to 2.16 um    157.680 um
+Core width, area over height rounded up           156.384 um
+Utilization of the core                           62.9%
+Core margin on each side                          1.08 um
+Die                                               158.544 x 159.840 um
+Die area                                          25,341.7 um2
+================================================  =====================
+
+The aspect is 1.008 against the limit of 1.3, and the 159.840 um edge faces
+the spine. The lanes form two pairs, (0, 1) and (2, 3). Each pair's logic
+lies between two columns of four model macros whose pin edges face it, the
+even lane's column on the west (MY) and the odd lane's on the east (R0). The
+front end and the stream buffer keep their strip along the spine-facing west
+edge, and lane 3's column is flush with the east edge. The widths between the
+columns are shared out by the cell areas that the script measures from the
+netlist, which are listed below.
+
+========================================================  ==========
+Part                                                      Area (um2)
+========================================================  ==========
+Front end (port registers, stream buffer controller,      3,408.4
+splitter, reconstruction, output FIFO)
+Lane 0                                                    2,021.0
+Lane 1                                                    2,015.0
+Lane 2                                                    2,022.8
+Lane 3                                                    2,019.6
+========================================================  ==========
+
+The same 254 signal pins lie in the same order on M4 along the spine-facing
+edge, so the slice ports and their budgets (section 10.3) are those of
+release 1.x. Placed, the slice keeps 41.6 ps of setup slack at the slow corner
+(run 22).
+
+14.7 Block floorplan and clocking
+---------------------------------
+
+The block follows sections 9.3, 9.4 and 10 with the larger slices. The four
+``gdec4_slice`` placements are mirrored in pairs about the spine, MY on the
+west and R0 on the east, with a 10.8 um channel between the north and south
+rows. The spine is sized from its synthesized cell area at 45% density. The
+outline is derived as listed below, and the floorplan of the top gives its
+figures.
+
+================================================  ==================================
+Item                                              Value
+================================================  ==================================
+Slice die                                         158.544 x 159.840 um
+Channel between the north and south slices        10.8 um
+Core height                                       2 x slice height + channel
+Spine cells (47,606)                              7,095.0 um2
+Spine width                                       7,095.0 um2 / 45% / core height,
+                                                  rounded up to 0.432 um
+Core width                                        2 x slice width + spine width
+Core margin on each side                          2.16 um
+Die                                               core + 4.32 um each way
+================================================  ==================================
+
+The pins keep their edges. The AXI pins are centred on the south edge and the
+vertex pins on the north edge, the AHB, scan and ``hclk`` pins lie at
+mid-height on the west edge, with ``irq`` at the north end of that row, and
+``clk`` and ``rst_n`` enter at the southwest corner.
+
+The clock tree is built as in section 10.1. The trunk from the southwest
+corner to the root at the spine's centre grows to about 350 um, and each
+branch from the root to a tap to about 110 um, because the slices are
+taller. The insertion is then planned at about 560 ps of the
+650 ps allowed. The four-lane trial layout of run 04 had 540.9 ps at the slow
+corner. Skew, tap spread and the register-file clock advance keep their
+limits, and the clock report measures them.
+
+14.8 Power
+----------
+
+The derivative's power is estimated from the split of run 21 in section
+11.2. Each lane decodes one symbol a cycle at the workload, as in release
+1.x, so each model macro is taken at its Liberty power of run 21, and the
+standard cells are scaled by the slice's cell count (79,850 against 63,464).
+The spine is taken at its figure of run 21. The estimate is listed below.
+
+==============================================  =======  =========
+Part (mW)                                       Slice    Block
+==============================================  =======  =========
+Register files, kit's Liberty view              112.3    449.2
+Register files, specification's 1.0 and 1.5 mW  17.5     70.0
+Standard cells                                  64.3     287.9
+Total                                           194.1    807.1
+==============================================  =======  =========
+
+The slice's current density is about 2.5% above release 1.x's, so its grid
+is kept, and its drop is expected at about 0.83% of its 1.0% share. The top's
+grid is checked against the larger current within its 2.0% share. These
+figures are estimates until the derivative's sign-off run measures them.
+
+14.9 Sign-off
+-------------
+
+The derivative's levels have their own sign-off configurations, ``gdec4_slice``
+and ``gdec4``, with limits equal to those of ``gdec_slice`` and ``gdec`` apart
+from the throughput goal of 15,840 and the outlines. The ``irq`` output budget
+of 1.1 ns and the scan ports are set as in release 1.1. Every project check
+of release 1.1 runs on the derivative, and its hand-off views are built as
+release 1.1's are.
