@@ -632,3 +632,62 @@ the end of the slice's output for the stream, so the next stream's first
 meshlet never joins an unfinished one. A stream that ends normally, and a
 stream ended by ``rst_n``, send no closing record. The Ludington-GDEC
 Specification, section 6, says which vertices come before it.
+
+
+7 Derivative gdec4
+==================
+
+7.1 Differences at four lanes
+-----------------------------
+
+The derivative ``gdec4`` of release 2.0 has four lanes a slice. Its ports,
+registers, transfers, resets and error codes are those of release 1.1,
+``irq`` included. What differs is listed below.
+
+==================================  ======================  ==============================================
+Item                                Release 1.x             gdec4
+==================================  ======================  ==============================================
+CONFIG [7:4], LANES                 3                       4
+Part lengths used in a header       P0 to P2                P0 to P3
+Lane of vertex i of a meshlet       i mod 3                 i mod 4
+Lane parts interleaved by rounds    over three parts        over four parts
+Slice module                        gdec_slice              gdec4_slice, with the ports of section 1.6
+Peak rate at K = 8                  12 symbols a cycle      16 symbols a cycle, the vertex port's rate
+==================================  ======================  ==============================================
+
+A stream decodes correctly only on a block whose LANES matches the stream's,
+so software makes its streams for the value that CONFIG reads. The
+Ludington-GDEC Specification, sections 2 and 14.3, gives the format. The
+first-vertex bound of section 3.5, 61 + K cycles after the beat that carries
+the stream's first word, holds at four lanes as a lower bound.
+
+7.2 Requests that meet at four lanes
+------------------------------------
+
+Every rule of section 4 holds at four lanes. The places where the lane count
+changes what meets are listed below.
+
++--------------------------------------+----------------------------------------------------------+
+| Case                                 | Outcome                                                  |
++======================================+==========================================================+
+| Reads of one slice's stream buffer   | One read a cycle, granted in round robin from the        |
+| by the header parse and the lanes    | requester after the last one served. At four lanes five  |
+|                                      | requesters meet, so a request waits for at most four     |
+|                                      | others (three in release 1.x). A word is read only after |
+|                                      | it has arrived.                                          |
++--------------------------------------+----------------------------------------------------------+
+| Lane faults of several lanes in one  | Either code, as in release 1.1, among up to four lanes.  |
+| meshlet                              |                                                          |
++--------------------------------------+----------------------------------------------------------+
+| Vertices of the four slices at the   | The lanes offer two vertices a cycle, the port's whole   |
+| merge at K = 8                       | rate. A beat takes at most one vertex of each slice, and |
+|                                      | a half beat is sent only when no second slice has one    |
+|                                      | ready. Each slice's order is kept, and the order between |
+|                                      | slices is free.                                          |
++--------------------------------------+----------------------------------------------------------+
+
+The windows of section 4 in which an ABORT, a read-response error, a header
+error and a lane fault meet are the same at four lanes. Each is bounded by
+the earliest cycle at which the slice can decide, and that cycle does not
+depend on the lane count, because the header parse can be granted the read
+port at once and a header error is held for the same 15 cycles.
