@@ -235,7 +235,9 @@ Leakage, included above                         1.81     0.08     7.33
 The spine and block columns are those of the top with ECO 1. The release 1.0
 top differs only in its other logic, 193.9 mW, and its total, 632.7 mW. The
 Ludington-GDEC Specification, section 11.2, gives both. The figures rest on
-the register files' typical view, so they are estimates.
+the register files' typical view, so they are estimates. The four-lane
+derivative of release 2.0 is estimated with the same split at about 194 mW a
+slice and 807 mW for the block (Specification, section 14.8).
 
 
 7 Slice abstract
