@@ -1150,9 +1150,9 @@ gdec4_slice    gdec4_slice    u_slice0 to u_slice3  79,850  18,025      15,431.2
 gdec4          gdec4          top                   47,606  13,711      7,095.0     4 gdec4_slice
 =============  =============  ====================  ======  ==========  ==========  ==========================================
 
-The slice has the count of the four-lane trial of run 01. The spine is about
-the size of release 1.1's, about 47,800 cells, because nothing in it depends
-on ``LANES``. The block holds 4 x 79,850 + 47,606 = 367,006 synthesized cells
+The slice has the count of the four-lane trial of run 01. The spine is close
+to release 1.1's of about 47,800 cells, because nothing in it depends on
+``LANES``. The block holds 4 x 79,850 + 47,606 = 367,006 synthesized cells
 and 68 register files. That lies above the requirements' estimate of 305,000
 cells, so the derivative's planned size is taken from its own synthesis. The
 cell ceilings are those of release 1.x, 140,000 for a slice and 50,000 for
