@@ -71,7 +71,7 @@
     ],
     "inc": [],
     "data": [
-      "build/gdec4/src/tests/cases"
+      "build/gdec4/src/tests/cases/gdec4"
     ],
     "seconds": 40,
     "plusargs": [

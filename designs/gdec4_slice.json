@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [
-      "build/gdec4/src/tests/cases"
+      "build/gdec4/src/tests/cases/gdec4"
     ],
     "seconds": 40,
     "instance": "dut.u_slice0",
