@@ -473,20 +473,70 @@ mutants-eco1: eco1-sources
 	exit $$survived
 
 # ------------------------------------------------------------
+# Derivative gdec4: bench on the patched sources
+# ------------------------------------------------------------
+
+GDEC4_BENCH_TOP   := $(call json_value,designs/gdec4.json,bench.top)
+GDEC4_BENCH_FILES := $(call json_value,designs/gdec4.json,bench.files)
+GDEC4_MODELS      := $(addprefix $(GDEC4_SRC)/,$(MODELS))
+GDEC4_SOURCES     := $(GDEC4_RTL) $(GDEC4_MODELS) $(GDEC4_BENCH_FILES)
+GDEC4_RUN_LIST    := python3 -c 'import json; [print(run) for run in json.load(open("designs/gdec4.json"))["bench"]["plusargs"]]'
+
+# The patched reference model's self-test, which covers two to four lanes
+.PHONY: model-gdec4
+model-gdec4: gdec4-sources
+	python3 $(GDEC4_SRC)/model/gdec_model.py --self-test
+
+# Every run of the derivative's design description, in the simulator
+.PHONY: bench-gdec4
+bench-gdec4: gdec4-sources
+	@mkdir -p $(BUILD)/bench_gdec4
+	$(GDEC4_RUN_LIST) > $(BUILD)/bench_gdec4/runs.txt
+	failed=0; \
+	while read -r run; do \
+	  log=$(BUILD)/bench_gdec4/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
+	  status=0; \
+	  $(call SIMULATE,$(GDEC4_SOURCES),$(GDEC4_BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	done < $(BUILD)/bench_gdec4/runs.txt; \
+	grep -h '^FIGURE symbols_per_kcycle ' $(BUILD)/bench_gdec4/_test=workload.log || true; \
+	exit $$failed
+
+# The reset run from random two-state starts of the derivative
+GDEC4_TOP := $(call json_value,designs/gdec4.json,top)
+
+.PHONY: bench-random-gdec4
+bench-random-gdec4: gdec4-sources
+	@mkdir -p $(BUILD)/bench_gdec4
+	failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(BUILD)/bench_gdec4/random_start_$$seed.log; \
+	  status=0; \
+	  $(call SIMULATE_RANDOM,$(GDEC4_SOURCES),$(GDEC4_BENCH_TOP),+test=reset_min +seed=$$seed +period_ns=0.8333,$(GDEC4_TOP),$$seed) \
+	    > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  random start $$seed"; \
+	  else echo "FAIL  random start $$seed ($$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------
 # Test command: design descriptions, bench, mutants and coverage of both
-# levels and of ECO 1, and the reset run from random start states
+# levels, of ECO 1 and of the derivative's two levels, and the reset run from random start states
 # ------------------------------------------------------------
 
 CHECK_GROUPS := lock,design,bench,mutants,coverage
 
-.PHONY: check check-slice check-top check-eco1
-check: check-slice check-top check-eco1 bench-random
+.PHONY: check check-slice check-top check-eco1 check-gdec4
+check: check-slice check-top check-eco1 check-gdec4 bench-random
 check-slice:
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_slice
 check-top:
 	$(RUN_SIGNOFF) signoff/gdec.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec
 check-eco1: eco1-sources
 	$(RUN_SIGNOFF) signoff/gdec_eco1.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_eco1
+check-gdec4: gdec4-sources
+	$(RUN_SIGNOFF) signoff/gdec4_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec4_slice
+	$(RUN_SIGNOFF) signoff/gdec4.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec4
 
 # ------------------------------------------------------------
 # Constraints and taps before routing
