@@ -53,6 +53,9 @@ SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) $(3)
 # are dropped, because shifting drives their ports with the pattern.
 SCAN_SIMULATE = $(SIMULATOR) sim --threads $(SIM_THREADS) --no-assert --timescale 1ns/1ps $(1) --top $(2) $(3)
 
+# A macro definition for the simulator's command line: name, value
+SIM_DEFINE = +define+$(1)=$(2)
+
 # The same from a random two-state start of every instance of one module:
 # files, top, plusargs, module, seed
 SIMULATE_RANDOM = $(SIMULATOR) sim --threads $(SIM_THREADS) $(1) --top $(2) \
