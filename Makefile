@@ -656,6 +656,76 @@ xcheck-eco1: $(ECO1_SRC)/sources.done
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(ECO1_BUILD)/xcheck.log)" = "XCHECK PASS" ]
 
 # ------------------------------------------------------------
+# Derivative gdec4: the project's own checks on its routed levels
+# ------------------------------------------------------------
+
+# The release's scripts with the derivative's level names, its routed
+# slice and top, its patched sources and the release's netlist benches.
+# The random-start resets are the target bench-random-gdec4 of the
+# derivative's bench.
+GDEC4_LEVELS := LEVEL_SLICE=gdec4_slice LEVEL_TOP=gdec4
+GDEC4_SCAN   := $(SCAN_BUILD)/gdec4
+GDEC4_MODELS := $(addprefix $(GDEC4_SRC)/,$(MODELS))
+GDEC4_XCHECK_FILES := $(GDEC4_RTL) $(GDEC4_MODELS) $(addprefix $(GDEC4_SRC)/tb/xcheck/,xcheck_l2.sv gdec_xcheck_tb.sv)
+
+.PHONY: own-checks-gdec4 check-floorplan-gdec4 check-cells-gdec4 clock-report-gdec4 flat-timing-gdec4 \
+        scan-flush-gdec4 xcheck-gdec4 equiv-gdec4 equiv-fault-gdec4
+own-checks-gdec4: check-floorplan-gdec4 check-cells-gdec4 clock-report-gdec4 flat-timing-gdec4 \
+                  scan-flush-gdec4 xcheck-gdec4 equiv-gdec4
+
+check-floorplan-gdec4:
+	$(GDEC4_LEVELS) python3 scripts/check_floorplan.py gdec4_slice gdec4
+
+check-cells-gdec4:
+	$(GDEC4_LEVELS) python3 scripts/check_cells.py $(if $(CELLS_DEF),gdec4_slice --def $(CELLS_DEF),gdec4_slice gdec4)
+
+clock-report-gdec4:
+	for level in gdec4_slice gdec4; do \
+	  $(GDEC4_LEVELS) CLOCK_LEVEL=$$level $(call RUN_STAGE,scripts/report_clock.tcl,$(BUILD)/$$level/clock_report.log) \
+	    | grep -A200 '^figure' || status=1; \
+	done; \
+	exit $${status:-0}
+
+flat-timing-gdec4:
+	$(GDEC4_LEVELS) $(MAKE) --no-print-directory flat-timing FLAT_LEVEL=gdec4
+
+# The slice's chains, then the top's with the slice's inside them
+scan-flush-gdec4: $(SCAN_CELLS) $(GDEC4_SRC)/sources.done
+	python3 scripts/scan_flush.py trace --top gdec4_slice --netlist $(BUILD)/gdec4_slice/5_route.v \
+	  --cells $(SCAN_CELLS) $(GDEC4_MODELS) --out $(GDEC4_SCAN)/gdec4_slice $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATE,$(SCAN_CELLS) $(GDEC4_MODELS) $(GDEC4_SCAN)/gdec4_slice/netlist.v \
+	  tb/scan/scan_flush_check.sv tb/scan/scan_slice_tb.sv,scan_slice_tb,$(call SIM_DEFINE,LEVEL_SLICE,gdec4_slice) \
+	  +chains=$(GDEC4_SCAN)/gdec4_slice/chains.hex) \
+	  > $(GDEC4_SCAN)/gdec4_slice/flush.log 2>&1 || status=$$?; \
+	python3 scripts/scan_flush.py verdict --out $(GDEC4_SCAN)/gdec4_slice --status $$status
+	python3 scripts/scan_flush.py trace --top gdec4 --netlist $(BUILD)/gdec4/5_route.v \
+	  --block gdec4_slice --block-netlist $(BUILD)/gdec4_slice/5_route.v --clocks 19:hclk \
+	  --cells $(SCAN_CELLS) $(GDEC4_MODELS) --out $(GDEC4_SCAN)/gdec4 $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SCAN_SIMULATE,$(SCAN_CELLS) $(GDEC4_MODELS) $(GDEC4_SCAN)/gdec4/netlist.v \
+	  tb/scan/scan_flush_check.sv tb/scan/scan_top_tb.sv,scan_top_tb,$(call SIM_DEFINE,LEVEL_TOP,gdec4) \
+	  +chains=$(GDEC4_SCAN)/gdec4/chains.hex) \
+	  > $(GDEC4_SCAN)/gdec4/flush.log 2>&1 || status=$$?; \
+	python3 scripts/scan_flush.py verdict --out $(GDEC4_SCAN)/gdec4 --status $$status
+
+xcheck-gdec4: $(GDEC4_SRC)/sources.done
+	status=0; \
+	timeout $(SCAN_TIMEOUT) $(call SIMULATE,$(GDEC4_XCHECK_FILES),gdec_xcheck_tb,$(XCHECK_ARGS) +case=$(GDEC4_SRC)/tests/cases/odd4) \
+	  > $(BUILD)/gdec4/xcheck.log 2>&1 || status=$$?; \
+	grep -E '^(X |FAIL|slice|IRQ|VERTICES|[0-9]+ checks|XCHECK)' $(BUILD)/gdec4/xcheck.log || true; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(BUILD)/gdec4/xcheck.log)" = "XCHECK PASS" ]
+
+# Each routed netlist against its RTL, and a copy with one gate changed,
+# which must be found different
+equiv-gdec4:
+	$(call PROVE_EQUAL,gdec4_slice,$(BUILD)/gdec4_slice/5_route.v,clk,scan_en: 0,)
+	$(call PROVE_EQUAL,gdec4,$(BUILD)/gdec4/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec4_slice)
+equiv-fault-gdec4:
+	$(call PROVE_FAULT,gdec4_slice,$(BUILD)/gdec4_slice/5_route.v,clk,scan_en: 0,)
+	$(call PROVE_FAULT,gdec4,$(BUILD)/gdec4/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec4_slice)
+
+# ------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------
 

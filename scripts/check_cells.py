@@ -9,6 +9,7 @@ import re
 import sys
 
 from check_floorplan import read_lef
+from levels import SLICE, TOP
 
 # ------------------------------------------------------------
 # Targets
@@ -17,7 +18,7 @@ from check_floorplan import read_lef
 HOLD_AREA_PCT_BELOW = 7.0
 SLVT_SHARE_PCT_MAX  = 28.0
 
-LEVELS = ("gdec_slice", "gdec", "gdec_eco1")
+LEVELS = (SLICE, TOP) + (("gdec_eco1",) if TOP == "gdec" else ())
 
 # Hold repair names each buffer that it adds hold<number>
 HOLD_NAME = re.compile(r"hold\d+")
@@ -56,8 +57,8 @@ def check_level(level, routed):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += [os.path.join(platform, "fakeregfile_64x64.lef"), os.path.join(platform, "fakeregfile_128x64.lef")]
-    if level != "gdec_slice":
-        lefs.append("build/gdec_slice/gdec_slice.lef")
+    if level != SLICE:
+        lefs.append("build/%s/%s.lef" % (SLICE, SLICE))
     missing = [path for path in lefs + [routed] if not os.path.exists(path)]
     if missing:
         for path in missing:

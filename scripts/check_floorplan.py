@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from levels import SLICE, TOP
+
 # ------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------
@@ -25,13 +27,13 @@ MIDDLE_UM         = 8.0
 ROW_PITCH_UM      = 0.1
 
 LEVELS = {
-    "gdec_slice": {
+    SLICE: {
         "top_layer": "M5",
         "stages":    ["flow/slice_floorplan.tcl", "flow/slice_pdn.tcl", "flow/slice_place.tcl"],
         "chains":    {"clk": ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]},
         "outputs":   {"scan_in[%d]" % bit: "scan_out[%d]" % bit for bit in range(4)},
     },
-    "gdec": {
+    TOP: {
         "top_layer": "M7",
         "stages":    ["flow/top_floorplan.tcl", "flow/top_pdn.tcl", "flow/top_place.tcl"],
         "chains":    {"clk": ["scan_in[16]", "scan_in[17]", "scan_in[18]"], "hclk": ["scan_in[19]"]},
@@ -42,8 +44,9 @@ LEVELS = {
 # The top with ECO 1 is checked on its routed database, which keeps the
 # top's floorplan and placement. Its chains are those of the top's
 # placement, grown by the flip-flops that --added gives.
-LEVELS["gdec_eco1"] = dict(LEVELS["gdec"], routed=True, reference="gdec",
-                           stages=LEVELS["gdec"]["stages"] + sorted(glob.glob("flow/eco1*.tcl")))
+if TOP == "gdec":
+    LEVELS["gdec_eco1"] = dict(LEVELS["gdec"], routed=True, reference="gdec",
+                               stages=LEVELS["gdec"]["stages"] + sorted(glob.glob("flow/eco1*.tcl")))
 
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "E": "R90", "W": "R270", "FE": "MX90", "FW": "MY90"}
 
@@ -236,7 +239,7 @@ def check_outline(level, floorplan, masters):
     print("      die %.3f x %.3f um, core %.3f x %.3f um" % (die_width, die_height, core[2] - core[0], core[3] - core[1]))
     record(aspect <= ASPECT_MAX, "aspect", "%.3f (at most %.1f)" % (aspect, ASPECT_MAX))
 
-    if level == "gdec_slice":
+    if level == SLICE:
         cells, macros = 0.0, 0.0
         for name, (master_name, status, location, orientation) in floorplan.components.items():
             master = masters.get(master_name)
@@ -264,6 +267,15 @@ def check_macros(layout, blocks, stage):
     record(not bad and not unplaced, "orientation R0 or MY",
            "%d macros%s%s" % (len(blocks), ", turned: " + " ".join(bad[:4]) if bad else "",
                               ", unplaced: " + " ".join(unplaced[:4]) if unplaced else ""))
+
+
+# Four model memories a lane and one stream buffer, with the lanes
+# counted from the placed memories
+def check_memories(layout):
+    models = sum(1 for component in layout.components.values() if component[0] == "fakeregfile_64x64")
+    buffers = sum(1 for component in layout.components.values() if component[0] == "fakeregfile_128x64")
+    record(models > 0 and models % 4 == 0 and buffers == 1, "memories",
+           "%d model memories (%s lanes), %d stream buffers" % (models, models // 4 if models % 4 == 0 else "no whole number of", buffers))
 
 
 def check_keepouts(layout, masters, blocks, stage):
@@ -412,7 +424,7 @@ def check_layers(level, layouts):
     too_high = [high for low, high in ranges if layer_number(high) > top]
     record(bool(ranges) and not too_high, "routing layers",
            "%s (top layer %s)" % (", ".join("%s-%s" % pair for pair in ranges) or "not set", LEVELS[level]["top_layer"]))
-    if level == "gdec_slice":
+    if level == SLICE:
         layers = set()
         for layout in layouts:
             layers |= layout.special_layers
@@ -545,8 +557,8 @@ def check_level(level, added):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
     lefs += [os.path.join(platform, "fakeregfile_64x64.lef"), os.path.join(platform, "fakeregfile_128x64.lef")]
-    if level != "gdec_slice":
-        lefs.append("build/gdec_slice/gdec_slice.lef")
+    if level != SLICE:
+        lefs.append("build/%s/%s.lef" % (SLICE, SLICE))
     floorplan_def = "build/%s/1_floorplan.def" % level
     place_def = "build/%s/2_place.def" % level
     if LEVELS[level].get("routed"):
@@ -573,9 +585,11 @@ def check_level(level, added):
     if core is None:
         return
     check_macros(placed, block_names(placed), "placed design")
+    if level == SLICE:
+        check_memories(placed)
     check_keepouts(floorplan, masters, block_names(floorplan), "floorplan")
     check_keepouts(placed, masters, block_names(placed), "placement")
-    if level == "gdec_slice":
+    if level == SLICE:
         check_slice_pins(placed)
     else:
         check_top_pins(level, placed, block_names(placed), masters)

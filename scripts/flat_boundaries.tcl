@@ -5,7 +5,7 @@
 # Arguments: the report to write, then the boundary rows that the flat
 # timing of each mode wrote. FLAT_LEVEL names the top level. Every slice, direction and mode must have
 # exactly one row with a path.
-set level       [expr {[info exists env(FLAT_LEVEL)] ? $env(FLAT_LEVEL) : "gdec"}]
+set level       [expr {[info exists env(FLAT_LEVEL)] ? $env(FLAT_LEVEL) : [info exists env(LEVEL_TOP)] ? $env(LEVEL_TOP) : "gdec"}]
 set report_file [lindex $argv 0]
 set row_files   [lrange $argv 1 end]
 

@@ -8,15 +8,17 @@ proc setting {name default} {
 
 set start_time [clock seconds]
 
-# The top level (gdec, or gdec_eco1 with ECO 1), the mode, the routed
-# netlists, their extracted wires and the mode's constraints, unless named
-# otherwise
-set level         [setting FLAT_LEVEL         gdec]
+source flow/levels.tcl
+
+# The top level (the top, or in release 1.x gdec_eco1 with ECO 1), the
+# mode, the routed netlists, their extracted wires and the mode's
+# constraints, unless named otherwise
+set level         [setting FLAT_LEVEL         $top_level]
 set mode          [setting FLAT_MODE          func]
 set top_netlist   [setting FLAT_TOP_NETLIST   build/$level/5_route.v]
 set top_spef      [setting FLAT_TOP_SPEF      build/$level/5_route.spef]
-set slice_netlist [setting FLAT_SLICE_NETLIST build/gdec_slice/5_route.v]
-set slice_spef    [setting FLAT_SLICE_SPEF    build/gdec_slice/5_route.spef]
+set slice_netlist [setting FLAT_SLICE_NETLIST $slice_dir/5_route.v]
+set slice_spef    [setting FLAT_SLICE_SPEF    $slice_dir/5_route.spef]
 set constraints   [setting FLAT_CONSTRAINTS   constraints/${level}_$mode.sdc]
 set summary_file  [setting FLAT_REPORT        build/$level/flat_timing_$mode.rpt]
 set paths_file    [file rootname $summary_file]_paths.rpt
@@ -119,8 +121,9 @@ note [format "%-16s %s, once for each slice" "Slice parasitics" $slice_spef]
 note [format "%-16s %s" "Constraints"       $constraints]
 
 # Inputs
-if {$level ni {gdec gdec_eco1}} {
-  fail "level $level is neither gdec nor gdec_eco1"
+set levels [concat $top_level [expr {$top_level eq "gdec" ? "gdec_eco1" : ""}]]
+if {$level ni $levels} {
+  fail "level $level is not one of $levels"
 }
 if {$mode ni {func shift}} {
   fail "mode $mode is neither func nor shift"
@@ -143,7 +146,7 @@ source flow/cts_corners.tcl
 
 read_verilog $slice_netlist
 read_verilog $top_netlist
-link_design -hier gdec
+link_design -hier $top_level
 
 # A slice that its netlist did not fill is an empty box and times nothing
 foreach slice $slice_names {

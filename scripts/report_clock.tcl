@@ -6,15 +6,17 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-# The slice, the top (gdec) or the top with ECO 1 (gdec_eco1)
-set level [setting CLOCK_LEVEL gdec]
-set block [expr {$level in {gdec gdec_eco1}}]
+source flow/levels.tcl
+
+# The slice, the top or, in release 1.x, the top with ECO 1 (gdec_eco1)
+set level [setting CLOCK_LEVEL $top_level]
+set block [expr {$level eq $top_level || ($level eq "gdec_eco1" && $top_level eq "gdec")}]
 
 # The routed netlists and their extracted wires, unless named otherwise
 set top_netlist   [setting CLOCK_TOP_NETLIST   build/$level/5_route.v]
 set top_spef      [setting CLOCK_TOP_SPEF      build/$level/5_route.spef]
-set slice_netlist [setting CLOCK_SLICE_NETLIST build/gdec_slice/5_route.v]
-set slice_spef    [setting CLOCK_SLICE_SPEF    build/gdec_slice/5_route.spef]
+set slice_netlist [setting CLOCK_SLICE_NETLIST $slice_dir/5_route.v]
+set slice_spef    [setting CLOCK_SLICE_SPEF    $slice_dir/5_route.spef]
 
 # ------------------------------------------------------------
 # Limits
@@ -82,7 +84,7 @@ proc finish {} {
   exit 0
 }
 
-if {$level ni {gdec_slice gdec gdec_eco1}} {
+if {!$block && $level ne $slice_level} {
   result "level $level" - "" 0 most
   finish
 }
@@ -106,7 +108,7 @@ if {$block} {
 }
 # The hierarchy is kept, so that each slice's wires are read under its
 # instance, one corner at a time. The ECO keeps the top's module name.
-link_design -hier [expr {$block ? "gdec" : "gdec_slice"}]
+link_design -hier [expr {$block ? $top_level : $slice_level}]
 
 set slice_instances {}
 if {$block} {

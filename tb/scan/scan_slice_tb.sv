@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Release 1.x unless the level is named
+`ifndef LEVEL_SLICE
+`define LEVEL_SLICE gdec_slice
+`endif
+
 module scan_slice_tb;
 
   localparam real SHIFT_PERIOD_NS = 10.0;
@@ -21,7 +26,7 @@ module scan_slice_tb;
   // Slice in shift mode
   // ------------------------------------------------------------
 
-  gdec_slice dut (
+  `LEVEL_SLICE dut (
     .clk          (clk),
     .rst_n        (1'b1),
     .str_valid    (1'b0),

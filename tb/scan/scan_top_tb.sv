@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Release 1.x unless the level is named
+`ifndef LEVEL_TOP
+`define LEVEL_TOP gdec
+`endif
+
 module scan_top_tb;
 
   localparam real SHIFT_PERIOD_NS = 10.0;
@@ -32,7 +37,7 @@ module scan_top_tb;
   // Block in shift mode, resets held inactive
   // ------------------------------------------------------------
 
-  gdec dut (
+  `LEVEL_TOP dut (
     .clk           (clk),
     .rst_n         (1'b1),
     .hclk          (hclk),
