@@ -669,7 +669,8 @@ GDEC4_MODELS := $(addprefix $(GDEC4_SRC)/,$(MODELS))
 GDEC4_XCHECK_FILES := $(GDEC4_RTL) $(GDEC4_MODELS) $(addprefix $(GDEC4_SRC)/tb/xcheck/,xcheck_l2.sv gdec_xcheck_tb.sv)
 
 .PHONY: own-checks-gdec4 check-floorplan-gdec4 check-cells-gdec4 clock-report-gdec4 flat-timing-gdec4 \
-        scan-flush-gdec4 xcheck-gdec4 equiv-gdec4 equiv-fault-gdec4
+        scan-flush-gdec4 scan-flush-gdec4-slice scan-flush-gdec4-top xcheck-gdec4 \
+        equiv-gdec4 equiv-gdec4-slice equiv-gdec4-top equiv-fault-gdec4 equiv-fault-gdec4-slice equiv-fault-gdec4-top
 own-checks-gdec4: check-floorplan-gdec4 check-cells-gdec4 clock-report-gdec4 flat-timing-gdec4 \
                   scan-flush-gdec4 xcheck-gdec4 equiv-gdec4
 
@@ -690,7 +691,9 @@ flat-timing-gdec4:
 	$(GDEC4_LEVELS) $(MAKE) --no-print-directory flat-timing FLAT_LEVEL=gdec4
 
 # The slice's chains, then the top's with the slice's inside them
-scan-flush-gdec4: $(SCAN_CELLS) $(GDEC4_SRC)/sources.done
+scan-flush-gdec4: scan-flush-gdec4-slice scan-flush-gdec4-top
+
+scan-flush-gdec4-slice: $(SCAN_CELLS) $(GDEC4_SRC)/sources.done
 	python3 scripts/scan_flush.py trace --top gdec4_slice --netlist $(BUILD)/gdec4_slice/5_route.v \
 	  --cells $(SCAN_CELLS) $(GDEC4_MODELS) --out $(GDEC4_SCAN)/gdec4_slice $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 	status=0; \
@@ -699,6 +702,8 @@ scan-flush-gdec4: $(SCAN_CELLS) $(GDEC4_SRC)/sources.done
 	  +chains=$(GDEC4_SCAN)/gdec4_slice/chains.hex) \
 	  > $(GDEC4_SCAN)/gdec4_slice/flush.log 2>&1 || status=$$?; \
 	python3 scripts/scan_flush.py verdict --out $(GDEC4_SCAN)/gdec4_slice --status $$status
+
+scan-flush-gdec4-top: $(SCAN_CELLS) $(GDEC4_SRC)/sources.done
 	python3 scripts/scan_flush.py trace --top gdec4 --netlist $(BUILD)/gdec4/5_route.v \
 	  --block gdec4_slice --block-netlist $(BUILD)/gdec4_slice/5_route.v --clocks 19:hclk \
 	  --cells $(SCAN_CELLS) $(GDEC4_MODELS) --out $(GDEC4_SCAN)/gdec4 $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
@@ -718,11 +723,16 @@ xcheck-gdec4: $(GDEC4_SRC)/sources.done
 
 # Each routed netlist against its RTL, and a copy with one gate changed,
 # which must be found different
-equiv-gdec4:
+equiv-gdec4: equiv-gdec4-slice equiv-gdec4-top
+equiv-gdec4-slice:
 	$(call PROVE_EQUAL,gdec4_slice,$(BUILD)/gdec4_slice/5_route.v,clk,scan_en: 0,)
+equiv-gdec4-top:
 	$(call PROVE_EQUAL,gdec4,$(BUILD)/gdec4/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec4_slice)
-equiv-fault-gdec4:
+
+equiv-fault-gdec4: equiv-fault-gdec4-slice equiv-fault-gdec4-top
+equiv-fault-gdec4-slice:
 	$(call PROVE_FAULT,gdec4_slice,$(BUILD)/gdec4_slice/5_route.v,clk,scan_en: 0,)
+equiv-fault-gdec4-top:
 	$(call PROVE_FAULT,gdec4,$(BUILD)/gdec4/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec4_slice)
 
 # ------------------------------------------------------------
