@@ -663,9 +663,9 @@ xcheck-eco1: $(ECO1_SRC)/sources.done
 # slice and top, its patched sources and the release's netlist benches.
 # The random-start resets are the target bench-random-gdec4 of the
 # derivative's bench.
-GDEC4_LEVELS := LEVEL_SLICE=gdec4_slice LEVEL_TOP=gdec4
-GDEC4_SCAN   := $(SCAN_BUILD)/gdec4
-GDEC4_MODELS := $(addprefix $(GDEC4_SRC)/,$(MODELS))
+GDEC4_LEVELS       := LEVEL_SLICE=gdec4_slice LEVEL_TOP=gdec4
+GDEC4_SCAN         := $(SCAN_BUILD)/gdec4
+GDEC4_MODELS       := $(addprefix $(GDEC4_SRC)/,$(MODELS))
 GDEC4_XCHECK_FILES := $(GDEC4_RTL) $(GDEC4_MODELS) $(addprefix $(GDEC4_SRC)/tb/xcheck/,xcheck_l2.sv gdec_xcheck_tb.sv)
 
 .PHONY: own-checks-gdec4 check-floorplan-gdec4 check-cells-gdec4 clock-report-gdec4 flat-timing-gdec4 \
