@@ -333,9 +333,10 @@ def odd_case(seed, layouts, lanes):
     return slices
 
 
-# Meshlets of 5 and 1 vertices in turn at K = 4 on slices 0 and 1. Lane 0
-# has one vertex more than lane 1 in each pair and sets the pace, as long as
-# the meshlet of 1, where lanes 1 and up have no vertex, costs them no slot.
+# Meshlets of LANES + 2 and 1 vertices in turn at K = 4 on slices 0 and 1.
+# Lanes 0 and 1 take two vertices of the first, so lane 0 has one vertex
+# more than lane 1 in each pair and sets the pace, as long as the meshlet of
+# 1, where lanes 1 and up have no vertex, costs them no slot.
 def sparse_case(seed, lanes, pairs=100):
     slices = []
     for index in range(SLICES):
@@ -343,7 +344,7 @@ def sparse_case(seed, lanes, pairs=100):
             slices.append(SliceCase())
             continue
         generator = random.Random(seed + index)
-        sizes = [5, 1] * pairs
+        sizes = [lanes + 2, 1] * pairs
         sources = [surface_patch(generator, size, FINE_SPACING) for size in sizes]
         encoder = encode(0, lanes, sources)
         assert encoder.counts == sizes
@@ -672,8 +673,8 @@ CASES = [
     ("k6n",      "K = 6 with the normal, ignored header bits set at random"),
     ("odd1",     "Odd vertex counts (1, 3, 5, 7, 63) on slice 0 alone"),
     ("odd4",     "Odd vertex counts on every slice, mixed layouts, staggered starts"),
-    ("sparse",   "Meshlets of 5 and 1 vertices in turn at K = 4 on slices 0 and 1, so that lanes 1 and up have "
-                 "meshlets without a vertex"),
+    ("sparse",   "Meshlets of {sparse} and 1 vertices in turn at K = 4 on slices 0 and 1, so that lanes 1 and up "
+                 "have meshlets without a vertex"),
     ("contexts", "Every bucket of every channel on every lane, at K = 4, 6 (both layouts) and 8"),
     ("err1",     "Vertex count over 64 in meshlet 3 (error 1)"),
     ("err2",     "Meshlet 3 over 64 words (error 2)"),
@@ -774,7 +775,7 @@ def write_readme(root, lanes, summary):
         "     - Covers",
     ]
     for name, text in CASES:
-        lines += [f"   * - {name}", f"     - {summary[name]}", f"     - {text.format(lanes=lanes)}"]
+        lines += [f"   * - {name}", f"     - {summary[name]}", f"     - {text.format(lanes=lanes, sparse=lanes + 2)}"]
     with open(os.path.join(root, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
