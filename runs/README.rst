@@ -14,52 +14,59 @@ Each row below is one run of the flow that decided something. Slack is
 setup at SS and hold at FF, with 5% OCV and the locked uncertainty, from the
 stage named. Area is the standard-cell area without the register files.
 
-===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
-Run  Level       LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)
-===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
-01   gdec_slice  4      synthesis   n/a       n/a       n/a       n/a       n/a  11,405
-01   gdec_slice  3      synthesis   n/a       n/a       n/a       n/a       n/a  9,204
-01   gdec        3      synthesis   n/a       n/a       n/a       n/a       n/a  7,086
-02   gdec_slice  4      placement   -308      -1,491    n/a       n/a       n/a  n/a
-02   gdec_slice  4      placement   +34.0     0         n/a       n/a       n/a  13,261
-02   gdec        4      placement   +82.5     0         n/a       n/a       n/a  n/a
-03   gdec_slice  4      clock tree  n/a       n/a       -110      n/a       n/a  n/a
-04   gdec_slice  4      route       +25.6     0         +4.7      0         0    n/a
-04   gdec        4      route       +68.9     0         +7.3      0         0    n/a
-05   gdec_slice  3      placement   +31.8     0         n/a       n/a       n/a  10,656
-05   gdec        3      placement   -225.9    -604.3    n/a       n/a       n/a  n/a
-06   gdec_slice  3      route       +30.2     0         +5.5      0         0    n/a
-06   gdec        3      route       +83.6     0         +6.5      0         0    n/a
-07   gdec flat   3      route       +30.2     0         +0.6      n/a       n/a  n/a
-08   gdec_slice  3      route       +13.5     0         +6.1      0         0    10,907
-08   gdec        3      route       +67.4     0         +7.5      0         0    8,857
-10   gdec_slice  3      sign-off    +34.0     0         +5.2      0         0    10,944
-10   gdec        3      sign-off    +87.8     0         +6.4      0         0    8,832
-11   gdec_slice  3      sign-off    +17.7     0         +6.1      0         0    10,907
-11   gdec        3      sign-off    +103.7    0         +7.1      0         0    8,872
-11   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
-12   gdec_slice  3      sign-off    +17.7     0         +6.1      0         0    10,907
-12   gdec        3      sign-off    +103.7    0         +7.1      0         0    8,872
-13   gdec flat   3      route       +13.5     0         +6.1      n/a       n/a  n/a
-13   flat shift  3      route       +261.9    0         +6.1      n/a       n/a  n/a
-14   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
-14   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
-14   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
-15   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
-15   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
-15   gdec flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
-16   gdec_eco1   3      ECO route   +88.4     0         +7.4      0         0    8,892
-17   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
-19   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
-20   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
-20   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
-20   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
-20   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
-21   gdec_slice  3      sign-off    +25.3     0         +5.9      0         0    10,921
-21   gdec        3      sign-off    +93.6     0         +7.4      0         0    8,874
-21   gdec_eco1   3      sign-off    +93.6     0         +7.4      0         0    8,892
-21   eco1 flat   3      route       +20.1     0         +5.8      n/a       n/a  n/a
-===  ==========  =====  ==========  ========  ========  ========  ========  ===  ============
+===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
+Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DRC  Area (um2)
+===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
+01   gdec_slice    4      synthesis   n/a       n/a       n/a       n/a       n/a  11,405
+01   gdec_slice    3      synthesis   n/a       n/a       n/a       n/a       n/a  9,204
+01   gdec          3      synthesis   n/a       n/a       n/a       n/a       n/a  7,086
+02   gdec_slice    4      placement   -308      -1,491    n/a       n/a       n/a  n/a
+02   gdec_slice    4      placement   +34.0     0         n/a       n/a       n/a  13,261
+02   gdec          4      placement   +82.5     0         n/a       n/a       n/a  n/a
+03   gdec_slice    4      clock tree  n/a       n/a       -110      n/a       n/a  n/a
+04   gdec_slice    4      route       +25.6     0         +4.7      0         0    n/a
+04   gdec          4      route       +68.9     0         +7.3      0         0    n/a
+05   gdec_slice    3      placement   +31.8     0         n/a       n/a       n/a  10,656
+05   gdec          3      placement   -225.9    -604.3    n/a       n/a       n/a  n/a
+06   gdec_slice    3      route       +30.2     0         +5.5      0         0    n/a
+06   gdec          3      route       +83.6     0         +6.5      0         0    n/a
+07   gdec flat     3      route       +30.2     0         +0.6      n/a       n/a  n/a
+08   gdec_slice    3      route       +13.5     0         +6.1      0         0    10,907
+08   gdec          3      route       +67.4     0         +7.5      0         0    8,857
+10   gdec_slice    3      sign-off    +34.0     0         +5.2      0         0    10,944
+10   gdec          3      sign-off    +87.8     0         +6.4      0         0    8,832
+11   gdec_slice    3      sign-off    +17.7     0         +6.1      0         0    10,907
+11   gdec          3      sign-off    +103.7    0         +7.1      0         0    8,872
+11   gdec flat     3      route       +13.5     0         +6.1      n/a       n/a  n/a
+12   gdec_slice    3      sign-off    +17.7     0         +6.1      0         0    10,907
+12   gdec          3      sign-off    +103.7    0         +7.1      0         0    8,872
+13   gdec flat     3      route       +13.5     0         +6.1      n/a       n/a  n/a
+13   flat shift    3      route       +261.9    0         +6.1      n/a       n/a  n/a
+14   gdec_slice    3      sign-off    +25.3     0         +5.9      0         0    10,921
+14   gdec          3      sign-off    +93.6     0         +7.4      0         0    8,874
+14   gdec flat     3      route       +20.1     0         +5.8      n/a       n/a  n/a
+15   gdec_slice    3      sign-off    +25.3     0         +5.9      0         0    10,921
+15   gdec          3      sign-off    +93.6     0         +7.4      0         0    8,874
+15   gdec flat     3      route       +20.1     0         +5.8      n/a       n/a  n/a
+16   gdec_eco1     3      ECO route   +88.4     0         +7.4      0         0    8,892
+17   eco1 flat     3      route       +20.1     0         +5.8      n/a       n/a  n/a
+19   gdec_eco1     3      sign-off    +93.6     0         +7.4      0         0    8,892
+20   gdec_slice    3      sign-off    +25.3     0         +5.9      0         0    10,921
+20   gdec          3      sign-off    +93.6     0         +7.4      0         0    8,874
+20   gdec_eco1     3      sign-off    +93.6     0         +7.4      0         0    8,892
+20   eco1 flat     3      route       +20.1     0         +5.8      n/a       n/a  n/a
+21   gdec_slice    3      sign-off    +25.3     0         +5.9      0         0    10,921
+21   gdec          3      sign-off    +93.6     0         +7.4      0         0    8,874
+21   gdec_eco1     3      sign-off    +93.6     0         +7.4      0         0    8,892
+21   eco1 flat     3      route       +20.1     0         +5.8      n/a       n/a  n/a
+22   gdec4_slice   4      synthesis   n/a       n/a       n/a       n/a       n/a  11,405
+22   gdec4         4      synthesis   n/a       n/a       n/a       n/a       n/a  7,095
+22   gdec4_slice   4      placement   +41.6     0         n/a       n/a       n/a  n/a
+22   gdec4         4      placement   +72.4     0         n/a       n/a       n/a  n/a
+24   gdec4_slice   4      sign-off    +21.7     0         +5.8      0         0    13,715
+24   gdec4         4      sign-off    +42.9     0         +7.1      0         0    8,978
+24   gdec4 flat    4      route       +17.8     0         -2.3      n/a       n/a  n/a
+===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
 ==========
@@ -90,7 +97,9 @@ Run  Record                                             Decided
 19   19_eco1_recorded_signoff.rst                       ECO 1's figures recorded, power renewed
 20   20_release_1_1_signoff.rst                         Three levels PASS, irq pin rule corrected
 21   21_release_1_1_clean_clone.rst                     Release 1.1, three levels and every script PASS
+22   22_gdec4_trial_netlist.rst                         Derivative: netlists at four lanes, outlines, placed timing met, no RTL change
 23   23_gds_merge_fixed_time.rst                        One GDS file for one layout, fixed header time
+24   24_gdec4_first_pass.rst                            Derivative first pass: 27 and 28 checks pass, record and levels fail, shift hold -2.3 ps
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
