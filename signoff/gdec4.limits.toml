@@ -66,8 +66,21 @@ output_ns = [0.0, 1.100]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
+# Interrupt, west edge beside the AHB outputs, on hclk
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 1.100]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
 # Sustained decode rate of the workload: 99% of 16 symbols a cycle, four
 # lanes in each of four slices (3,960 a thousand cycles for each lane)
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min    = 15840
+
+# Outline at RTL freeze, 369.360 x 334.800 um
+[[goal]]
+figure = "die_area_um2"
+max    = 123670

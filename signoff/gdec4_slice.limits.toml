@@ -31,3 +31,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# Outline at RTL freeze, 158.544 x 159.840 um, from 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 25350
