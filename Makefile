@@ -182,6 +182,23 @@ ECO1_SRC     := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard $(ECO1)/*.patch))
 ECO1_COPIED  := rtl models tb model tests
 
+# The copy is patched in a scratch folder and then written over the last
+# one file by file, by content. A file whose content is unchanged keeps
+# its date, because a top's sign-off takes a newer source of its slice
+# for a changed one. $(1) folder, $(2) patches.
+define patched_copy
+rm -rf $(1).new
+mkdir -p $(1).new
+cp -r $(ECO1_COPIED) $(1).new/
+for patch in $(2); do \
+  patch -s -d $(1).new -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+done
+mkdir -p $(1)
+rsync -r --checksum --delete $(addprefix $(1).new/,$(ECO1_COPIED)) $(1)/
+rm -rf $(1).new
+endef
+
+
 ECO1_RTL         := $(call json_value,designs/gdec_eco1.json,files)
 ECO1_BENCH_FILES := $(call json_value,designs/gdec_eco1.json,bench.files)
 ECO1_MODELS      := $(addprefix $(ECO1_SRC)/,$(MODELS))
@@ -190,11 +207,7 @@ $(ECO1_SRC)/sources.sha1: FORCE
 	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(ECO1_PATCHES))
 
 $(ECO1_SRC)/sources.done: $(ECO1_SRC)/sources.sha1
-	rm -rf $(addprefix $(ECO1_SRC)/,$(ECO1_COPIED))
-	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do \
-	  patch -s -d $(ECO1_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(ECO1_SRC),$(ECO1_PATCHES))
 	touch $@
 
 .PHONY: eco1-sources synth-eco1
@@ -291,11 +304,7 @@ $(GDEC4_SRC)/sources.sha1: FORCE
 	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(GDEC4_PATCHES))
 
 $(GDEC4_SRC)/sources.done: $(GDEC4_SRC)/sources.sha1
-	rm -rf $(addprefix $(GDEC4_SRC)/,$(ECO1_COPIED))
-	cp -r $(ECO1_COPIED) $(GDEC4_SRC)/
-	for patch in $(GDEC4_PATCHES); do \
-	  patch -s -d $(GDEC4_SRC) -p1 < $$patch || { echo "$$patch does not apply"; exit 1; }; \
-	done
+	$(call patched_copy,$(GDEC4_SRC),$(GDEC4_PATCHES))
 	touch $@
 
 .PHONY: gdec4-sources synth-gdec4 synth-gdec4-slice synth-gdec4-top
