@@ -130,14 +130,19 @@ stage_index    = $(strip $(foreach index,1 2 3 4 5 6 7 8 9,$(if $(filter $(2),$(
 previous_stage = $(word $(call stage_index,$(1),$(2)),synth $(STAGES_$(1)))
 previous_done  = $(if $(filter synth,$(call previous_stage,$(1),$(2))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(call previous_stage,$(1),$(2)).done)
 
+# Settings of one level's stage, which its stamp covers too. The
+# derivative's routing repairs hold in shift mode as well, while the
+# release's top keeps the routing that it was signed off with.
+STAGE_ENV_gdec4_route := SHIFT_HOLD_REPAIR=1
+
 # $(1) level, $(2) stage, $(3) what the stage reads
 define flow_stage
 $(BUILD)/$(1)/$(2).sha1: FORCE $(3)
-	$$(call content_stamp,flow/$(PREFIX_$(1))_$(2).tcl $$(SOURCED_$(1)_$(2)) $$(FLOW_SHARED) $$(SDC_$(1)) $(3),$$(ROUTER_THREADS))
+	$$(call content_stamp,flow/$(PREFIX_$(1))_$(2).tcl $$(SOURCED_$(1)_$(2)) $$(FLOW_SHARED) $$(SDC_$(1)) $(3),$$(ROUTER_THREADS)$(if $(STAGE_ENV_$(1)_$(2)), $(STAGE_ENV_$(1)_$(2))))
 
 $(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).sha1
 	touch $$@.start
-	$(LEVEL_ENV_$(1)) $$(call RUN_STAGE,flow/$(PREFIX_$(1))_$(2).tcl,$(BUILD)/$(1)/$(2).log) > /dev/null \
+	$(LEVEL_ENV_$(1)) $(STAGE_ENV_$(1)_$(2)) $$(call RUN_STAGE,flow/$(PREFIX_$(1))_$(2).tcl,$(BUILD)/$(1)/$(2).log) > /dev/null \
 	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 	$$(output_stamp)
 

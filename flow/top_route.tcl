@@ -11,6 +11,13 @@ source flow/checks.tcl
 
 read_db $::top_dir/3_cts.odb
 set ::clock_tree_built 1
+
+# Repair sees shift mode only where SHIFT_HOLD_REPAIR is set, so the
+# functional constraints then go into a mode of their own.
+set shift_hold [expr {[info exists ::env(SHIFT_HOLD_REPAIR)] && $::env(SHIFT_HOLD_REPAIR)}]
+if {$shift_hold} {
+  set_mode func
+}
 read_constraints constraints/${::top_level}_func.sdc
 
 set block [ord::get_db_block]
@@ -34,6 +41,31 @@ if {[catch {global_route -congestion_report_file $congestion_report} message]} {
   error "global routing left overflow, see $congestion_report: $message"
 }
 
+# ------------------------------------------------------------
+# Shift mode
+# ------------------------------------------------------------
+
+# Both modes' constraints hold scan_en by case analysis, so no repair
+# sees its paths into the SE pins. Its port buffer sits beside the
+# register file, and chain 19's flip-flops there met hold by a few ps or
+# missed it. The shift constraints are read as a second mode with
+# scan_en released on hclk, 0 early and 2,000 ps late from the mean
+# arrival, as flat timing gives it. Its setup is left out, because that
+# budget counts from hclk and the core clock's SE pins are crossings.
+if {$shift_hold} {
+  read_sdc -mode shift constraints/${::top_level}_shift.sdc
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty [concat [corner_libraries SS] $slow_views]
+  define_scene shift_fast -mode shift -liberty [concat [corner_libraries FF] $fast_views]
+
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set_input_delay {*}[at_mean_arrival hclk] -max 2000 $scan_enable
+  set_input_delay {*}[at_mean_arrival hclk] -min 0    $scan_enable
+  set_false_path -setup -from $scan_enable
+  set_mode func
+}
+
 estimate_parasitics -global_routing
 timing_summary "global route"
 
@@ -53,6 +85,11 @@ repair_antennas -ratio_margin 10
 
 estimate_parasitics -global_routing
 timing_summary "repair on global routes"
+if {$shift_hold} {
+  lassign [scene_slack shift_fast min] hold_worst hold_total hold_failing
+  puts [format "Shift mode hold at FF after repair on global routes: WNS %.1f ps, TNS %.1f ps (%d ends)" \
+    $hold_worst $hold_total $hold_failing]
+}
 
 write_db  $::top_dir/4_groute.odb
 write_def $::top_dir/4_groute.def
@@ -109,7 +146,7 @@ write_verilog $::top_dir/5_route.v
 # slow corner's setup.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::top_dir/5_route.spef
-foreach scene {slow fast} {
+foreach scene [expr {$shift_hold ? {slow fast shift_slow shift_fast} : {slow fast}}] {
   read_spef -corner $scene $::top_dir/5_route.spef
 }
 
@@ -131,5 +168,12 @@ check_supplies
 check_routed_nets
 check_constraints
 check_slack
+if {$shift_hold} {
+  lassign [scene_slack shift_fast min] hold_worst hold_total hold_failing
+  puts [format "Shift mode hold at FF, extracted: WNS %.1f ps, TNS %.1f ps (%d ends)" $hold_worst $hold_total $hold_failing]
+  if {$hold_worst < 0} {
+    fault [format "timing: shift mode hold at FF, WNS %.1f ps, %d endpoints" $hold_worst $hold_failing]
+  }
+}
 runtime_report "routing" $stage_start
 stage_verdict "top routing"
