@@ -40,10 +40,12 @@ SDC_gdec       := constraints/gdec_func.sdc constraints/gdec_shift.sdc
 # A stamp holds the sha1 of its inputs' contents and is rewritten only when
 # that sum changes, so a stage redoes its work when an input's content
 # changes and never for a date alone. $(1) lists files, $(2) adds words.
+# The sum goes through a file of the shell's own, since CI's two jobs can
+# stamp the same sources at once.
 define content_stamp
 @mkdir -p $(@D)
-@{ sha1sum $(1) /dev/null; echo '$(2) $(TOOL_VERSIONS)'; } | sha1sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha1sum $(1) /dev/null; echo '$(2) $(TOOL_VERSIONS)'; } | sha1sum > $@.$$$$.new; \
+  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # The files that a stage wrote, by their contents
@@ -538,18 +540,26 @@ bench-random-gdec4: gdec4-sources
 # levels, of ECO 1 and of the derivative's two levels, and the reset run from random start states
 # ------------------------------------------------------------
 
-CHECK_GROUPS := lock,design,bench,mutants,coverage
+CHECK_GROUPS       := lock,design,bench,mutants,coverage
+SIGNOFF_SIDE_CORES := 7
 
-.PHONY: check check-slice check-top check-eco1 check-gdec4
-check: check-slice check-top check-eco1 check-gdec4 bench-random
+# Two checks go side by side, each with its share of the cores, the
+# longest first
+CHECK_JOBS := check-top check-gdec4-top check-eco1 check-gdec4-slice check-slice bench-random
+
+.PHONY: check check-slice check-top check-eco1 check-gdec4 check-gdec4-slice check-gdec4-top
+check: eco1-sources gdec4-sources
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) $(CHECK_JOBS)
 check-slice:
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_slice
 check-top:
 	$(RUN_SIGNOFF) signoff/gdec.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec
 check-eco1: eco1-sources
 	$(RUN_SIGNOFF) signoff/gdec_eco1.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec_eco1
-check-gdec4: gdec4-sources
+check-gdec4: check-gdec4-slice check-gdec4-top
+check-gdec4-slice: gdec4-sources
 	$(RUN_SIGNOFF) signoff/gdec4_slice.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec4_slice
+check-gdec4-top: gdec4-sources
 	$(RUN_SIGNOFF) signoff/gdec4.toml --only $(CHECK_GROUPS) --out $(BUILD)/signoff/check/gdec4
 
 # ------------------------------------------------------------
@@ -803,16 +813,24 @@ equiv-fault-gdec4-top:
 # Sign-off
 # ------------------------------------------------------------
 
-# Every level from its sources to GDS, ECO 1 included, then the sign-off
-# command on the slice, on the release 1.0 top and on the top with ECO 1,
-# then the project's own checks on both tops: floorplan, cells, clock
-# tree, flat timing, scan flush, unknown outputs, random starts, the
-# equivalence of each routed netlist with its RTL, and the block's
-# models against flat timing
-.PHONY: signoff signoff-slice signoff-top signoff-eco1
-signoff: signoff-slice signoff-top signoff-eco1
-	$(MAKE) check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random equiv
-	$(MAKE) own-checks-eco1 equiv-eco1 check-views-eco1
+# Both products from their sources to GDS, then the sign-off command on
+# every level and the project's own checks on every top. Release 1.x
+# and the derivative go side by side, one job each, with the sign-off
+# command's cores shared between them. Within a product the steps run in
+# order. The scan cells' models serve both and are built first.
+.PHONY: signoff
+signoff: $(SCAN_CELLS)
+	$(MAKE) --no-print-directory -j2 --output-sync=line SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) signoff-release1 signoff-release2
+
+# Release 1.x: the slice, the release 1.0 top and the top with ECO 1,
+# then the own checks on both tops: floorplan, cells, clock tree, flat
+# timing, scan flush, unknown outputs, random starts, the equivalence of
+# each routed netlist with its RTL, and the block's models against flat
+# timing
+.PHONY: signoff-release1 signoff-slice signoff-top signoff-eco1
+signoff-release1: signoff-slice signoff-top signoff-eco1
+	$(MAKE) --no-print-directory -j1 check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random equiv
+	$(MAKE) --no-print-directory -j1 own-checks-eco1 equiv-eco1 check-views-eco1
 signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
@@ -820,9 +838,12 @@ signoff-top: flow-top signoff-slice
 signoff-eco1: eco1 signoff-top
 	$(RUN_SIGNOFF) signoff/gdec_eco1.toml
 
-# The four-lane derivative: both levels from their patched sources to
-# GDS, then the sign-off command on the slice and on the top
-.PHONY: signoff-gdec4 signoff-gdec4-slice signoff-gdec4-top
+# Release 2.0, the four-lane derivative: both levels from their patched
+# sources to GDS, the sign-off command on the slice and then the top,
+# and the same own checks on its top, with its random starts
+.PHONY: signoff-release2 signoff-gdec4 signoff-gdec4-slice signoff-gdec4-top
+signoff-release2: signoff-gdec4
+	$(MAKE) --no-print-directory -j1 own-checks-gdec4 bench-random-gdec4 check-views-gdec4
 signoff-gdec4: signoff-gdec4-slice signoff-gdec4-top
 signoff-gdec4-slice: gds-gdec4-slice route-views-gdec4-slice
 	$(RUN_SIGNOFF) signoff/gdec4_slice.toml
