@@ -66,6 +66,8 @@ Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DR
 24   gdec4_slice   4      sign-off    +21.7     0         +5.8      0         0    13,715
 24   gdec4         4      sign-off    +42.9     0         +7.1      0         0    8,978
 24   gdec4 flat    4      route       +17.8     0         -2.3      n/a       n/a  n/a
+25   gdec4         4      route       +41.7     0         +7.3      0         0    8,979
+25   gdec4 flat    4      route       +17.8     0         +6.3      n/a       n/a  n/a
 ===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -100,6 +102,7 @@ Run  Record                                             Decided
 22   22_gdec4_trial_netlist.rst                         Derivative: netlists at four lanes, outlines, placed timing met, no RTL change
 23   23_gds_merge_fixed_time.rst                        One GDS file for one layout, fixed header time
 24   24_gdec4_first_pass.rst                            Derivative first pass: 27 and 28 checks pass, record and levels fail, shift hold -2.3 ps
+25   25_gdec4_shift_hold.rst                            Derivative top repairs shift-mode hold, scan_en +20.9 ps
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
