@@ -490,8 +490,8 @@ def build_response(lanes, response, fraction):
 # Lane faults on every lane of every slice
 # ============================================================
 
-# Slice s breaks lane (s + shift) mod LANES, so three shifts reach every
-# lane of every slice.
+# Slice s breaks lane (s + shift) mod LANES, so LANES shifts reach every
+# lane of every slice. Three lanes take shifts a to c, and four add d.
 def fault_case(seed, lanes, shift, build, error):
     slices = []
     for index in range(SLICES):
@@ -689,9 +689,11 @@ CASES = [
     ("lane4a",   "Chunk beyond the parts in meshlet 3 of every slice, slice s on lane s mod {lanes} (error 4)"),
     ("lane4b",   "As lane4a, slice s on lane (s + 1) mod {lanes}"),
     ("lane4c",   "As lane4a, slice s on lane (s + 2) mod {lanes}"),
+    ("lane4d",   "As lane4a, slice s on lane (s + 3) mod {lanes}"),
     ("lane5a",   "Part too long in meshlet 3 of every slice, slice s on lane s mod {lanes} (error 5)"),
     ("lane5b",   "As lane5a, slice s on lane (s + 1) mod {lanes}"),
     ("lane5c",   "As lane5a, slice s on lane (s + 2) mod {lanes}"),
+    ("lane5d",   "As lane5a, slice s on lane (s + 3) mod {lanes}"),
     ("faulth",   "Lane fault in meshlet 3 followed by a header error (1, 2 or 3) in meshlet 4, on every slice"),
     ("faulte",   "Part too long in the last meshlet, just before the end header, on every slice (error 5)"),
     ("first",    "Header error in the first header of every slice: errors 1, 2, 3 and 1"),
@@ -702,9 +704,16 @@ CASES = [
                  "meshlet (error 4 or 5)"),
 ]
 
+# Fourth shift of the lane faults, made only where a fourth lane exists
+FOUR_LANE_CASES = ("lane4d", "lane5d")
+
+
+def case_list(lanes):
+    return [(name, text) for name, text in CASES if lanes >= 4 or name not in FOUR_LANE_CASES]
+
 
 def build_cases(lanes, workload_vertices, whole):
-    return {
+    cases = {
         "workload": workload_case(lanes, workload_vertices, whole),
         "k4":       plain_case(200, (0, 0, 0, 0), lanes, 300),
         "k6":       plain_case(300, (1, 1, 1, 1), lanes, 300, junk=True),
@@ -736,13 +745,19 @@ def build_cases(lanes, workload_vertices, whole):
         "firstl":   first_lane_case(2400, lanes),
         "queue":    entry_queue_case(2500, lanes),
     }
+    if lanes >= 4:
+        cases["lane4d"] = fault_case(1830, lanes, 3, moved_word(lanes), model.ERROR_CHUNK_BEYOND)
+        cases["lane5d"] = fault_case(1930, lanes, 3, extra_word(lanes), model.ERROR_PART_UNUSED)
+    return cases
 
 
-def coverage_sentence(lanes):
+def coverage_sentences(lanes):
     if lanes <= 3:
-        return ["in one lane's parts, so that every lane of every slice reports a fault. The model cannot tell how much"]
-    return ["in one lane's parts, so that three of the four lanes of every slice report each kind of fault.",
-            "The model cannot tell how much"]
+        return ["valid streams. The cases lane4a to lane5c, faulth, faulte and lanee break the stream of every slice, each",
+                "in one lane's parts, so that every lane of every slice reports a fault. The model cannot tell how much"]
+    return ["valid streams. The cases lane4a to lane5d, faulth, faulte and lanee break the stream of every slice, each",
+            "in one lane's parts. The four shifts of lane4a to lane4d, and of lane5a to lane5d, put each kind of",
+            "fault on every lane of every slice. The model cannot tell how much"]
 
 
 def write_readme(root, lanes, summary):
@@ -761,8 +776,7 @@ def write_readme(root, lanes, summary):
         "",
         "The cases are listed below with what each covers. Vertices are counted over the four slices, as the",
         "encoder took them. A case named err runs its faulty stream on one slice while the other three decode",
-        "valid streams. The cases lane4a to lane5c, faulth, faulte and lanee break the stream of every slice, each",
-        *coverage_sentence(lanes),
+        *coverage_sentences(lanes),
         "of the meshlet of such a fault comes out, so the bench takes any prefix of it before the closing record.",
         "The cases first, firstl and queue serve the bench's run of events that meet on one slice, which takes its",
         "windows, in core cycles, from ``windows.hex`` as the model's ranking of those events gives them.",
@@ -774,7 +788,7 @@ def write_readme(root, lanes, summary):
         "     - Vertices in the streams",
         "     - Covers",
     ]
-    for name, text in CASES:
+    for name, text in case_list(lanes):
         lines += [f"   * - {name}", f"     - {summary[name]}", f"     - {text.format(lanes=lanes, sparse=lanes + 2)}"]
     with open(os.path.join(root, "README.rst"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -824,7 +838,7 @@ def main():
 
     summary = {}
     print(f"{'case':10} {'vertices':>9} {'words':>7} {'bits/vertex':>12} {'bytes':>9}  errors")
-    for name, _ in CASES:
+    for name, _ in case_list(arguments.lanes):
         slices = cases[name]
         size = write_case(arguments.out, name, slices, arguments.lanes)
         vertices = sum(len(case.vertices) for case in slices)
