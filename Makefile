@@ -496,7 +496,12 @@ GDEC4_RUN_LIST    := python3 -c 'import json; [print(run) for run in json.load(o
 model-gdec4: gdec4-sources
 	python3 $(GDEC4_SRC)/model/gdec_model.py --self-test
 
-# Every run of the derivative's design description, in the simulator
+# Every run of the derivative's design description, in the simulator.
+# GDEC4_BENCH_ARGS adds plusargs to every run, such as +window_widen=12 or
+# +first_latency=60, which move the windows or the first-vertex bound from
+# the specification's so that the derivative's own checks are seen to fail.
+GDEC4_BENCH_ARGS ?=
+
 .PHONY: bench-gdec4
 bench-gdec4: gdec4-sources
 	@mkdir -p $(BUILD)/bench_gdec4
@@ -505,7 +510,7 @@ bench-gdec4: gdec4-sources
 	while read -r run; do \
 	  log=$(BUILD)/bench_gdec4/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
 	  status=0; \
-	  $(call SIMULATE,$(GDEC4_SOURCES),$(GDEC4_BENCH_TOP),$$run +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
+	  $(call SIMULATE,$(GDEC4_SOURCES),$(GDEC4_BENCH_TOP),$$run $(GDEC4_BENCH_ARGS) +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done < $(BUILD)/bench_gdec4/runs.txt; \
 	grep -h '^FIGURE symbols_per_kcycle ' $(BUILD)/bench_gdec4/_test=workload.log || true; \
