@@ -14,7 +14,9 @@ first review and rows 11 to 16 from the second. Rows E1 to E3 come from the
 review of ECO 1, the interrupt of release 1.1, whose bench runs on the
 patched sources. Rows D1 to D3 come from the review of the derivative
 ``gdec4``, the four-lane block of release 2.0, by one reviewer who read only
-the requirements and the plan.
+the requirements and the plan. Row D4 is not a finding of that review. It
+records statements of the derivative's interface that rested on reasoning
+from the RTL until the derivative's bench checked them.
 
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | No. | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
@@ -150,6 +152,15 @@ the requirements and the plan.
 |     | the bench's fixed L2 latency a FIFO      |          |                                    | 24)                    |
 |     | holds at most three or four beats, so    |          |                                    |                        |
 |     | neither fails.                           |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| D4  | The Ludington-GDEC Interface, section 7, | low      | The statements hold at four lanes. | gdec4 bench runs       |
+|     | carried the windows in which an ABORT, a |          | The derivative's bench requires a  | test=meet (windows),   |
+|     | read-response error, a header error and  |          | trial on each window's edge and    | test=layouts (bound    |
+|     | a lane fault meet, and the first-vertex  |          | the bound to be reached at K = 4,  | reached), test=faults  |
+|     | bound of 61 + K cycles, over to four     |          | 6 and 8, and its lane faults take  | (every lane of every   |
+|     | lanes by reasoning from the RTL alone.   |          | a fourth shift.                    | slice), and every run  |
+|     | The lane-fault cases broke three of the  |          |                                    | (bound)                |
+|     | four lanes of each slice.                |          |                                    |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 
 The reviewers also recomputed and found sound the slice and block areas, the

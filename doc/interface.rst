@@ -657,9 +657,18 @@ Peak rate at K = 8                  12 symbols a cycle      16 symbols a cycle, 
 
 A stream decodes correctly only on a block whose LANES matches the stream's,
 so software makes its streams for the value that CONFIG reads. The
-Ludington-GDEC Specification, sections 2 and 14.3, gives the format. The
-first-vertex bound of section 3.5, 61 + K cycles after the beat that carries
-the stream's first word, holds at four lanes as a lower bound.
+Ludington-GDEC Specification, sections 2 and 14.3, gives the format.
+
+A lane fault (error 4 or 5) in any of the four lanes ends the stream as
+section 6 gives. The gdec4 bench run ``test=faults`` gives each of the four
+lanes of every slice each of the two faults.
+
+The first-vertex bound of section 3.5, 61 + K cycles after the beat that
+carries the stream's first word, holds at four lanes. Every run of the gdec4
+bench checks it for every stream. The gdec4 bench run ``test=layouts`` also
+requires the streams whose first line came in four consecutive beats to
+reach it at each K, and they do so at 65, 67 and 69 cycles for K = 4, 6 and
+8.
 
 7.2 Requests that meet at four lanes
 ------------------------------------
@@ -690,4 +699,11 @@ The windows of section 4 in which an ABORT, a read-response error, a header
 error and a lane fault meet are the same at four lanes. Each is bounded by
 the earliest cycle at which the slice can decide, and that cycle does not
 depend on the lane count, because the header parse can be granted the read
-port at once and a header error is held for the same 15 cycles.
+port at once and a header error is held for the same 15 cycles. The gdec4
+bench run ``test=meet`` sweeps each pair of events across its window on the
+four-lane block and judges every trial by the windows of section 4. It also
+fails unless a trial falls on the edge of each window. The edges lie 14 and 0
+cycles after the failing header's beat for an ABORT against a header error
+and against a lane fault, 18 and 8 cycles after it for a read error against
+the same two, and 8 and 1 cycles before the error beat for an ABORT against a
+read error.
