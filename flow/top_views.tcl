@@ -5,9 +5,9 @@
 source flow/levels.tcl
 
 # One corner a session, because a session with several corners gives
-# the fast model the slow clock-to-output. The level is gdec or
-# gdec_eco1, and the macro is named gdec at both.
-set view_level  [expr {[info exists ::env(VIEW_LEVEL)] ? $::env(VIEW_LEVEL) : "gdec"}]
+# the fast model the slow clock-to-output. The macro takes the top
+# module's name, gdec for both gdec and gdec_eco1, gdec4 for gdec4.
+set view_level  [expr {[info exists ::env(VIEW_LEVEL)] ? $::env(VIEW_LEVEL) : $::top_level}]
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set view_sdc    [expr {[info exists ::env(VIEW_SDC)] ? $::env(VIEW_SDC) : "constraints/${view_level}_func.sdc"}]
 set timing_corner [dict get {slow SS typical TT fast FF} $view_corner]
@@ -47,8 +47,9 @@ puts "Driving cells left out of the views: $ignored_drivers lines of $view_sdc"
 # Views
 # ------------------------------------------------------------
 
-write_timing_model -library_name gdec_$view_corner -cell_name gdec $view_dir/gdec_$view_corner.lib
+set module $::top_level
+write_timing_model -library_name ${module}_$view_corner -cell_name $module $view_dir/${module}_$view_corner.lib
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/gdec.lef
+  write_abstract_lef -bloat_occupied_layers $view_dir/$module.lef
 }
 puts "Views of $view_level at $view_corner written to $view_dir"

@@ -6,12 +6,14 @@ proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
 }
 
-set level         [setting VIEW_LEVEL         gdec]
+source flow/levels.tcl
+
+set level         [setting VIEW_LEVEL         $top_level]
 set timing_corner [setting VIEW_TIMING_CORNER SS]
 set top_netlist   [setting VIEW_TOP_NETLIST   build/$level/5_route.v]
 set top_spef      [setting VIEW_TOP_SPEF      build/$level/5_route.spef]
-set slice_netlist [setting VIEW_SLICE_NETLIST build/gdec_slice/5_route.v]
-set slice_spef    [setting VIEW_SLICE_SPEF    build/gdec_slice/5_route.spef]
+set slice_netlist [setting VIEW_SLICE_NETLIST $slice_dir/5_route.v]
+set slice_spef    [setting VIEW_SLICE_SPEF    $slice_dir/5_route.spef]
 set constraints   [setting VIEW_SDC           constraints/${level}_func.sdc]
 set rows_file     [setting VIEW_FLAT_ROWS     build/$level/views_flat_$timing_corner.tsv]
 
@@ -34,7 +36,7 @@ source flow/libraries.tcl
 
 read_verilog $slice_netlist
 read_verilog $top_netlist
-link_design -hier gdec
+link_design -hier $top_level
 foreach slice $slice_names {
   if {![llength [get_cells -quiet $slice/*]]} {
     error "instance $slice holds no cells"
@@ -107,10 +109,15 @@ proc clock_source {clock delay} {
   return [$start arrival]
 }
 
+# The worst check among the ends. Outputs and bounded paths are ends
+# without a check, and at FF the derivative's outputs fill the first 50
+# ends to clk, so the search widens when none of them is a check.
 proc worst_end {arguments} {
-  foreach end [find_timing_paths {*}$arguments -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
-    if {[$end is_check]} {
-      return $end
+  foreach count {50 5000} {
+    foreach end [find_timing_paths {*}$arguments -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+      if {[$end is_check]} {
+        return $end
+      }
     }
   }
   return ""

@@ -10,11 +10,13 @@ set level  $::env(HANDOFF_LEVEL)
 set mode   $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_SDC)
 
+source flow/levels.tcl
+
 set_thread_count 2
 source flow/libraries.tcl
-if {$level ne "gdec_slice"} {
-  read_lef     build/gdec_slice/gdec_slice.lef
-  read_liberty build/gdec_slice/gdec_slice_slow.lib
+if {$level ne $slice_level} {
+  read_lef     $slice_dir/$slice_level.lef
+  read_liberty $slice_dir/${slice_level}_slow.lib
 }
 
 read_db   build/$level/5_route.odb
