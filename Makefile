@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 BUILD := build
 comma := ,
 
-# Plain make takes every level to its hand-off views
+# Plain make takes release 2.0, the derivative, to its hand-off views
 .DEFAULT_GOAL := handoff
 
 include tools/tools.mk
@@ -834,19 +834,36 @@ signoff-gdec4-top: gds-gdec4-top signoff-gdec4-slice
 # ------------------------------------------------------------
 
 # The block's LEF abstract and its timing models at SS, TT and FF, for a
-# chip that places it as a macro named gdec. Each corner takes a session
-# of its own, with the slices by their own views of that corner and the
-# constraints read without their driving cells. views-top builds them
-# for the release 1.0 top and views-eco1 for the ECO 1 top.
-VIEW_CORNERS     := slow typical fast
-VIEW_FILES       := gdec.lef $(foreach corner,$(VIEW_CORNERS),gdec_$(corner).lib)
-SLICE_VIEW_FILES := $(BUILD)/gdec_slice/gdec_slice.lef \
-                    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/gdec_slice/gdec_slice_$(corner).lib)
+# chip that places it as a macro named after its top module. Each corner
+# takes a session of its own, with the slices by their own views of that
+# corner and the constraints read without their driving cells.
+# views-top builds them for the release 1.0 top, views-eco1 for the ECO 1
+# top and views-gdec4 for the derivative.
+VIEW_CORNERS := slow typical fast
+VIEW_FILE_SS := slow
+VIEW_FILE_TT := typical
+VIEW_FILE_FF := fast
 
-# What each level's views are made from: the top's routing stage, or
-# the ECO's stage, which writes the routed ECO top
-VIEW_SOURCE_gdec      := $(BUILD)/gdec/route.done
-VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done
+# Each level's macro name, its slice level, the level names that the
+# scripts take, its constraints with the files that they source, and
+# what its views are made from: the top's routing stage, or the ECO's
+# stage, which writes the routed ECO top
+VIEW_MODULE_gdec      := gdec
+VIEW_MODULE_gdec_eco1 := gdec
+VIEW_MODULE_gdec4     := gdec4
+VIEW_SLICE_gdec       := gdec_slice
+VIEW_SLICE_gdec_eco1  := gdec_slice
+VIEW_SLICE_gdec4      := gdec4_slice
+VIEW_LEVELS_gdec4     := LEVEL_SLICE=gdec4_slice LEVEL_TOP=gdec4
+VIEW_SDC_gdec         := constraints/gdec_func.sdc
+VIEW_SDC_gdec_eco1    := constraints/gdec_eco1_func.sdc $(VIEW_SDC_gdec)
+VIEW_SDC_gdec4        := constraints/gdec4_func.sdc $(VIEW_SDC_gdec_eco1)
+VIEW_SOURCE_gdec      := $(BUILD)/gdec/route.done $(SLICE_VIEWS)
+VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done $(SLICE_VIEWS)
+VIEW_SOURCE_gdec4     := $(BUILD)/gdec4/route.done $(GDEC4_SLICE_VIEWS)
+
+view_files       = $(VIEW_MODULE_$(1)).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_MODULE_$(1))_$(corner).lib)
+slice_view_files = $(BUILD)/$(1)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib)
 
 # The block's arcs at the ports are checked against the flat block at
 # SS and FF. Setup and hold arcs must agree within 4 ps: the model and
@@ -855,10 +872,15 @@ VIEW_SOURCE_gdec_eco1 := $(BUILD)/gdec_eco1/eco1.done
 # by 8 ps, because the model leaves out the resistance of each output's
 # wire working into the chip's load. The constraints' 5% derate applies
 # to the model's clock-to-output arcs, as the chip derates any cell.
+# The derivative's TT model is compared at TT as well, with the same
+# limits. Release 1.x keeps the check that it was signed off with.
 VIEWS_CHECK_TOLERANCE  := 4
 VIEWS_OUTPUT_TOLERANCE := 8
 VIEWS_LATE_DERATE      := 1.05
 VIEWS_EARLY_DERATE     := 0.95
+VIEW_CHECK_CORNERS_gdec      := SS FF
+VIEW_CHECK_CORNERS_gdec_eco1 := SS FF
+VIEW_CHECK_CORNERS_gdec4     := SS TT FF
 
 # A fault put into a copy of the SS model, as PORT:ARC:PS with ARC one of
 # setup, hold, output_late and output_early, shows that the check fails
@@ -867,35 +889,34 @@ VIEWS_LIB_FAULT ?=
 
 # $(1) level, $(2) target suffix
 define block_views
-$(BUILD)/$(1)/views.sha1: FORCE $(VIEW_SOURCE_$(1)) $(SLICE_VIEWS)
-	$$(call content_stamp,flow/top_views.tcl flow/libraries.tcl constraints/$(1)_func.sdc \
-	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(SLICE_VIEW_FILES),$$(ROUTER_THREADS))
+$(BUILD)/$(1)/views.sha1: FORCE $(VIEW_SOURCE_$(1))
+	$$(call content_stamp,flow/top_views.tcl flow/levels.tcl flow/libraries.tcl $(VIEW_SDC_$(1)) \
+	  $(BUILD)/$(1)/5_route.odb $(BUILD)/$(1)/5_route.spef $(call slice_view_files,$(VIEW_SLICE_$(1))),$$(ROUTER_THREADS))
 
 $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.sha1
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
+	  $(VIEW_LEVELS_$(1)) VIEW_LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_SDC=$(firstword $(VIEW_SDC_$(1))) \
 	    $$(call RUN_STAGE,flow/top_views.tcl,$(BUILD)/$(1)/views_$$$$corner.log) > /dev/null \
 	    || { tail -20 $(BUILD)/$(1)/views_$$$$corner.log; exit 1; }; \
 	done
-	cd $(BUILD)/$(1) && sha1sum $(VIEW_FILES) > views.done
+	cd $(BUILD)/$(1) && sha1sum $(call view_files,$(1)) > views.done
 
 .PHONY: views-$(2) check-views-$(2)
 views-$(2): $(BUILD)/$(1)/views.done
 
 check-views-$(2): $(BUILD)/$(1)/views.done
 	@mkdir -p $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)
-	$$(if $$(VIEWS_LIB_FAULT),python3 scripts/liberty_fault.py --lib $(BUILD)/$(1)/gdec_slow.lib \
-	  --fault '$$(VIEWS_LIB_FAULT)' --out $(BUILD)/$(1)/views_check_fault/gdec_slow.lib)
-	for corner in SS FF; do \
+	$$(if $$(VIEWS_LIB_FAULT),python3 scripts/liberty_fault.py --lib $(BUILD)/$(1)/$(VIEW_MODULE_$(1))_slow.lib \
+	  --fault '$$(VIEWS_LIB_FAULT)' --out $(BUILD)/$(1)/views_check_fault/$(VIEW_MODULE_$(1))_slow.lib)
+	for corner in $(VIEW_CHECK_CORNERS_$(1)); do \
 	  rm -f $(BUILD)/$(1)/views_check/flat_$$$$corner.tsv; \
-	  VIEW_LEVEL=$(1) VIEW_TIMING_CORNER=$$$$corner VIEW_SDC=constraints/$(1)_func.sdc \
+	  $(VIEW_LEVELS_$(1)) VIEW_LEVEL=$(1) VIEW_TIMING_CORNER=$$$$corner VIEW_SDC=$(firstword $(VIEW_SDC_$(1))) \
 	    VIEW_FLAT_ROWS=$(BUILD)/$(1)/views_check/flat_$$$$corner.tsv \
 	    $$(call RUN_STAGE,scripts/block_view_flat.tcl,$(BUILD)/$(1)/views_check/flat_$$$$corner.log) > /dev/null \
 	    || { tail -20 $(BUILD)/$(1)/views_check/flat_$$$$corner.log; exit 1; }; \
 	done
 	python3 scripts/check_block_views.py \
-	  --pair SS:$$(if $$(VIEWS_LIB_FAULT),$(BUILD)/$(1)/views_check_fault,$(BUILD)/$(1))/gdec_slow.lib:$(BUILD)/$(1)/views_check/flat_SS.tsv \
-	  --pair FF:$(BUILD)/$(1)/gdec_fast.lib:$(BUILD)/$(1)/views_check/flat_FF.tsv \
+	  $(foreach corner,$(VIEW_CHECK_CORNERS_$(1)),--pair $(corner):$$(if $$(and $$(VIEWS_LIB_FAULT),$(filter SS,$(corner))),$(BUILD)/$(1)/views_check_fault,$(BUILD)/$(1))/$(VIEW_MODULE_$(1))_$(VIEW_FILE_$(corner)).lib:$(BUILD)/$(1)/views_check/flat_$(corner).tsv) \
 	  --check-tolerance $(VIEWS_CHECK_TOLERANCE) --output-tolerance $(VIEWS_OUTPUT_TOLERANCE) \
 	  --late-derate $(VIEWS_LATE_DERATE) --early-derate $(VIEWS_EARLY_DERATE) \
 	  --out $(BUILD)/$(1)/views_check$$(if $$(VIEWS_LIB_FAULT),_fault)/views_check.rpt
@@ -903,10 +924,11 @@ endef
 
 $(eval $(call block_views,gdec,top))
 $(eval $(call block_views,gdec_eco1,eco1))
+$(eval $(call block_views,gdec4,gdec4))
 
 # The ECO's stage routes the release's top again in part, and no stage
 # reports its H-tree's taps, so they are read from its routed database
-$(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) $(SLICE_VIEWS) flow/top_taps.tcl
+$(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) flow/top_taps.tcl
 	VIEW_LEVEL=gdec_eco1 $(call RUN_STAGE,flow/top_taps.tcl,$(BUILD)/gdec_eco1/taps.log) > /dev/null \
 	  || { tail -20 $(BUILD)/gdec_eco1/taps.log; exit 1; }
 
@@ -914,57 +936,85 @@ $(BUILD)/gdec_eco1/tap_arrivals_routed.rpt: $(VIEW_SOURCE_gdec_eco1) $(SLICE_VIE
 # Hand-off views
 # ------------------------------------------------------------
 
-# Release 1.1 hands over the ECO 1 top, named gdec in every file: its
-# GDS, netlist and extracted wires, the constraints of each mode as they
-# apply to its routed layout, its abstract and timing models, the H-tree
-# script with its tap arrivals, the flat timing of both modes with its
-# boundary table, and the check of its models against the flat block.
-# The slice's GDS, netlist, wires, constraints, abstract, timing views
-# and port budgets go with it as before. The flat timing and the models'
-# check must pass, so that no failing report is handed over.
-# HANDOFF_TOP=gdec hands over the release 1.0 top in the same way.
-HANDOFF     := $(BUILD)/handoff
-HANDOFF_TOP ?= gdec_eco1
+# Each product is handed over in a folder of its own under
+# build/handoff, named after its top level. Release 2.0 hands over the
+# derivative as gdec4 with its slice gdec4_slice, and release 1.1 the
+# ECO 1 top as gdec with the slice gdec_slice (HANDOFF_TOP=gdec_eco1).
+# HANDOFF_TOP=gdec hands over the release 1.0 top in the same way. Each
+# holds both levels' GDS, netlist and extracted wires, the constraints
+# of each mode as they apply to the routed layout, the block's abstract
+# and timing models with their check against the flat block, the
+# slice's abstract, timing views and port budgets, the H-tree script
+# with its tap arrivals, and the flat timing of both modes with its
+# boundary table. The flat timing and the models' check must pass, so
+# that no failing report is handed over, unless signoff/pending lists
+# the miss (flat_timing_TOP, views_TOP). The hand-off then goes on from
+# the routed layout, with the failing report, and its manifest quotes
+# the row.
+HANDOFF_TOP ?= gdec4
+HANDOFF     := $(BUILD)/handoff/$(HANDOFF_TOP)
 MODES       := func shift
 
 HANDOFF_GDS_gdec      := $(BUILD)/gdec/final.gds
 HANDOFF_GDS_gdec_eco1 := $(BUILD)/gdec_eco1/final.gds
+HANDOFF_GDS_gdec4     := $(BUILD)/gdec4/final.gds
 VIEW_TARGET_gdec      := top
 VIEW_TARGET_gdec_eco1 := eco1
+VIEW_TARGET_gdec4     := gdec4
 
-HANDOFF_BUILD := $(BUILD)/$(HANDOFF_TOP)
-FLAT_VIEWS    := $(addprefix $(HANDOFF_BUILD)/,flat_timing_func.rpt flat_timing_func_paths.rpt \
-                 flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
+# The slice's GDS and routed views, which the top's views read too
+HANDOFF_SLICE_BUILD_gdec      := flow-slice
+HANDOFF_SLICE_BUILD_gdec_eco1 := flow-slice
+HANDOFF_SLICE_BUILD_gdec4     := gds-gdec4-slice route-views-gdec4-slice
+
+HANDOFF_BUILD  := $(BUILD)/$(HANDOFF_TOP)
+HANDOFF_SLICE  := $(VIEW_SLICE_$(HANDOFF_TOP))
+HANDOFF_MODULE := $(VIEW_MODULE_$(HANDOFF_TOP))
+HANDOFF_LEVELS := $(VIEW_LEVELS_$(HANDOFF_TOP))
+FLAT_VIEWS     := $(addprefix $(HANDOFF_BUILD)/,flat_timing_func.rpt flat_timing_func_paths.rpt \
+                  flat_timing_shift.rpt flat_timing_shift_paths.rpt flat_boundaries.rpt)
+HANDOFF_MISSES := $(HANDOFF_BUILD)/handoff_misses.txt
+
+# A failed check of the hand-off: its report's tail, then the end of
+# the recipe unless signoff/pending lists it. $(1) key, $(2) report.
+define handoff_miss
+{ tail -6 $(2); \
+  grep -E '^$(1)[[:space:]]' signoff/pending >> $(HANDOFF_MISSES) || { echo "$(1) fails"; exit 1; }; \
+  echo "$(1) fails and is listed in signoff/pending"; }
+endef
 
 .PHONY: handoff
-handoff: flow-slice $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done $(HANDOFF_BUILD)/tap_arrivals_routed.rpt
-	$(MAKE) --no-print-directory flat-timing FLAT_LEVEL=$(HANDOFF_TOP) FLAT_SPEF_FAULT= \
-	  > $(HANDOFF_BUILD)/flat_timing.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/flat_timing.out; exit 1; }
+handoff: $(HANDOFF_SLICE_BUILD_$(HANDOFF_TOP)) $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done \
+         $(HANDOFF_BUILD)/tap_arrivals_routed.rpt
+	rm -f $(HANDOFF_MISSES)
+	$(HANDOFF_LEVELS) $(MAKE) --no-print-directory flat-timing FLAT_LEVEL=$(HANDOFF_TOP) FLAT_SPEF_FAULT= \
+	  > $(HANDOFF_BUILD)/flat_timing.out 2>&1 || $(call handoff_miss,flat_timing_$(HANDOFF_TOP),$(HANDOFF_BUILD)/flat_timing.out)
 	tail -5 $(HANDOFF_BUILD)/flat_timing.out
 	$(MAKE) --no-print-directory check-views-$(VIEW_TARGET_$(HANDOFF_TOP)) VIEWS_LIB_FAULT= \
-	  > $(HANDOFF_BUILD)/views_check.out 2>&1 || { tail -6 $(HANDOFF_BUILD)/views_check.out; exit 1; }
+	  > $(HANDOFF_BUILD)/views_check.out 2>&1 || $(call handoff_miss,views_$(HANDOFF_TOP),$(HANDOFF_BUILD)/views_check.out)
 	tail -1 $(HANDOFF_BUILD)/views_check.out
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	for level in gdec_slice $(HANDOFF_TOP); do \
-	  name=$$([ $$level = gdec_slice ] && echo gdec_slice || echo gdec); \
+	for level in $(HANDOFF_SLICE) $(HANDOFF_TOP); do \
+	  name=$$([ $$level = $(HANDOFF_SLICE) ] && echo $(HANDOFF_SLICE) || echo $(HANDOFF_MODULE)); \
 	  cp $(BUILD)/$$level/final.gds    $(HANDOFF)/$$name.gds; \
 	  cp $(BUILD)/$$level/5_route.v    $(HANDOFF)/$$name.v; \
 	  cp $(BUILD)/$$level/5_route.spef $(HANDOFF)/$$name.spef; \
 	  for mode in $(MODES); do \
-	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${name}_$$mode.sdc \
+	    $(HANDOFF_LEVELS) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF)/$${name}_$$mode.sdc \
 	      $(call RUN_STAGE,scripts/handoff_sdc.tcl,$(BUILD)/$$level/handoff_$$mode.log) > /dev/null \
 	      || { tail -20 $(BUILD)/$$level/handoff_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	cp $(addprefix $(BUILD)/gdec_slice/gdec_slice,.lef _slow.lib _typical.lib _fast.lib) $(HANDOFF)/
-	cp $(addprefix $(HANDOFF_BUILD)/,$(VIEW_FILES)) $(HANDOFF_BUILD)/views_check/views_check.rpt $(HANDOFF)/
-	python3 scripts/port_budgets.py --config signoff/gdec_slice.toml --out $(HANDOFF)/gdec_slice_budgets.txt
+	cp $(call slice_view_files,$(HANDOFF_SLICE)) $(HANDOFF)/
+	cp $(addprefix $(HANDOFF_BUILD)/,$(call view_files,$(HANDOFF_TOP))) $(HANDOFF_BUILD)/views_check/views_check.rpt $(HANDOFF)/
+	python3 scripts/port_budgets.py --config signoff/$(HANDOFF_SLICE).toml --out $(HANDOFF)/$(HANDOFF_SLICE)_budgets.txt
 	cp flow/top_htree.tcl $(HANDOFF_BUILD)/tap_arrivals_routed.rpt $(FLAT_VIEWS) $(HANDOFF)/
 	commit=$$(git describe --always --dirty --abbrev=7 2>/dev/null || echo unknown); \
 	cd $(HANDOFF) && { \
-	  echo "# Hand-off views of Ludington-GDEC, commit $$commit, block gdec from $(HANDOFF_TOP)"; \
+	  echo "# Hand-off views of Ludington-GDEC, commit $$commit, block $(HANDOFF_MODULE) from $(HANDOFF_TOP)"; \
 	  echo "# One SPEF a level serves SS, TT and FF, because the kit's extraction rules are the same at every corner"; \
+	  [ ! -s $(CURDIR)/$(HANDOFF_MISSES) ] || sed 's/^/# Listed miss: /' $(CURDIR)/$(HANDOFF_MISSES); \
 	  echo "# Size in bytes, SHA-256 and file"; \
 	  find . -maxdepth 1 -type f ! -name MANIFEST -printf '%f\n' | sort | while read -r file; do \
 	    printf '%12d  %s  %s\n' "$$(stat -c %s "$$file")" "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$file"; \
@@ -974,7 +1024,7 @@ handoff: flow-slice $(HANDOFF_GDS_$(HANDOFF_TOP)) $(HANDOFF_BUILD)/views.done $(
 
 .PHONY: clean
 clean:
-	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/compare $(BUILD)/signoff $(HANDOFF) \
+	rm -rf $(BUILD)/gdec_slice $(BUILD)/gdec $(BUILD)/bench $(BUILD)/compare $(BUILD)/signoff $(BUILD)/handoff \
 	  $(BUILD)/bench_eco1 $(BUILD)/mutants_eco1
 
 # A variable's value, for scripts
