@@ -12,9 +12,11 @@ routes signals on M1 to M7 and uses M8 and M9 for its supply mesh only, so the
 chip routes nothing over it. Both levels are built by the repository's
 Makefile from a clean checkout with the installed tools.
 
-The hand-off views are listed below. ``make handoff`` collects them in
-``build/handoff/`` with a manifest that gives each file's size and checksum.
-The runs table records the run that produced them and its sign-off verdict.
+The hand-off views are listed below. ``make handoff HANDOFF_TOP=gdec_eco1``
+collects release 1.1's in ``build/handoff/gdec_eco1/`` with a manifest that
+gives each file's size and checksum. The runs table records the run that
+produced them and its sign-off verdict. Plain ``make`` hands over release
+2.0, the four-lane derivative, in ``build/handoff/gdec4/`` (section 11).
 
 ==================  ======================================  ======================================
 View                gdec                                    gdec_slice
@@ -365,3 +367,235 @@ weaknesses.
 - ``irq`` lies at the north end of the west row of pins, beside the scan
   pins, because a pin between two existing ones would change the pin order
   that the ECO keeps frozen.
+
+
+11 Derivative gdec4, release 2.0
+================================
+
+11.1 Block
+----------
+
+Release 2.0 is handed over as the hardened block ``gdec4``, which contains
+four placed copies of the hardened slice ``gdec4_slice``. Each slice has four
+decode lanes, 16 model register files and one stream buffer, so the block
+holds 68 register files and decodes up to 16 symbols a cycle. The spine, its
+ports and ECO 1's interrupt are those of release 1.1, and every module name
+that a view carries is the derivative's own, so the views of the two releases
+never share a cell name. Plain ``make`` builds both levels and collects the
+hand-off in ``build/handoff/gdec4/``, with the views of section 1 under the
+names listed below.
+
+==================  ======================================  ======================================
+View                gdec4                                   gdec4_slice
+==================  ======================================  ======================================
+GDS                 gdec4.gds, slices merged                gdec4_slice.gds
+LEF abstract        gdec4.lef                               gdec4_slice.lef
+Liberty             gdec4_slow.lib, gdec4_typical.lib,      gdec4_slice_slow.lib,
+                    gdec4_fast.lib                          gdec4_slice_typical.lib,
+                                                            gdec4_slice_fast.lib
+Netlist and SPEF    gdec4.v, gdec4.spef                     gdec4_slice.v, gdec4_slice.spef
+SDC                 gdec4_func.sdc, gdec4_shift.sdc         gdec4_slice_func.sdc,
+                                                            gdec4_slice_shift.sdc
+Port budgets        not applicable                          gdec4_slice_budgets.txt
+Clock tree          top_htree.tcl,                          not applicable
+                    tap_arrivals_routed.rpt
+Flat timing         as in section 9                         not applicable
+Model check         views_check.rpt, SS, TT and FF          not applicable
+==================  ======================================  ======================================
+
+The outlines and layers are listed below. They are read from the routed
+layouts and their LEF abstracts.
+
+=====================  ===========================  ===========================
+Item                   gdec4                        gdec4_slice
+=====================  ===========================  ===========================
+Die                    369.360 x 334.800 um         158.544 x 159.840 um
+Area                   123,662 um2                  25,342 um2
+Signal routing         M1 to M7                     M1 to M5
+Supply pins            M9 straps                    M5 straps, in pieces
+Blocked in the LEF     M1 to M9                     M1 to M5
+=====================  ===========================  ===========================
+
+The slices are placed MY at x = 2.160 um and R0 at x = 208.656 um, at
+y = 2.160 um in the south row and y = 172.800 um in the north row. The spine
+between them is 47.952 um wide, and the channel between the rows is 10.8 um
+(y = 162.000 to 172.800 um).
+
+11.2 Software and stream format
+-------------------------------
+
+The registers, transfers, resets and error codes are those of release 1.1,
+``irq`` included. CONFIG reads LANES = 4 in bits [7:4] (Ludington-GDEC
+Interface, section 7), and software must make its streams for that value,
+because a stream made for three lanes decodes wrongly on four and the other
+way round. The stream format is that of release 1.x with four lanes
+(Ludington-GDEC Specification, section 14.3). The differences are listed
+below.
+
+==================================  ======================  ======================
+Item                                Release 1.x             gdec4
+==================================  ======================  ======================
+CONFIG [7:4], LANES                 3                       4
+Part lengths used in a header       P0 to P2                P0 to P3
+Lane of vertex i of a meshlet       i mod 3                 i mod 4
+Lane parts interleaved by rounds    over three parts        over four parts
+Peak rate at K = 8                  12 symbols a cycle      16 symbols a cycle
+Workload, symbols per kcycle        11,987 (run 21)         15,994 (run 24)
+==================================  ======================  ======================
+
+At K = 8 the lanes fill the vertex port exactly, two vertices a beat, so the
+block keeps its rate only while the primitive assembly takes a beat every
+cycle. At K = 6 and 4 the vertex port bounds the rate at 12 and 8 symbols a
+cycle. A meshlet stays within 64 words, its header included, so at about
+64 stream bits a vertex it holds at most 60 vertices (Specification, section
+14.4).
+
+11.3 Pins
+---------
+
+The block keeps the edges, pin order and pin shapes of release 1.1 on its
+larger die. Its signal pins are listed below, from the routed layout that
+run 25 read. Each pin is 0.024 x 0.24 um, with its inner end 0.24 um inside
+the die edge.
+
+==========  ===============================================  =====  =====  ==========  ========================
+Edge        Ports                                            Pins   Layer  Pitch (um)  Span (um)
+==========  ===============================================  =====  =====  ==========  ========================
+South       axi\_                                            320    M5     0.096       x 169.356 to 199.980
+North       vtx\_                                            268    M5     0.096       x 171.852 to 197.484
+West        hclk, hresetn, ahb\_, scan_en, scan_in,          130    M4     0.096       y 161.196 to 173.580
+            scan_mode, scan_out
+West        irq                                              1      M4     0.096       y 173.676
+West        clk, rst_n                                       2      M4     0.384       y 2.460 and 2.844
+==========  ===============================================  =====  =====  ==========  ========================
+
+The AXI and vertex pins are centred on the spine (x = 184.668 um), and the
+west row is centred on the channel between the slice rows. The supply pins
+are 17 M9 straps of each net, 1.6 um wide at a pitch of 21.6 um, over
+y = 2.151 to 332.649 um. The ``VDD`` straps are centred at x = 9.68 + 21.6 k
+um and the ``VSS`` straps 3.2 um west of them, for k = 0 to 16.
+
+The slice's 254 signal pins lie on M4 along its spine-facing edge, at a pitch
+of 0.384 um, in the order of release 1.x. They are listed below by group.
+
+==========================  =====  ========================
+Ports                       Pins   Span (um)
+==========================  =====  ========================
+str\_                       66     y 36.924 to 61.884
+cfg\_                       24     y 62.268 to 71.100
+sts\_                       21     y 71.484 to 79.164
+rst_n, clk                  2      y 79.548 and 79.932
+scan\_                      9      y 80.316 to 83.388
+vtx\_                       132    y 83.772 to 134.076
+==========================  =====  ========================
+
+11.4 Clocks
+-----------
+
+The clocks, modes, I/O budgets and slice port budgets are those of sections 3,
+5 and 7. The chip's tree ends at the ``clk`` pin in the southwest corner as
+before, and the block's trunk to the spine's centre is longer. The H-tree's tap
+arrivals and the slice's own latency from its clock pin to the mean of its
+flip-flops are listed below. Both are read from the routed layouts with the
+flow's extraction.
+
+=======================================  ======================  ======================  ======================
+Latency                                  SS                      TT                      FF
+=======================================  ======================  ======================  ======================
+Tap arrival at the slices                230.1 to 231.7 ps       not reported            155.8 to 156.7 ps
+Slice clock pin to its flip-flops        271.6 ps                207.8 ps                173.5 ps
+=======================================  ======================  ======================  ======================
+
+The insertion from the ``clk`` pin to a flip-flop is 551.4 ps at SS and
+366.7 ps at FF, of the 650 ps allowed (run 24). The mean arrival at the
+spine's port registers was not measured for the derivative, so a chip that
+balances its tree to the block must read it from the block's models.
+
+11.5 Power and static drop
+--------------------------
+
+The block has the single supply of section 6. Its power on the sustained
+workload at the typical corner is listed below (run 24). The register files'
+figure is the power of their typical Liberty view with the specification's
+1.0 mW and 1.5 mW added, as in section 6, so the figures are estimates.
+
+==============================================  =========  =========
+Part (mW)                                       Slice      Block
+==============================================  =========  =========
+Register files                                  129.9      519.6
+Standard cells and clock                        62.5       282.0
+Total                                           192.4      801.6
+==============================================  =========  =========
+
+The block figure is the top's run, in which the spine's own cells draw
+31.8 mW. The static drop limit of 3% is shared as 1.0% in the slice and 2.0%
+at the top. The drops of run 24 are listed below, with their sum.
+
+=======  ==========  ==========  ==========
+Rail     Slice       Top         Sum
+=======  ==========  ==========  ==========
+VDD      0.79%       1.08%       1.87%
+VSS      0.79%       0.82%       1.61%
+=======  ==========  ==========  ==========
+
+The slice's 0.79% is its worst rail. The drop analysis feeds each net at the
+block's M9 pins, so the chip must join every strap of both nets and check the
+drop again if it feeds the block at fewer points.
+
+11.6 Block models
+-----------------
+
+The block's models are written and checked as in section 1, one corner a
+session with each slice taken from its own view of that corner. In run 25
+the check compared the SS, TT and FF models with flat timing of the spine and
+the four slices at the same corner. The worst difference of each arc class
+and corner is listed below, in ps, as the model less flat timing, with the
+number of arcs compared at each corner (8,358 in all). Clock to output
+counts both the late and the early arcs.
+
+===========================  ==========  ==========  ==========  ==========
+Arc class                    Arcs        SS          TT          FF
+===========================  ==========  ==========  ==========  ==========
+Setup                        672         +3.9        +3.0        +2.8
+Hold                         672         -4.1        -3.4        -3.1
+Clock to output              1,436       -6.2        +4.0        -4.1
+rst_n to output, late        6           -2.8        -2.4        -2.4
+===========================  ==========  ==========  ==========  ==========
+
+The arcs to outputs are within their 8 ps. One hold arc exceeds the 4 ps
+allowed, ``scan_in[13]`` falling at SS, which the model gives as 254.8 ps of
+hold against 258.9 ps in flat timing. The model is characterized with ideal
+ramps at the pins, and the ``clk`` and ``scan_in[13]`` nets run far inside
+the block before their first buffer. Their drivers add 2.2 and 2.3 ps against
+ideal ramps of the same slew. With ideal ramps at both pins, flat timing
+gives 254.4 ps, within 0.4 ps of the model. The model is therefore optimistic by 4.1 ps for
+hold on that pin, and the chip must keep that margin on ``scan_in[13]``. The
+check fails on this arc alone, and the miss stands in ``signoff/pending``.
+The hand-off goes on with the failing report, and its manifest quotes the
+row.
+
+The register files have a typical timing view only. No port path of the
+block ends or starts at a register file, so the models' port arcs rest on
+the kit's cell views alone at every corner. At TT the register files' own
+view is of the corner that is timed, but the derate of 0.90 early and 1.10
+late stays on it, as at SS and FF, so the TT figures inside a slice are no
+more exact than the others.
+
+11.7 Estimates and open items
+-----------------------------
+
+The figures that rest on the register files' typical view are estimates, as
+section 8 lists for release 1.x: timing at their pins and on the lanes' read
+path, the register-file clock advance, the power of section 11.5 and the
+static drops. The items below were not run or stay open for the derivative.
+
+- The SS hold arc of ``scan_in[13]`` in the block's model is 4.1 ps short of
+  flat timing (section 11.6).
+- The mean clock arrival at the spine's port registers was not measured
+  (section 11.4).
+- The tap arrivals are reported at SS and FF only, and flat timing of the
+  block as a whole runs at SS and FF only. TT is compared only in the model
+  check.
+- The LEF abstract was not placed in a chip, and the shift mode has no model.
+- The figures of runs 24 and 25 rest on the layouts routed before the
+  derivative's closure, and are made again by the release run.
