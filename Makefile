@@ -825,7 +825,7 @@ equiv-fault-gdec4-top:
 # order. The scan cells' models serve both and are built first.
 .PHONY: signoff
 signoff: $(SCAN_CELLS)
-	$(MAKE) --no-print-directory -j2 --output-sync=line SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) signoff-release1 signoff-release2
+	$(MAKE) --no-print-directory -k -j2 --output-sync=line SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) signoff-release1 signoff-release2
 
 # Release 1.x: the slice, the release 1.0 top and the top with ECO 1,
 # then the own checks on both tops: floorplan, cells, clock tree, flat
@@ -834,8 +834,8 @@ signoff: $(SCAN_CELLS)
 # timing
 .PHONY: signoff-release1 signoff-slice signoff-top signoff-eco1
 signoff-release1: signoff-slice signoff-top signoff-eco1
-	$(MAKE) --no-print-directory -j1 check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random equiv
-	$(MAKE) --no-print-directory -j1 own-checks-eco1 equiv-eco1 check-views-eco1
+	$(MAKE) --no-print-directory -k -j1 check-floorplan check-cells clock-report flat-timing scan-flush xcheck bench-random equiv
+	$(MAKE) --no-print-directory -k -j1 own-checks-eco1 equiv-eco1 check-views-eco1
 signoff-slice: flow-slice
 	$(RUN_SIGNOFF) signoff/gdec_slice.toml
 signoff-top: flow-top signoff-slice
@@ -848,7 +848,7 @@ signoff-eco1: eco1 signoff-top
 # and the same own checks on its top, with its random starts
 .PHONY: signoff-release2 signoff-gdec4 signoff-gdec4-slice signoff-gdec4-top
 signoff-release2: signoff-gdec4
-	$(MAKE) --no-print-directory -j1 own-checks-gdec4 bench-random-gdec4 check-views-gdec4
+	$(MAKE) --no-print-directory -k -j1 own-checks-gdec4 bench-random-gdec4 check-views-gdec4
 signoff-gdec4: signoff-gdec4-slice signoff-gdec4-top
 signoff-gdec4-slice: gds-gdec4-slice route-views-gdec4-slice
 	$(RUN_SIGNOFF) signoff/gdec4_slice.toml

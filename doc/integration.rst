@@ -455,7 +455,7 @@ cycle. A meshlet stays within 64 words, its header included, so at about
 
 The block keeps the edges, pin order and pin shapes of release 1.1 on its
 larger die. Its signal pins are listed below, from the routed layout that
-run 25 read. Each pin is 0.024 x 0.24 um, with its inner end 0.24 um inside
+run 27 read. Each pin is 0.024 x 0.24 um, with its inner end 0.24 um inside
 the die edge.
 
 ==========  ===============================================  =====  =====  ==========  ========================
@@ -546,7 +546,7 @@ drop again if it feeds the block at fewer points.
 -----------------
 
 The block's models are written and checked as in section 1, one corner a
-session with each slice taken from its own view of that corner. In run 25
+session with each slice taken from its own view of that corner. In run 27
 the check compared the SS, TT and FF models with flat timing of the spine and
 the four slices at the same corner. The worst difference of each arc class
 and corner is listed below, in ps, as the model less flat timing, with the
@@ -597,5 +597,5 @@ static drops. The items below were not run or stay open for the derivative.
   block as a whole runs at SS and FF only. TT is compared only in the model
   check.
 - The LEF abstract was not placed in a chip, and the shift mode has no model.
-- The figures of runs 24 and 25 rest on the layouts routed before the
+- The figures of runs 24 and 27 rest on the layouts routed before the
   derivative's closure, and are made again by the release run.
