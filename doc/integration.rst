@@ -568,7 +568,10 @@ hold against 258.9 ps in flat timing. The model is characterized with ideal
 ramps at the pins, and the ``clk`` and ``scan_in[13]`` nets run far inside
 the block before their first buffer. Their drivers add 2.2 and 2.3 ps against
 ideal ramps of the same slew. With ideal ramps at both pins, flat timing
-gives 254.4 ps, within 0.4 ps of the model. The model is therefore optimistic by 4.1 ps for
+gives 254.4 ps, within 0.4 ps of the model. The net of ``scan_in[13]`` is
+long because repair on the placement replaced the port buffers of
+``scan_in[0]`` to ``scan_in[15]`` by buffers 60 to 83 um inside the die
+(83 um for ``scan_in[13]``). The model is therefore optimistic by 4.1 ps for
 hold on that pin, and the chip must keep that margin on ``scan_in[13]``. The
 check fails on this arc alone, and the miss stands in ``signoff/pending``.
 The hand-off goes on with the failing report, and its manifest quotes the

@@ -21,6 +21,31 @@ gdec,setup_slack_ns,0.093624
 gdec,synth_cells,47519
 gdec,timed_endpoints,56251
 gdec,wire_length_um,425818
+gdec4_slice,bench_cycles,6473
+gdec4_slice,bench_first_vertex_latency_k4,65
+gdec4_slice,bench_first_vertex_latency_k6,67
+gdec4_slice,bench_first_vertex_latency_k8,69
+gdec4_slice,bench_irq_clear_set_same_cycle,8
+gdec4_slice,bench_k4_symbols_per_kcycle,8000
+gdec4_slice,bench_k6_symbols_per_kcycle,12000
+gdec4_slice,bench_rready_low_cycles,0
+gdec4_slice,bench_sparse_symbols_per_kcycle,4657
+gdec4_slice,bench_symbols_per_kcycle,15994
+gdec4_slice,bench_symbols_per_kcycle_latency_150,15994
+gdec4_slice,bench_symbols_per_kcycle_latency_200,15988
+gdec4_slice,bench_symbols_per_kcycle_latency_300,13390
+gdec4_slice,cell_area_um2,13715
+gdec4_slice,core_area_um2,24658.6
+gdec4_slice,die_area_um2,25341.7
+gdec4_slice,excepted_endpoints,0
+gdec4_slice,exceptions,2
+gdec4_slice,hold_slack_ns,0.005796
+gdec4_slice,period_ns,0.8333
+gdec4_slice,power_mw,192.438
+gdec4_slice,setup_slack_ns,0.021748
+gdec4_slice,synth_cells,79833
+gdec4_slice,timed_endpoints,74868
+gdec4_slice,wire_length_um,439138
 gdec_eco1,bench_cycles,8693
 gdec_eco1,bench_irq_clear_set_same_cycle,6
 gdec_eco1,bench_k4_symbols_per_kcycle,8000
