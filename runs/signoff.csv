@@ -21,6 +21,32 @@ gdec,setup_slack_ns,0.093624
 gdec,synth_cells,47519
 gdec,timed_endpoints,56251
 gdec,wire_length_um,425818
+gdec4,bench_cycles,6473
+gdec4,bench_first_vertex_latency_k4,65
+gdec4,bench_first_vertex_latency_k6,67
+gdec4,bench_first_vertex_latency_k8,69
+gdec4,bench_irq_clear_set_same_cycle,8
+gdec4,bench_k4_symbols_per_kcycle,8000
+gdec4,bench_k6_symbols_per_kcycle,12000
+gdec4,bench_rready_low_cycles,0
+gdec4,bench_sparse_symbols_per_kcycle,4657
+gdec4,bench_symbols_per_kcycle,15994
+gdec4,bench_symbols_per_kcycle_latency_150,15994
+gdec4,bench_symbols_per_kcycle_latency_200,15988
+gdec4,bench_symbols_per_kcycle_latency_300,13390
+gdec4,cell_area_um2,8978.73
+gdec4,core_area_um2,120638
+gdec4,die_area_um2,123662
+gdec4,excepted_endpoints,2616
+gdec4,exceptions,16
+gdec4,hold_slack_ns,0.007088
+gdec4,max_delays_ns,0.8333
+gdec4,period_ns,0.8333
+gdec4,power_mw,801.561
+gdec4,setup_slack_ns,0.042627
+gdec4,synth_cells,47602
+gdec4,timed_endpoints,56321
+gdec4,wire_length_um,446977
 gdec4_slice,bench_cycles,6473
 gdec4_slice,bench_first_vertex_latency_k4,65
 gdec4_slice,bench_first_vertex_latency_k6,67
