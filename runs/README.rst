@@ -68,6 +68,8 @@ Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DR
 24   gdec4 flat    4      route       +17.8     0         -2.3      n/a       n/a  n/a
 25   gdec4         4      route       +41.7     0         +7.3      0         0    8,979
 25   gdec4 flat    4      route       +17.8     0         +6.3      n/a       n/a  n/a
+26   gdec4_slice   4      sign-off    +21.7     0         +5.8      0         0    13,715
+26   gdec4         4      sign-off    +42.6     0         +7.1      0         0    8,979
 ===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -103,6 +105,8 @@ Run  Record                                             Decided
 23   23_gds_merge_fixed_time.rst                        One GDS file for one layout, fixed header time
 24   24_gdec4_first_pass.rst                            Derivative first pass: 27 and 28 checks pass, record and levels fail, shift hold -2.3 ps
 25   25_gdec4_shift_hold.rst                            Derivative top repairs shift-mode hold, scan_en +20.9 ps
+26   26_gdec4_recorded_signoff.rst                      Derivative recorded: SIGNOFF PASS at gdec4_slice and gdec4
+27   27_gdec4_block_views.rst                           Derivative's models within 4 ps of flat but one arc at 4.1
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -113,4 +117,5 @@ each level. The sign-off command writes it when run with ``--record`` and
 compares later runs with it in its record check. The rows of ``gdec_slice``
 and ``gdec`` were written by the whole runs of run 14, and those of
 ``gdec_eco1`` by run 19, whose power figure was renewed with the slices'
-own runs counted. Runs 15, 20 and 21 matched them at every level.
+own runs counted. Runs 15, 20 and 21 matched them at every level. The rows
+of ``gdec4_slice`` and ``gdec4`` were written by run 26.
