@@ -63,7 +63,7 @@ its arc at +9.9 ps (rise and fall), and the check ended in BLOCK VIEWS FAIL.
 ===========
 
 ``make`` took 8 min 59 s with both GDS files merged, of which flat timing
-and the model check are most. The manifest lists 31 files, among them
+and the model check are most. The manifest lists 27 files, among them
 ``gdec4.gds`` (214,037,384 bytes) and ``gdec4_slice.gds`` (117,385,464
 bytes). The hand-off goes on when the failing check is listed in
 ``signoff/pending``, and its manifest then quotes the row.
