@@ -1385,15 +1385,26 @@ Total                                           194.1    807.1
 
 The slice's current density is about 2.5% above release 1.x's, so its grid
 is kept, and its drop is expected at about 0.83% of its 1.0% share. The top's
-grid is checked against the larger current within its 2.0% share. These
-figures are estimates until the derivative's sign-off run measures them.
+grid is checked against the larger current within its 2.0% share. The
+sign-off runs measured 192.4 mW a slice and 801.6 mW for the block on the
+workload at TT, and drops of 0.79% in the slice and 1.08% at the top (run
+26). Both rest on the register files' typical view, so they are estimates
+too.
 
 14.9 Sign-off
 -------------
 
 The derivative's levels have their own sign-off configurations, ``gdec4_slice``
 and ``gdec4``, with limits equal to those of ``gdec_slice`` and ``gdec`` apart
-from the throughput goal of 15,840 and the outlines. The ``irq`` output budget
-of 1.1 ns and the scan ports are set as in release 1.1. Every project check
-of release 1.1 runs on the derivative, and its hand-off views are built as
-release 1.1's are.
+from the throughput goal of 15,840 and the outlines, which are goals of at
+most 25,350 um2 for the slice and 123,670 um2 for the block. The ``irq``
+output budget of 1.1 ns is among the top's locked limits, and the scan ports
+are set as in release 1.1. Every project check of release 1.1 runs on the
+derivative, and its hand-off views are built as release 1.1's are.
+
+The derivative's top repairs hold in shift mode as well as in functional
+mode when it is routed. The shift constraints are read as a second timing
+mode with ``scan_en`` released on hclk, 0 ps early and 2,000 ps late from
+the mean clock arrival, as flat timing gives it, because both modes hold
+``scan_en`` by case analysis and no other repair times its paths (run 25).
+Release 1.x's top keeps the routing that it was signed off with.
