@@ -70,6 +70,12 @@ Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DR
 25   gdec4 flat    4      route       +17.8     0         +6.3      n/a       n/a  n/a
 26   gdec4_slice   4      sign-off    +21.7     0         +5.8      0         0    13,715
 26   gdec4         4      sign-off    +42.6     0         +7.1      0         0    8,979
+28   gdec_slice    3      sign-off    +25.3     0         +5.9      0         0    10,921
+28   gdec          3      sign-off    +93.6     0         +7.4      0         0    8,874
+28   gdec_eco1     3      sign-off    +93.6     0         +7.4      0         0    8,892
+28   gdec4_slice   4      sign-off    +21.7     0         +5.8      0         0    13,715
+28   gdec4         4      sign-off    +42.6     0         +7.1      0         0    8,979
+28   gdec4 flat    4      route       +17.8     0         +6.3      n/a       n/a  n/a
 ===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -107,6 +113,7 @@ Run  Record                                             Decided
 25   25_gdec4_shift_hold.rst                            Derivative top repairs shift-mode hold, scan_en +20.9 ps
 26   26_gdec4_recorded_signoff.rst                      Derivative recorded: SIGNOFF PASS at gdec4_slice and gdec4
 27   27_gdec4_block_views.rst                           Derivative's models within 4 ps of flat but one arc at 4.1
+28   28_release_2_0_clean_clone.rst                     Release 2.0: five levels PASS, model check one arc open
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
