@@ -97,3 +97,16 @@ CI (``.ci/run``) ran on a clean clone of 732a1d4, which differs from 7a3e63b
 only in documents, with an empty HOME, while this run's ECO 1 sign-off and
 own checks took the first 26 minutes beside it. It passed 29 of 29 steps in
 1,870 s. The test command's job took 1,199 s and the layouts' job 1,867 s.
+
+5. Hand-off
+===========
+
+Plain ``make`` then ran in the same clone and took 498 s, flat timing and
+the model check included. It wrote 27 files to ``build/handoff/gdec4``, with
+the manifest naming commit 7a3e63b and quoting the listed miss. The block's
+and the slice's GDS files have the SHA-256 sums of this run's sign-off:
+
+.. code-block:: text
+
+   c6fffb9783d656f0...  gdec4.gds
+   bc9f4c593ad63f6a...  gdec4_slice.gds
