@@ -133,8 +133,10 @@ previous_stage = $(word $(call stage_index,$(1),$(2)),synth $(STAGES_$(1)))
 previous_done  = $(if $(filter synth,$(call previous_stage,$(1),$(2))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(call previous_stage,$(1),$(2)).done)
 
 # Settings of one level's stage, which its stamp covers too. The
-# derivative's routing repairs hold in shift mode as well, while the
-# release's top keeps the routing that it was signed off with.
+# derivative's placement keeps its port buffers beside the pins, and its
+# routing repairs hold in shift mode as well, while the release's top
+# keeps the placement and routing that it was signed off with.
+STAGE_ENV_gdec4_place := KEEP_PORT_BUFFERS=1
 STAGE_ENV_gdec4_route := SHIFT_HOLD_REPAIR=1
 
 # $(1) level, $(2) stage, $(3) what the stage reads
