@@ -114,6 +114,7 @@ Run  Record                                             Decided
 26   26_gdec4_recorded_signoff.rst                      Derivative recorded: SIGNOFF PASS at gdec4_slice and gdec4
 27   27_gdec4_block_views.rst                           Derivative's models within 4 ps of flat but one arc at 4.1
 28   28_release_2_0_clean_clone.rst                     Release 2.0: five levels PASS, model check one arc open
+29   29_gdec4_port_buffers.rst                          Derivative's inputs buffered at their pins, models within 2.3 ps, top recorded again
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -125,4 +126,5 @@ compares later runs with it in its record check. The rows of ``gdec_slice``
 and ``gdec`` were written by the whole runs of run 14, and those of
 ``gdec_eco1`` by run 19, whose power figure was renewed with the slices'
 own runs counted. Runs 15, 20 and 21 matched them at every level. The rows
-of ``gdec4_slice`` and ``gdec4`` were written by run 26.
+of ``gdec4_slice`` were written by run 26, and those of ``gdec4`` by run 29,
+after its top was placed and routed again.

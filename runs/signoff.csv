@@ -34,19 +34,19 @@ gdec4,bench_symbols_per_kcycle,15994
 gdec4,bench_symbols_per_kcycle_latency_150,15994
 gdec4,bench_symbols_per_kcycle_latency_200,15988
 gdec4,bench_symbols_per_kcycle_latency_300,13390
-gdec4,cell_area_um2,8978.73
+gdec4,cell_area_um2,8950.33
 gdec4,core_area_um2,120638
 gdec4,die_area_um2,123662
 gdec4,excepted_endpoints,2616
 gdec4,exceptions,16
-gdec4,hold_slack_ns,0.007088
+gdec4,hold_slack_ns,0.006629
 gdec4,max_delays_ns,0.8333
 gdec4,period_ns,0.8333
-gdec4,power_mw,801.561
-gdec4,setup_slack_ns,0.042627
+gdec4,power_mw,801.471
+gdec4,setup_slack_ns,0.095256
 gdec4,synth_cells,47602
 gdec4,timed_endpoints,56321
-gdec4,wire_length_um,446977
+gdec4,wire_length_um,441717
 gdec4_slice,bench_cycles,6473
 gdec4_slice,bench_first_vertex_latency_k4,65
 gdec4_slice,bench_first_vertex_latency_k6,67
