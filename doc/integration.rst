@@ -502,20 +502,35 @@ flow's extraction.
 =======================================  ======================  ======================  ======================
 Latency                                  SS                      TT                      FF
 =======================================  ======================  ======================  ======================
-Tap arrival at the slices                230.1 to 231.7 ps       not reported            155.8 to 156.7 ps
+Tap arrival at the slices                228.9 to 230.1 ps       not reported            155.0 to 155.7 ps
 Slice clock pin to its flip-flops        271.6 ps                207.8 ps                173.5 ps
 =======================================  ======================  ======================  ======================
 
-The insertion from the ``clk`` pin to a flip-flop is 551.4 ps at SS and
-366.7 ps at FF, of the 650 ps allowed (run 24). The mean arrival at the
-spine's port registers was not measured for the derivative, so a chip that
-balances its tree to the block must read it from the block's models.
+The insertion from the ``clk`` pin to a flip-flop is 549.9 ps at SS and
+365.6 ps at FF, of the 650 ps allowed (run 30). The I/O budgets count from
+the mean clock arrival at the port registers, as in release 1.x. Flat timing
+of the routed block reads it at the flip-flop that the constraints take as
+the reference, beside the mean of all the spine's flip-flops of that clock,
+as listed below (run 30). The TT figures were not read, because flat timing
+runs at SS and FF only.
+
+=======  ===================================  ==========  ==========  ==========
+Clock    Reference (mean of the spine's)      SS          TT          FF
+=======  ===================================  ==========  ==========  ==========
+clk      12,986 flip-flops                    503.3 ps    not read    329.8 ps
+                                              (503.6)                 (328.9)
+hclk     725 flip-flops                       150.1 ps    not read    96.1 ps
+                                              (150.1)                 (96.0)
+=======  ===================================  ==========  ==========  ==========
+
+The ``clk`` figure is 32.9 ps later at SS than release 1.x's, since the
+trunk from the pin to the spine's centre is longer.
 
 11.5 Power and static drop
 --------------------------
 
 The block has the single supply of section 6. Its power on the sustained
-workload at the typical corner is listed below (run 24). The register files'
+workload at the typical corner is listed below (runs 24 and 30). The register files'
 figure is the power of their typical Liberty view with the specification's
 1.0 mW and 1.5 mW added, as in section 6, so the figures are estimates.
 
@@ -523,22 +538,25 @@ figure is the power of their typical Liberty view with the specification's
 Part (mW)                                       Slice      Block
 ==============================================  =========  =========
 Register files                                  129.9      519.6
-Standard cells and clock                        62.5       282.0
-Total                                           192.4      801.6
+Standard cells and clock                        62.5       281.9
+Total                                           192.4      801.5
 ==============================================  =========  =========
 
-The block figure is the top's run, in which the spine's own cells draw
-31.8 mW. The static drop limit of 3% is shared as 1.0% in the slice and 2.0%
-at the top. The drops of run 24 are listed below, with their sum.
+The slice figure is the slice's run (run 24, whose slice layout run 30
+rebuilt unchanged). The block figure is the top's run, in which the spine's
+own cells draw 31.7 mW. The static drop limit of 3% is shared as 1.0% in the
+slice and 2.0% at the top. The drops of the slice (run 24) and of the top
+(run 30) are listed below, with their sum.
 
 =======  ==========  ==========  ==========
 Rail     Slice       Top         Sum
 =======  ==========  ==========  ==========
-VDD      0.79%       1.08%       1.87%
-VSS      0.79%       0.82%       1.61%
+VDD      0.79%       1.23%       2.02%
+VSS      0.79%       0.85%       1.64%
 =======  ==========  ==========  ==========
 
-The slice's 0.79% is its worst rail. The drop analysis feeds each net at the
+The slice's 0.79% is its worst rail. The top's worst VDD point is an output
+buffer at the north edge. The drop analysis feeds each net at the
 block's M9 pins, so the chip must join every strap of both nets and check the
 drop again if it feeds the block at fewer points.
 
@@ -546,7 +564,7 @@ drop again if it feeds the block at fewer points.
 -----------------
 
 The block's models are written and checked as in section 1, one corner a
-session with each slice taken from its own view of that corner. In run 27
+session with each slice taken from its own view of that corner. In run 30
 the check compared the SS, TT and FF models with flat timing of the spine and
 the four slices at the same corner. The worst difference of each arc class
 and corner is listed below, in ps, as the model less flat timing, with the
@@ -556,26 +574,24 @@ counts both the late and the early arcs.
 ===========================  ==========  ==========  ==========  ==========
 Arc class                    Arcs        SS          TT          FF
 ===========================  ==========  ==========  ==========  ==========
-Setup                        672         +3.9        +3.0        +2.8
-Hold                         672         -4.1        -3.4        -3.1
-Clock to output              1,436       -6.2        +4.0        -4.1
-rst_n to output, late        6           -2.8        -2.4        -2.4
+Setup                        672         +2.1        +1.9        +2.0
+Hold                         672         -2.2        -2.3        -2.3
+Clock to output              1,436       -5.3        -3.2        -3.6
+rst_n to output, late        6           -3.2        -2.6        -2.5
 ===========================  ==========  ==========  ==========  ==========
 
-The arcs to outputs are within their 8 ps. One hold arc exceeds the 4 ps
-allowed, ``scan_in[13]`` falling at SS, which the model gives as 254.8 ps of
-hold against 258.9 ps in flat timing. The model is characterized with ideal
-ramps at the pins, and the ``clk`` and ``scan_in[13]`` nets run far inside
-the block before their first buffer. Their drivers add 2.2 and 2.3 ps against
-ideal ramps of the same slew. With ideal ramps at both pins, flat timing
-gives 254.4 ps, within 0.4 ps of the model. The net of ``scan_in[13]`` is
-long because repair on the placement replaced the port buffers of
-``scan_in[0]`` to ``scan_in[15]`` by buffers 60 to 83 um inside the die
-(83 um for ``scan_in[13]``). The model is therefore optimistic by 4.1 ps for
-hold on that pin, and the chip must keep that margin on ``scan_in[13]``. The
-check fails on this arc alone, and the miss stands in ``signoff/pending``.
-The hand-off goes on with the failing report, and its manifest quotes the
-row.
+Every arc is within its bound, 4 ps for setup and hold and 8 ps to outputs.
+The model is characterized with ideal ramps at the pins, so it is exact only
+where a pin's net is short. Every switching input but ``rst_n`` drives a
+buffer within 15 um of its pin (run 29). In the layout of run 28, 52 inputs
+drove their first buffer 16 to 163 um inside the die, and the SS hold arc of
+``scan_in[13]`` was 4.1 ps off. ``rst_n`` enters over ``u_slice0`` in the
+southwest corner, and its first buffer stands in the channel 163 um away; it
+has only the reset arcs bounded by a maximum delay, which the check lists and
+does not compare. The ``clk`` pin drives the block's trunk, whose first
+buffer is 168 um from the pin, and that net adds about 2 ps against an ideal
+ramp to every arc at SS. The chip's tree drives the ``clk`` pin into the
+pin capacitance that the Liberty gives, as for any macro's clock pin.
 
 The register files have a typical timing view only. No port path of the
 block ends or starts at a register file, so the models' port arcs rest on
@@ -592,13 +608,10 @@ section 8 lists for release 1.x: timing at their pins and on the lanes' read
 path, the register-file clock advance, the power of section 11.5 and the
 static drops. The items below were not run or stay open for the derivative.
 
-- The SS hold arc of ``scan_in[13]`` in the block's model is 4.1 ps short of
-  flat timing (section 11.6).
-- The mean clock arrival at the spine's port registers was not measured
-  (section 11.4).
-- The tap arrivals are reported at SS and FF only, and flat timing of the
-  block as a whole runs at SS and FF only. TT is compared only in the model
+- The mean clock arrival at the port registers and the tap arrivals are
+  read at SS and FF only (section 11.4), and flat timing of the block as a
+  whole runs at SS and FF only. TT is compared only in the model
   check.
 - The LEF abstract was not placed in a chip, and the shift mode has no model.
-- The figures of runs 24 and 27 rest on the layouts routed before the
-  derivative's closure, and are made again by the release run.
+- The slice's figures of run 24 rest on the slice's layout of that run, which
+  the release run (run 30) rebuilt with the same DEF.

@@ -1386,10 +1386,10 @@ Total                                           194.1    807.1
 The slice's current density is about 2.5% above release 1.x's, so its grid
 is kept, and its drop is expected at about 0.83% of its 1.0% share. The top's
 grid is checked against the larger current within its 2.0% share. The
-sign-off runs measured 192.4 mW a slice and 801.6 mW for the block on the
-workload at TT, and drops of 0.79% in the slice and 1.08% at the top (run
-26). Both rest on the register files' typical view, so they are estimates
-too.
+sign-off runs measured 192.4 mW a slice and 801.5 mW for the block on the
+workload at TT, and drops of 0.79% in the slice and 1.23% at the top (runs
+26 and 30). Both rest on the register files' typical view, so they are
+estimates too.
 
 14.9 Sign-off
 -------------
@@ -1408,3 +1408,11 @@ mode with ``scan_en`` released on hclk, 0 ps early and 2,000 ps late from
 the mean clock arrival, as flat timing gives it, because both modes hold
 ``scan_en`` by case analysis and no other repair times its paths (run 25).
 Release 1.x's top keeps the routing that it was signed off with.
+
+The derivative's top also gives every switching input a buffer beside its
+pin and keeps every port buffer from repairs, so that the block's timing
+models, which start at the pins with ideal ramps, match flat timing within
+their bounds. Timing-driven placement had left 52 inputs driving their
+first buffer up to 163 um inside the die (run 29). ``rst_n`` is left out,
+since its pin lies over a slice. Release 1.x's top keeps the placement that
+it was signed off with.

@@ -115,6 +115,7 @@ Run  Record                                             Decided
 27   27_gdec4_block_views.rst                           Derivative's models within 4 ps of flat but one arc at 4.1
 28   28_release_2_0_clean_clone.rst                     Release 2.0: five levels PASS, model check one arc open
 29   29_gdec4_port_buffers.rst                          Derivative's inputs buffered at their pins, models within 2.3 ps, top recorded again
+30   30_release_2_0_signed_off.rst                      Release 2.0: five levels PASS and every own script passes
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
