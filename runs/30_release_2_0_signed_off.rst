@@ -108,3 +108,28 @@ flip-flops of that clock (503.6 and 328.9 ps for ``clk``, 150.1 and 96.0 ps
 for ``hclk``). Run 28's flat timing printed the same lines, 504.7 and
 330.7 ps for ``clk`` at a slice's flip-flop, but the documents did not quote
 them and called the figure not measured.
+
+4. Hand-off
+===========
+
+Plain ``make`` then ran in the same clone and took 671 s, flat timing and
+the model check included, with CI's run on another clone beside it. It wrote
+27 files to ``build/handoff/gdec4`` and the manifest, which names commit
+194cc2b and lists no miss. The block's and the slice's GDS files have the
+SHA-256 sums of this run's sign-off:
+
+.. code-block:: text
+
+   bade2f0a71927707...  gdec4.gds
+   bc9f4c593ad63f6a...  gdec4_slice.gds
+
+5. CI
+=====
+
+CI (``.ci/run``) ran on a clean clone of dcc20b2, which differs from 194cc2b
+only in documents, with an empty HOME and the machine's environment, after
+the hand-off. It passed 29 of 29 steps in 1,532 s (25 min 32 s). The test
+command's job took 1,056 s and the layouts' job 1,529 s. A first attempt
+that cleared the whole environment (``env -i``) failed every synthesis step
+on the unset ``FLOW_HOME``, which the machine sets for every session; it was
+a fault of that invocation, not of the project, and was run again as above.
