@@ -84,3 +84,10 @@ min    = 15840
 [[goal]]
 figure = "die_area_um2"
 max    = 123670
+
+# Release 2.1: workload power at TT of the block with its register-bank clock
+# gates, from release 2.0's 801.5 mW less about 40 mW in the slices and 15 mW
+# in the spine's read FIFOs
+[[goal]]
+figure = "power_mw"
+max    = 762.0

@@ -36,3 +36,10 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "die_area_um2"
 max    = 25350
+
+# Release 2.1: workload power at TT with its register-bank clock gates, from
+# release 2.0's 192.4 mW less about 10 mW of hold multiplexers, idle FIFO
+# clock pins and the stream buffer's clocks
+[[goal]]
+figure = "power_mw"
+max    = 184.0
