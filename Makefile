@@ -133,11 +133,16 @@ previous_stage = $(word $(call stage_index,$(1),$(2)),synth $(STAGES_$(1)))
 previous_done  = $(if $(filter synth,$(call previous_stage,$(1),$(2))),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/$(call previous_stage,$(1),$(2)).done)
 
 # Settings of one level's stage, which its stamp covers too. The
-# derivative's placement keeps its port buffers beside the pins, and its
-# routing repairs hold in shift mode as well, while the release's top
-# keeps the placement and routing that it was signed off with.
-STAGE_ENV_gdec4_place := KEEP_PORT_BUFFERS=1
+# derivative's placement keeps its port buffers beside the pins, its
+# register-bank clock gates go beside their banks and drive a buffer
+# each, and its routing repairs hold in shift mode as well, while the
+# release's top keeps the placement and routing that it was signed off
+# with.
+STAGE_ENV_gdec4_place := KEEP_PORT_BUFFERS=1 BANK_GATES=1
+STAGE_ENV_gdec4_cts   := BANK_GATES=1
 STAGE_ENV_gdec4_route := SHIFT_HOLD_REPAIR=1
+STAGE_ENV_gdec4_slice_place := BANK_GATES=1
+STAGE_ENV_gdec4_slice_cts   := BANK_GATES=1
 
 # $(1) level, $(2) stage, $(3) what the stage reads
 define flow_stage
@@ -301,10 +306,14 @@ eco1-image: $(ECO1_BUILD)/eco1.done
 # Release 1.1's RTL, models, bench, reference model and cases are copied
 # into the build folder, with ECO 1's patches and then the derivative's
 # applied there. The derivative's patch sets four lanes a slice and names
-# the hardened modules gdec4 and gdec4_slice.
-GDEC4         := derivative/gdec4
-GDEC4_SRC     := $(BUILD)/gdec4/src
-GDEC4_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard $(GDEC4)/*.patch))
+# the hardened modules gdec4 and gdec4_slice. Release 2.1's patch then
+# gates the register banks. Release 2.0's sources, without it, are built
+# beside them for the comparison of the two at the ports.
+GDEC4             := derivative/gdec4
+GDEC4_SRC         := $(BUILD)/gdec4/src
+GDEC4_R20_SRC     := $(BUILD)/gdec4_r20/src
+GDEC4_R20_PATCHES := $(ECO1_PATCHES) $(GDEC4)/bench.patch $(GDEC4)/rtl.patch
+GDEC4_PATCHES     := $(GDEC4_R20_PATCHES) $(wildcard $(GDEC4)/gating.patch)
 
 GDEC4_RTL       := $(call json_value,designs/gdec4.json,files)
 GDEC4_SLICE_RTL := $(call json_value,designs/gdec4_slice.json,files)
@@ -316,8 +325,16 @@ $(GDEC4_SRC)/sources.done: $(GDEC4_SRC)/sources.sha1
 	$(call patched_copy,$(GDEC4_SRC),$(GDEC4_PATCHES))
 	touch $@
 
-.PHONY: gdec4-sources synth-gdec4 synth-gdec4-slice synth-gdec4-top
+$(GDEC4_R20_SRC)/sources.sha1: FORCE
+	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(GDEC4_R20_PATCHES))
+
+$(GDEC4_R20_SRC)/sources.done: $(GDEC4_R20_SRC)/sources.sha1
+	$(call patched_copy,$(GDEC4_R20_SRC),$(GDEC4_R20_PATCHES))
+	touch $@
+
+.PHONY: gdec4-sources gdec4-r20-sources synth-gdec4 synth-gdec4-slice synth-gdec4-top
 gdec4-sources: $(GDEC4_SRC)/sources.done
+gdec4-r20-sources: $(GDEC4_R20_SRC)/sources.done
 synth-gdec4: synth-gdec4-slice synth-gdec4-top
 synth-gdec4-slice: $(BUILD)/gdec4_slice/synth.v
 synth-gdec4-top: $(BUILD)/gdec4/synth.v

@@ -6,6 +6,7 @@ source flow/levels.tcl
 set stage_start [clock seconds]
 set_thread_count 8
 source flow/cts_corners.tcl
+source flow/bank_gates.tcl
 
 read_db  $::slice_dir/2_place.odb
 read_sdc constraints/${::slice_level}_func.sdc
@@ -203,6 +204,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A register file whose clock pins are gated is clocked through its
+# gates: the gates' clock inputs hang on the file's advanced branch,
+# and the gates stand beside the file's pins. The delay of a gate and
+# its buffer comes on top of the chain's, and is measured for each such
+# file rather than fitted.
+proc clock_loads {memory} {
+  set loads {}
+  foreach pin {rclk wclk} {
+    set iterm [$memory findITerm $pin]
+    set load $iterm
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [info exists ::env(BANK_GATES)]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[is_clock_gate $inst]} {
+        set load [$inst findITerm CLK]
+        break
+      }
+      if {![is_buffer $inst]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$load ni $loads} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+set chain_extra [dict create]
+
 set flop_mean_aim [flop_mean $aim_scene]
 set tap_points    [ungated_points]
 set taps          {}
@@ -222,17 +258,24 @@ foreach memory $memories {
   [$tap findITerm Y] connect $feed_net
   [$pin_buffer findITerm A] connect $feed_net
   [$pin_buffer findITerm Y] connect $memory_net
-  foreach pin {rclk wclk} {
-    set iterm [$memory findITerm $pin]
+  set memory_box [$memory getBBox]
+  set outward [expr {$pin_x > ([$memory_box xMin] + [$memory_box xMax]) / 2 ? 1 : -1}]
+  set gated 0
+  foreach iterm [clock_loads $memory] {
     lappend left_nets [$iterm getNet]
     $iterm disconnect
     $iterm connect $memory_net
+    set load_inst [$iterm getInst]
+    if {$load_inst ne $memory} {
+      set gated 1
+      $load_inst setLocation [expr {$pin_x + $outward * round(3.0 * $dbu)}] $pin_y
+      $load_inst setPlacementStatus PLACED
+    }
   }
-  feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_aim - $memory_advance}]]
+  dict set chain_extra $memory [expr {$gated ? 60.0 : 0.0}]
+  feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_aim - $memory_advance - [dict get $chain_extra $memory]}]]
 
   # The pin buffer stands just outside the file's pin edge.
-  set memory_box [$memory getBBox]
-  set outward [expr {$pin_x > ([$memory_box xMin] + [$memory_box xMax]) / 2 ? 1 : -1}]
   $pin_buffer setLocation [expr {$pin_x + $outward * round(1.5 * $dbu)}] $pin_y
   $pin_buffer setPlacementStatus PLACED
 
@@ -240,6 +283,11 @@ foreach memory $memories {
   lappend pin_buffers $pin_buffer
 }
 puts "Tree buffers left without loads and removed: [remove_unloaded_buffers $left_nets]"
+
+if {[info exists ::env(BANK_GATES)]} {
+  buffer_gate_outputs BUFx4_ASAP7_75t_SL
+  report_gate_loads
+}
 
 global_connect
 detailed_placement
@@ -256,9 +304,11 @@ for {set round 1} {$round <= 5} {incr round} {
     lassign [[$memory findITerm rclk] getAvgXY] found pin_x pin_y
     lassign [pin_center [$tap findITerm A]] tap_x tap_y
     set length [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($dbu)}]
-    lappend chain_samples [list $length [expr {$pin_arrival - $tap_arrival}]]
+    if {[dict get $chain_extra $memory] == 0.0} {
+      lappend chain_samples [list $length [expr {$pin_arrival - $tap_arrival}]]
+    }
     if {abs($flop_mean_aim - $pin_arrival - $memory_advance) > $advance_window / 2} {
-      lappend misses [list $memory $tap $pin_x $pin_y]
+      lappend misses [list $memory $tap $pin_x $pin_y $length [expr {$pin_arrival - $tap_arrival}]]
     }
   }
   fit_chain
@@ -270,8 +320,11 @@ for {set round 1} {$round <= 5} {incr round} {
   set tap_points [ungated_points]
   set left_nets {}
   foreach miss $misses {
-    lassign $miss memory tap pin_x pin_y
-    lappend left_nets [feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_aim - $memory_advance}]]]
+    lassign $miss memory tap pin_x pin_y length chain_delay
+    if {[dict get $chain_extra $memory] != 0.0} {
+      dict set chain_extra $memory [expr {$chain_delay - $chain_base - $chain_slope * $length}]
+    }
+    lappend left_nets [feed_from $tap [best_tap $tap_points [list $pin_x $pin_y] [expr {$flop_mean_aim - $memory_advance - [dict get $chain_extra $memory]}]]]
   }
   remove_unloaded_buffers $left_nets
   detailed_placement
@@ -358,7 +411,9 @@ foreach scene {slow fast} {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set advances {}
   foreach memory $memories {
-    lappend advances [expr {$mean - [clock_arrival [get_pins "[$memory getName]/rclk"] $scene]}]
+    foreach pin {rclk wclk} {
+      lappend advances [expr {$mean - [clock_arrival [get_pins "[$memory getName]/$pin"] $scene]}]
+    }
   }
   puts [format "Clock at %s: flip-flops %d, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps; register files ahead by %.1f to %.1f ps" \
     $scene [llength $arrivals] $low $high $mean [expr {$high - $low}] \

@@ -7,6 +7,7 @@ set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/bank_gates.tcl
 
 read_db  $::slice_dir/1_pdn.odb
 read_constraints constraints/${::slice_level}_func.sdc
@@ -30,6 +31,16 @@ global_placement -timing_driven -density 0.68
 stitch_scan_chains clk \
   {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} \
   {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# ------------------------------------------------------------
+# Register-bank clock gates
+# ------------------------------------------------------------
+
+# Only a level whose banks are gated moves its gates. Release 1.x keeps
+# the placement that it was signed off with.
+if {[info exists ::env(BANK_GATES)]} {
+  place_gates_beside_banks
+}
 
 # ------------------------------------------------------------
 # Port buffers

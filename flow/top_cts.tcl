@@ -7,6 +7,7 @@ set stage_start [clock seconds]
 set_thread_count 8
 set hardened_views $::slice_dir/$::slice_level
 source flow/cts_corners.tcl
+source flow/bank_gates.tcl
 
 read_db  $::top_dir/2_place.odb
 read_sdc constraints/${::top_level}_func.sdc
@@ -26,6 +27,13 @@ source flow/top_htree.tcl
 set spine_nets [list [[output_net $spine_branch(north)] getName] [[output_net $spine_branch(south)] getName] \
   [[[$block findBTerm hclk] getNet] getName]]
 
+# A net behind a clock gate gets a tree only if it is listed.
+if {[info exists ::env(BANK_GATES)]} {
+  foreach gate [clock_gates] {
+    lappend spine_nets [[gate_output_net $gate] getName]
+  }
+}
+
 clock_tree_synthesis \
   -clk_nets             $spine_nets \
   -root_buf             BUFx12_ASAP7_75t_SL \
@@ -34,6 +42,11 @@ clock_tree_synthesis \
   -sink_clustering_size 48 \
   -max_slew             70 \
   -max_skew             30
+
+if {[info exists ::env(BANK_GATES)]} {
+  buffer_gate_outputs BUFx4_ASAP7_75t_SL
+  report_gate_loads
+}
 
 estimate_parasitics -placement
 
@@ -57,7 +70,7 @@ proc spine_mean {side scene} {
   set count 0
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
       continue
     }
     lassign [[$inst findITerm CLK] getAvgXY] found x y

@@ -7,6 +7,7 @@ set_thread_count 8
 source flow/libraries.tcl
 source flow/scan.tcl
 source flow/checks.tcl
+source flow/bank_gates.tcl
 
 read_lef     $::slice_dir/$::slice_level.lef
 read_liberty $::slice_dir/${::slice_level}_slow.lib
@@ -36,6 +37,16 @@ stitch_scan_chains clk \
   {scan_in[16] scan_in[17] scan_in[18]} \
   {scan_out[16] scan_out[17] scan_out[18]}
 stitch_scan_chains hclk {scan_in[19]} {scan_out[19]}
+
+# ------------------------------------------------------------
+# Register-bank clock gates
+# ------------------------------------------------------------
+
+# Only a level whose banks are gated moves its gates. Release 1.x keeps
+# the placement that it was signed off with.
+if {[info exists ::env(BANK_GATES)]} {
+  place_gates_beside_banks
+}
 
 # ------------------------------------------------------------
 # Port buffers
