@@ -167,6 +167,27 @@ proc remove_unloaded {inst} {
   }
 }
 
+# With banks behind clock gates, a chain takes each bank's flip-flops
+# one after another, in the serpentine's order, and the banks in the
+# order in which the serpentine first meets them. A shift path then
+# stays inside one gate's branch, where skew is small, and crosses
+# between branches only once a bank.
+proc group_by_bank {order} {
+  set banks {}
+  foreach flop $order {
+    set key [[[$flop findITerm CLK] getNet] getName]
+    if {![dict exists $banks $key]} {
+      dict set banks $key {}
+    }
+    dict lappend banks $key $flop
+  }
+  set grouped {}
+  dict for {key members} $banks {
+    lappend grouped {*}$members
+  }
+  return $grouped
+}
+
 # Split the flip-flops of one clock into stripes from south to north,
 # one chain each in the order of the given ports, and stitch each
 # stripe as a serpentine.
@@ -182,6 +203,9 @@ proc stitch_scan_chains {clock scan_ins scan_outs {band_height 5.0}} {
     set first  [expr {$chain * $count / $chains}]
     set last   [expr {($chain + 1) * $count / $chains - 1}]
     set order  [serpentine [lrange $flops $first $last] [expr {$band_height * $dbu}]]
+    if {[info exists ::env(BANK_GATES)]} {
+      set order [group_by_bank $order]
+    }
 
     set tail [lindex $order end]
     if {[string match $::scan_sync_first_stage [$tail getName]]} {
