@@ -73,9 +73,14 @@ timing_summary "global route"
 # Repair on global routes
 # ------------------------------------------------------------
 
+# Banks behind clock gates lost the hold multiplexer in front of their
+# flip-flops, and from global routes to extraction the shortest of these
+# paths lost up to 8 ps of hold, so a gated level keeps 10 ps in hand.
+set hold_margin [expr {[info exists ::env(BANK_GATES)] ? 10 : 6}]
+
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -158,6 +163,77 @@ foreach scene {slow fast} {
 }
 report_clock_skew -digits 1
 report_design_area
+
+# ------------------------------------------------------------
+# Hold round on the extracted layout
+# ------------------------------------------------------------
+
+# A gated level can end a few ps short of hold at FF on extracted wires
+# where global routes met it by 10 ps. One round of hold repair then runs
+# on the extracted layout: new buffers are placed and legalized, the
+# wires of every net whose pins changed or moved are taken up, and the
+# router routes them again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }]]
+  }
+  return $pins
+}
+
+set hold_scenes [expr {$shift_hold ? {fast shift_fast} : {fast}}]
+set hold_short 0
+foreach scene $hold_scenes {
+  lassign [scene_slack $scene min] hold_worst
+  if {$hold_worst < 0} {
+    set hold_short 1
+  }
+}
+if {[info exists ::env(BANK_GATES)] && $hold_short} {
+  set pins_before [net_pins]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 4
+  detailed_placement
+  set rerouted 0
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "Hold round: $rerouted nets to route again"
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $drc_report \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -verbose              1
+  check_router_markers $drc_report
+  check_antenna_rules
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement
+  write_db      $::top_dir/5_route.odb
+  write_def     $::top_dir/5_route.def
+  write_verilog $::top_dir/5_route.v
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::top_dir/5_route.spef
+  foreach scene [expr {$shift_hold ? {slow fast shift_slow shift_fast} : {slow fast}}] {
+    read_spef -corner $scene $::top_dir/5_route.spef
+  }
+  timing_summary "the hold round, extracted"
+  report_tap_arrivals $::top_dir/tap_arrivals_routed.rpt
+}
 
 # ------------------------------------------------------------
 # Acceptance
