@@ -43,9 +43,15 @@ clock_tree_synthesis \
   -max_slew             70 \
   -max_skew             30
 
+set gated_flops [dict create]
 if {[info exists ::env(BANK_GATES)]} {
   buffer_gate_outputs BUFx4_ASAP7_75t_SL
   report_gate_loads
+  foreach gate [clock_gates] {
+    foreach pin [gate_flop_pins $gate] {
+      dict set gated_flops [[sta::sta_to_db_inst [$pin instance]] getName] 1
+    }
+  }
 }
 
 estimate_parasitics -placement
@@ -70,7 +76,7 @@ proc spine_mean {side scene} {
   set count 0
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst] || [dict exists $::gated_flops [$inst getName]]} {
       continue
     }
     lassign [[$inst findITerm CLK] getAvgXY] found x y
@@ -148,6 +154,75 @@ foreach side {north south} {
   }
   puts [format "Spine %s branch: %d delay buffers, %.1f ps from the slices' flip-flops at the slow corner" \
     $side $added [expr {-$gap}]]
+}
+
+# ------------------------------------------------------------
+# Gated branches to the same arrival
+# ------------------------------------------------------------
+
+# The spine's gated banks on clk are aimed at the slices' flip-flops,
+# as its other registers are. Their taps start from a chain of their own
+# at the root, so that their loads leave the spine's branches as they
+# were balanced. The gated banks on hclk are aimed at the mean of all
+# hclk registers, and their taps start anywhere on the hclk tree.
+proc gate_feed_buffer {inst} {
+  return [string match {gate_feed_*} [$inst getName]]
+}
+
+proc any_tree_buffer {inst} {
+  return 1
+}
+
+set gate_taps {}
+if {[info exists ::env(BANK_GATES)]} {
+  set clk_gates  {}
+  set hclk_gates {}
+  foreach gate [clock_gates] {
+    if {[edge_arrival [get_pins "[$gate getName]/CLK"] slow hclk] ne ""} {
+      lappend hclk_gates $gate
+    } else {
+      lappend clk_gates $gate
+    }
+  }
+  set clk_target [expr {[tap_mean slow] + $slice_latency}]
+  # Two chains whose stages interleave, the second behind one small
+  # buffer, halve the step between the points.
+  feed_chain gate_feed_a $root_net 24 BUFx4_ASAP7_75t_SL [expr {$root_x + 4.0}] $root_y
+  set offset_net [feed_buffer gate_feed_offset BUFx2_ASAP7_75t_SL [expr {$root_x + 6.0}] $root_y $root_net]
+  feed_chain gate_feed_b $offset_net 24 BUFx4_ASAP7_75t_SL [expr {$root_x + 6.0}] $root_y
+  detailed_placement
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[gate_feed_buffer $inst] || [string match {spine_delay_*} [$inst getName]] ||
+        [string match {spine_trim_*} [$inst getName]] || [string match {spine_clock_*} [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  estimate_parasitics -placement
+  lappend gate_taps {*}[balance_gates $clk_gates $clk_target slow clk [list feed_points gate_feed_*_point_* slow clk] BUFx8_ASAP7_75t_SL]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Feed chain buffers left without loads and removed: [trim_feed_chain gate_feed_a] [trim_feed_chain gate_feed_b]"
+  foreach inst [$block getInsts] {
+    if {[gate_feed_buffer $inst]} {
+      lappend gate_taps $inst
+    }
+  }
+
+  set hclk_pins {}
+  foreach pin [all_registers -clock [get_clocks hclk] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock] && ![is_clock_gate $inst]} {
+      lappend hclk_pins $pin
+    }
+  }
+  set hclk_target [mean_arrival $hclk_pins slow hclk]
+  lappend gate_taps {*}[balance_gates $hclk_gates $hclk_target slow hclk \
+    [list tree_points [[$block findBTerm hclk] getNet] slow hclk any_tree_buffer] BUFx8_ASAP7_75t_SL]
+  set_dont_touch [lmap gate_tap $gate_taps {get_cells [$gate_tap getName]}]
+  set_dont_touch [lmap gate_tap $gate_taps {get_nets [[[$gate_tap findITerm Y] getNet] getName]}]
 }
 
 # Repairs leave the drawn clock structure as it is.
