@@ -82,3 +82,17 @@ PROVE_FAULT    = $(EQUIV_SETTINGS) tools/equiv.sh --fault $(1) $(2) $(BUILD)/$(1
 
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null; $(ROUTER) -version 2>/dev/null; \
                          $(SIMULATOR) --version 2>/dev/null; $(EQUIVALENCE) --version 2>/dev/null)
+
+# ------------------------------------------------------------
+# Equivalence of release 2.1 against release 2.0
+# ------------------------------------------------------------
+
+# A unit's netlist against release 2.0's RTL and its own: unit, release
+# 2.0's file list, release 2.1's file list, constraints, clocks, inputs
+# held, black boxes. PROVE_RELEASE_OPEN is for a unit whose release 2.0
+# golden has the scan_en pin of the wiring patch and never reads it.
+# PROVE_RELEASE_FAULT changes one gate of the netlist first and passes only
+# when both differences are found.
+PROVE_RELEASE       = $(EQUIV_SETTINGS) tools/equiv_release.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)'
+PROVE_RELEASE_OPEN  = EQUIV_NO_GUESS=false $(PROVE_RELEASE)
+PROVE_RELEASE_FAULT = $(EQUIV_SETTINGS) tools/equiv_release.sh --fault $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)'
