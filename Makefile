@@ -542,6 +542,44 @@ bench-gdec4: gdec4-sources
 	grep -h '^FIGURE symbols_per_kcycle ' $(BUILD)/bench_gdec4/_test=workload.log || true; \
 	exit $$failed
 
+# ------------------------------------------------------------
+# Derivative gdec4: release 2.1 against release 2.0 at the ports
+# ------------------------------------------------------------
+
+# Every bench run on both source trees, with the ports of gdec4 and of its
+# four slices traced at every clock edge from the first cycle of reset and
+# compared. COMPARE_A and COMPARE_B can name any trees laid out as the
+# patched copies.
+COMPARE_A        ?= $(GDEC4_R20_SRC)
+COMPARE_B        ?= $(GDEC4_SRC)
+COMPARE_RECORDER := $(GDEC4)/tb/gdec4_port_trace.sv
+COMPARE_JOBS     ?= 2
+
+.PHONY: compare-gdec4
+compare-gdec4: gdec4-sources gdec4-r20-sources
+	python3 scripts/compare_ports.py --design designs/gdec4.json \
+	  --recorder $(COMPARE_RECORDER) --out $(BUILD)/compare_gdec4 --jobs $(COMPARE_JOBS) \
+	  --simulate '$(call SIMULATE,{files},$(GDEC4_BENCH_TOP),{plusargs})' \
+	  $(COMPARE_A) $(COMPARE_B)
+
+# The comparison seen to fail: release 2.1 with reset ORed into the
+# enable of the skid buffers' held bits, so vtx_data loads during reset
+# where release 2.0 holds it. The bench passes on it, and the comparison
+# must report a difference.
+COMPARE_FAULT := $(BUILD)/gdec4_compare_fault/src
+
+.PHONY: compare-gdec4-fault
+compare-gdec4-fault: gdec4-sources gdec4-r20-sources
+	rm -rf $(COMPARE_FAULT)
+	mkdir -p $(COMPARE_FAULT)
+	cp -r $(addprefix $(GDEC4_SRC)/,$(ECO1_COPIED)) $(COMPARE_FAULT)/
+	patch -s -d $(COMPARE_FAULT) -p1 < $(GDEC4)/compare_fault.patch
+	if $(MAKE) --no-print-directory compare-gdec4 COMPARE_B=$(COMPARE_FAULT); then \
+	  echo "COMPARE FAULT MISSED"; exit 1; \
+	else \
+	  echo "COMPARE FAULT FOUND"; \
+	fi
+
 # The reset run from random two-state starts of the derivative
 GDEC4_TOP := $(call json_value,designs/gdec4.json,top)
 
@@ -832,6 +870,43 @@ equiv-fault-gdec4-slice:
 	$(call PROVE_FAULT,gdec4_slice,$(BUILD)/gdec4_slice/5_route.v,clk,scan_en: 0,)
 equiv-fault-gdec4-top:
 	$(call PROVE_FAULT,gdec4,$(BUILD)/gdec4/5_route.v,clk hclk,scan_en: 0$(comma) scan_mode: 0,gdec4_slice)
+
+# ------------------------------------------------------------
+# Derivative gdec4: release 2.1's RTL proved against release 2.0's
+# ------------------------------------------------------------
+
+# Release 2.0's sources get the wiring patch, which gives each unit that is
+# boxed below the scan_en pin of release 2.1 and reads it nowhere. Each
+# unit is then proved with the units below it boxed, and the boxes are
+# proved on their own. gdec_lane_chunks stays inside the lane, because its
+# read pointer drops the hold case of take = 3, which the lane never asks
+# for, so it is equal only in the lane.
+GDEC4_EQUIV_SRC     := $(BUILD)/gdec4_equiv/src
+GDEC4_EQUIV_PATCHES := $(GDEC4_R20_PATCHES) $(GDEC4)/equiv_ports.patch
+GDEC4_EQUIV_SDC     := constraints/gdec4_unit_clock.sdc
+GDEC4_EQUIV_LISTS   := $(BUILD)/equiv_release
+
+$(GDEC4_EQUIV_SRC)/sources.sha1: FORCE
+	$(call content_stamp,$(shell find $(ECO1_COPIED) -type f | sort) $(GDEC4_EQUIV_PATCHES))
+
+$(GDEC4_EQUIV_SRC)/sources.done: $(GDEC4_EQUIV_SRC)/sources.sha1
+	$(call patched_copy,$(GDEC4_EQUIV_SRC),$(GDEC4_EQUIV_PATCHES))
+	touch $@
+
+LANE_BOXES  := gdec_lane_issue gdec_lane_vertices
+SLICE_BOXES := gdec_lane gdec_stream_ram
+
+.PHONY: equiv-release-gdec4 equiv-release-gdec4-fault
+equiv-release-gdec4: gdec4-sources $(GDEC4_EQUIV_SRC)/sources.done
+	@mkdir -p $(GDEC4_EQUIV_LISTS)
+	printf '%s\n' $(patsubst $(GDEC4_SRC)/%,$(GDEC4_EQUIV_SRC)/%,$(GDEC4_SLICE_RTL)) > $(GDEC4_EQUIV_LISTS)/old_files.txt
+	printf '%s\n' $(GDEC4_SLICE_RTL) > $(GDEC4_EQUIV_LISTS)/new_files.txt
+	$(foreach unit,$(LANE_BOXES),$(call PROVE_RELEASE_OPEN,$(unit),$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,$(GDEC4_EQUIV_SDC),clk,scan_en: 0,) &&) true
+	$(call PROVE_RELEASE,gdec_lane,$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,$(GDEC4_EQUIV_SDC),clk,scan_en: 0,$(LANE_BOXES))
+	$(call PROVE_RELEASE,gdec4_slice,$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,constraints/gdec4_slice_func.sdc,clk,scan_en: 0,$(SLICE_BOXES))
+
+equiv-release-gdec4-fault: equiv-release-gdec4
+	$(call PROVE_RELEASE_FAULT,gdec_lane,$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,$(GDEC4_EQUIV_SDC),clk,scan_en: 0,$(LANE_BOXES))
 
 # ------------------------------------------------------------
 # Sign-off
