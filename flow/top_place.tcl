@@ -132,6 +132,18 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement
+
+# In the gated spine, legalization moved flip-flops up to 55 um from the
+# scan_en buffers that had been placed for them, and one net of the tree
+# reached scan enables 180 um apart with a 550 ps slew at their pins. The
+# tree is repaired again on the legal placement.
+if {[info exists ::env(BANK_GATES)]} {
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+}
 check_placement
 
 # ------------------------------------------------------------
