@@ -62,6 +62,15 @@ if {$shift_hold} {
   unset_case_analysis $scan_enable
   set_input_delay {*}[at_mean_arrival hclk] -max 2000 $scan_enable
   set_input_delay {*}[at_mean_arrival hclk] -min 0    $scan_enable
+
+  # Flat timing releases scan_en on each clock in turn, and the core
+  # clock's mean arrival lies later than hclk's, so with gated banks a
+  # core SE pin ended 0.8 ps short of hold against clk. A gated level
+  # repairs against both.
+  if {[info exists ::env(BANK_GATES)]} {
+    set_input_delay {*}[at_mean_arrival clk] -max 2000 -add_delay $scan_enable
+    set_input_delay {*}[at_mean_arrival clk] -min 0    -add_delay $scan_enable
+  }
   set_false_path -setup -from $scan_enable
   set_mode func
 }

@@ -569,6 +569,14 @@ if {$mode eq "shift"} {
   foreach pin [all_registers -clock [get_clocks hclk] -data_pins] {
     dict set fabric_pins [get_full_name $pin] 1
   }
+  # A clock gate is no register here, so a gate on hclk is found by the
+  # clock at its clock pin.
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_lib_cells -of_objects [$pin instance]] name]] &&
+        [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] hclk] >= 0} {
+      dict set fabric_pins "[get_full_name [$pin instance]]/SE" 1
+    }
+  }
   set groups {}
   foreach pin [get_pins */SE] {
     set name [get_full_name $pin]
