@@ -20,6 +20,8 @@ sdc=$4
 clocks=$5
 constants=$6
 boxes=${7:-}
+job=${8:-$unit}
+parameters=${9:-}
 
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-600}
@@ -30,7 +32,7 @@ platform=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # The checker refuses paths through links and inputs in its working folder,
 # so it works in the real build folder with its inputs one folder below.
-work=$(realpath build)/equiv_release/$unit
+work=$(realpath build)/equiv_release/$job
 [ "$fault" = 1 ] && work=${work}_fault
 rm -rf "$work"
 mkdir -p "$work/in" "$work/synth"
@@ -55,6 +57,16 @@ for box in $boxes; do
   words+=(--blackbox "$box")
 done
 
+# A box that is given parameters goes by a name of their values, in the
+# references and the netlist alike. A unit that its parent sets up with
+# parameters is proved with that instance's values on its own top.
+words+=(--boxes-by-parameters)
+settings=(-boxes_by_parameters)
+for parameter in $parameters; do
+  words+=(-G "$parameter")
+  settings+=(-parameter "$parameter")
+done
+
 # ------------------------------------------------------------
 # References of both releases
 # ------------------------------------------------------------
@@ -70,11 +82,12 @@ gatesyn ref --top "$unit" "${words[@]}" -o "$work/in/new.v" \
 # Netlist of release 2.1
 # ------------------------------------------------------------
 
+# The settings are read ahead of the script, whose own read adds to them
 cp "$new_files" "$work/synth/files.txt"
 SYNTH_TOP=$unit SYNTH_FILES=$work/synth/files.txt SYNTH_SDC=$sdc SYNTH_OUT=$work/synth \
   SYNTH_BLACKBOXES="$boxes" SYNTH_MACROS="fakeregfile_64x64 fakeregfile_128x64" \
   SYNTH_THREADS=$threads SYNTH_SDC_DIR=/opt/signoff \
-  gatesyn tools/synth.tcl > "$work/synth/synth.log" 2>&1
+  gatesyn -e "read_rtl ${settings[*]}" "source tools/synth.tcl" > "$work/synth/synth.log" 2>&1
 
 python3 - "$work/synth/synth.v" "$work/in/net.v" "$fault" <<'EOF'
 import re, sys
@@ -134,8 +147,8 @@ failed=0
 for reference in old new; do
   status=0
   eqcheck --config $reference.yaml > equiv_$reference.log 2>&1 || status=$?
-  echo "$unit against $reference RTL: exit $status"
-  grep -h 'Found difference for\|Verdict:' equiv_$reference.log | sort -u || echo "$unit: no verdict, see $work/equiv_$reference.log"
+  echo "$job against $reference RTL: exit $status"
+  grep -h 'Found difference for\|Verdict:' equiv_$reference.log | sort -u || echo "$job: no verdict, see $work/equiv_$reference.log"
 
   # Only a proof passes, and with --fault only a difference
   if [ "$fault" = 1 ]; then

@@ -89,10 +89,13 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null; $(ROUTER) -version 
 
 # A unit's netlist against release 2.0's RTL and its own: unit, release
 # 2.0's file list, release 2.1's file list, constraints, clocks, inputs
-# held, black boxes. PROVE_RELEASE_OPEN is for a unit whose release 2.0
-# golden has the scan_en pin of the wiring patch and never reads it.
-# PROVE_RELEASE_FAULT changes one gate of the netlist first and passes only
-# when both differences are found.
-PROVE_RELEASE       = $(EQUIV_SETTINGS) tools/equiv_release.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)'
-PROVE_RELEASE_OPEN  = EQUIV_NO_GUESS=false $(PROVE_RELEASE)
-PROVE_RELEASE_FAULT = $(EQUIV_SETTINGS) tools/equiv_release.sh --fault $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)'
+# held, black boxes, then for a unit proved at one instance's parameters
+# the job's name and the parameters (NAME=VALUE). PROVE_RELEASE_OPEN is
+# for a unit whose release 2.0 golden has the scan_en pin of the wiring
+# patch and never reads it. PROVE_RELEASE_FAULT changes one gate of the
+# netlist first and passes only when both differences are found, and
+# PROVE_RELEASE_OPEN_FAULT does the same for a unit of the open kind.
+PROVE_RELEASE            = $(EQUIV_SETTINGS) tools/equiv_release.sh $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)' '$(9)'
+PROVE_RELEASE_OPEN       = EQUIV_NO_GUESS=false $(PROVE_RELEASE)
+PROVE_RELEASE_FAULT      = $(EQUIV_SETTINGS) tools/equiv_release.sh --fault $(1) $(2) $(3) $(4) '$(5)' '$(6)' '$(7)' '$(8)' '$(9)'
+PROVE_RELEASE_OPEN_FAULT = EQUIV_NO_GUESS=false $(PROVE_RELEASE_FAULT)
