@@ -880,10 +880,13 @@ equiv-fault-gdec4-top:
 # unit is then proved with the units below it boxed, and the boxes are
 # proved on their own. gdec_lane_chunks stays inside the lane, because its
 # read pointer drops the hold case of take = 3, which the lane never asks
-# for, so it is equal only in the lane.
+# for, so it is equal only in the lane. gdec_skid is proved once for each
+# set of parameters that the spine gives it.
 GDEC4_EQUIV_SRC     := $(BUILD)/gdec4_equiv/src
 GDEC4_EQUIV_PATCHES := $(GDEC4_R20_PATCHES) $(GDEC4)/equiv_ports.patch
 GDEC4_EQUIV_SDC     := constraints/gdec4_unit_clock.sdc
+GDEC4_EQUIV_HCLK    := constraints/gdec4_unit_hclk.sdc
+GDEC4_EQUIV_CLOCKS  := constraints/gdec4_unit_clocks.sdc
 GDEC4_EQUIV_LISTS   := $(BUILD)/equiv_release
 
 $(GDEC4_EQUIV_SRC)/sources.sha1: FORCE
@@ -895,18 +898,50 @@ $(GDEC4_EQUIV_SRC)/sources.done: $(GDEC4_EQUIV_SRC)/sources.sha1
 
 LANE_BOXES  := gdec_lane_issue gdec_lane_vertices
 SLICE_BOXES := gdec_lane gdec_stream_ram
+CORE_UNITS  := gdec_beat_fifo gdec_station gdec_axi_master
+CROSSINGS   := gdec_status_cdc gdec_cmd_cdc
+SPINE_BOXES := gdec4_slice gdec_beat_fifo gdec_station gdec_axi_master gdec_status_cdc gdec_cmd_cdc gdec_regfile gdec_merge gdec_skid
 
-.PHONY: equiv-release-gdec4 equiv-release-gdec4-fault
-equiv-release-gdec4: gdec4-sources $(GDEC4_EQUIV_SRC)/sources.done
+# The vertex port's skid clears its sideband (the low 10 bits) in reset,
+# and the merge's stage holds every bit
+PORT_SKID  := WIDTH=266 RESET_MASK=1023
+STAGE_SKID := WIDTH=266
+
+GDEC4_EQUIV_OLD       := $(GDEC4_EQUIV_LISTS)/old_files.txt
+GDEC4_EQUIV_NEW       := $(GDEC4_EQUIV_LISTS)/new_files.txt
+GDEC4_EQUIV_OLD_SPINE := $(GDEC4_EQUIV_LISTS)/old_spine_files.txt
+GDEC4_EQUIV_NEW_SPINE := $(GDEC4_EQUIV_LISTS)/new_spine_files.txt
+
+.PHONY: equiv-release-gdec4 equiv-release-gdec4-slice equiv-release-gdec4-spine equiv-release-gdec4-lists equiv-release-gdec4-fault
+equiv-release-gdec4: equiv-release-gdec4-slice equiv-release-gdec4-spine
+
+equiv-release-gdec4-lists: gdec4-sources $(GDEC4_EQUIV_SRC)/sources.done
 	@mkdir -p $(GDEC4_EQUIV_LISTS)
-	printf '%s\n' $(patsubst $(GDEC4_SRC)/%,$(GDEC4_EQUIV_SRC)/%,$(GDEC4_SLICE_RTL)) > $(GDEC4_EQUIV_LISTS)/old_files.txt
-	printf '%s\n' $(GDEC4_SLICE_RTL) > $(GDEC4_EQUIV_LISTS)/new_files.txt
-	$(foreach unit,$(LANE_BOXES),$(call PROVE_RELEASE_OPEN,$(unit),$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,$(GDEC4_EQUIV_SDC),clk,scan_en: 0,) &&) true
-	$(call PROVE_RELEASE,gdec_lane,$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,$(GDEC4_EQUIV_SDC),clk,scan_en: 0,$(LANE_BOXES))
-	$(call PROVE_RELEASE,gdec4_slice,$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,constraints/gdec4_slice_func.sdc,clk,scan_en: 0,$(SLICE_BOXES))
+	printf '%s\n' $(patsubst $(GDEC4_SRC)/%,$(GDEC4_EQUIV_SRC)/%,$(GDEC4_SLICE_RTL)) > $(GDEC4_EQUIV_OLD)
+	printf '%s\n' $(GDEC4_SLICE_RTL) > $(GDEC4_EQUIV_NEW)
+	printf '%s\n' $(patsubst $(GDEC4_SRC)/%,$(GDEC4_EQUIV_SRC)/%,$(GDEC4_RTL)) > $(GDEC4_EQUIV_OLD_SPINE)
+	printf '%s\n' $(GDEC4_RTL) > $(GDEC4_EQUIV_NEW_SPINE)
 
+equiv-release-gdec4-slice: equiv-release-gdec4-lists
+	$(foreach unit,$(LANE_BOXES),$(call PROVE_RELEASE_OPEN,$(unit),$(GDEC4_EQUIV_OLD),$(GDEC4_EQUIV_NEW),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,) &&) true
+	$(call PROVE_RELEASE,gdec_lane,$(GDEC4_EQUIV_OLD),$(GDEC4_EQUIV_NEW),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,$(LANE_BOXES))
+	$(call PROVE_RELEASE,gdec4_slice,$(GDEC4_EQUIV_OLD),$(GDEC4_EQUIV_NEW),constraints/gdec4_slice_func.sdc,clk,scan_en: 0,$(SLICE_BOXES))
+
+# The spine's units, then its top with them and the slices boxed
+equiv-release-gdec4-spine: equiv-release-gdec4-lists
+	$(foreach unit,$(CORE_UNITS),$(call PROVE_RELEASE_OPEN,$(unit),$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,) &&) true
+	$(call PROVE_RELEASE_OPEN,gdec_skid,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,,gdec_skid_stage,$(STAGE_SKID))
+	$(call PROVE_RELEASE_OPEN,gdec_skid,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,,gdec_skid_port,$(PORT_SKID))
+	$(call PROVE_RELEASE,gdec_merge,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,gdec_skid)
+	$(foreach unit,$(CROSSINGS),$(call PROVE_RELEASE_OPEN,$(unit),$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_CLOCKS),clk hclk,scan_en: 0,) &&) true
+	$(call PROVE_RELEASE_OPEN,gdec_regfile,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_HCLK),hclk,scan_en: 0,)
+	$(call PROVE_RELEASE,gdec4,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),constraints/gdec4_func.sdc,clk hclk,scan_en: 0$(comma) scan_mode: 0,$(SPINE_BOXES))
+
+# One changed gate must be found in the lane, a station and the spine's top
 equiv-release-gdec4-fault: equiv-release-gdec4
-	$(call PROVE_RELEASE_FAULT,gdec_lane,$(GDEC4_EQUIV_LISTS)/old_files.txt,$(GDEC4_EQUIV_LISTS)/new_files.txt,$(GDEC4_EQUIV_SDC),clk,scan_en: 0,$(LANE_BOXES))
+	$(call PROVE_RELEASE_FAULT,gdec_lane,$(GDEC4_EQUIV_OLD),$(GDEC4_EQUIV_NEW),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,$(LANE_BOXES))
+	$(call PROVE_RELEASE_OPEN_FAULT,gdec_station,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),$(GDEC4_EQUIV_SDC),clk,scan_en: 0,)
+	$(call PROVE_RELEASE_FAULT,gdec4,$(GDEC4_EQUIV_OLD_SPINE),$(GDEC4_EQUIV_NEW_SPINE),constraints/gdec4_func.sdc,clk hclk,scan_en: 0$(comma) scan_mode: 0,$(SPINE_BOXES))
 
 # ------------------------------------------------------------
 # Sign-off
