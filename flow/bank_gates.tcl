@@ -358,6 +358,34 @@ proc balance_gates {gates target scene clock points_command tap_cell} {
     }
     estimate_parasitics -placement
   }
+  # The points lie a chain stage apart. A gate still off its target by
+  # more than 4 ps then gets a tap one size stronger if it is late, or
+  # one size weaker if it is early, which moves it by a few ps without
+  # moving where its clock path leaves the chain.
+  set sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    dict for {gate tap} $taps {
+      set error [expr {[mean_arrival [dict get $banks $gate] $scene $clock] - $target}]
+      set size [lsearch -exact $sizes [[$tap getMaster] getName]]
+      if {$error > 4.0 && $size < [llength $sizes] - 1} {
+        incr size
+      } elseif {$error < -4.0 && $size > 0} {
+        incr size -1
+      } else {
+        continue
+      }
+      $tap setPlacementStatus PLACED
+      $tap swapMaster [[ord::get_db] findMaster [lindex $sizes $size]]
+      incr resized
+    }
+    puts "Gates of $clock, trim round $round: $resized taps resized"
+    if {!$resized} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
   dict for {gate tap} $taps {
     $tap setPlacementStatus PLACED
   }

@@ -185,11 +185,12 @@ if {[info exists ::env(BANK_GATES)]} {
     }
   }
   set clk_target [expr {[tap_mean slow] + $slice_latency}]
-  # Two chains whose stages interleave, the second behind one small
-  # buffer, halve the step between the points.
+  # One chain, so that any two gates' clock paths share it up to the
+  # earlier of their points, and on-chip variation counts only on what
+  # follows. A second chain beside it, from the root, left a 266-bit path
+  # between gated banks of the vertex port with 40 ps of variation on
+  # paths that part at the root, and the spine over its hold-buffer share.
   feed_chain gate_feed_a $root_net 24 BUFx4_ASAP7_75t_SL [expr {$root_x + 4.0}] $root_y
-  set offset_net [feed_buffer gate_feed_offset BUFx2_ASAP7_75t_SL [expr {$root_x + 6.0}] $root_y $root_net]
-  feed_chain gate_feed_b $offset_net 24 BUFx4_ASAP7_75t_SL [expr {$root_x + 6.0}] $root_y
   detailed_placement
   set held {}
   foreach inst [$block getInsts] {
@@ -204,7 +205,7 @@ if {[info exists ::env(BANK_GATES)]} {
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  puts "Feed chain buffers left without loads and removed: [trim_feed_chain gate_feed_a] [trim_feed_chain gate_feed_b]"
+  puts "Feed chain buffers left without loads and removed: [trim_feed_chain gate_feed_a]"
   foreach inst [$block getInsts] {
     if {[gate_feed_buffer $inst]} {
       lappend gate_taps $inst

@@ -82,14 +82,9 @@ timing_summary "global route"
 # Repair on global routes
 # ------------------------------------------------------------
 
-# Banks behind clock gates lost the hold multiplexer in front of their
-# flip-flops, and from global routes to extraction the shortest of these
-# paths lost up to 8 ps of hold, so a gated level keeps 10 ps in hand.
-set hold_margin [expr {[info exists ::env(BANK_GATES)] ? 10 : 6}]
-
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 6
 detailed_placement
 global_route -end_incremental
 
