@@ -173,10 +173,14 @@ report_design_area
 # ------------------------------------------------------------
 
 # A gated level can end a few ps short of hold at FF on extracted wires
-# where global routes met it by 10 ps. One round of hold repair then runs
-# on the extracted layout: new buffers are placed and legalized, the
-# wires of every net whose pins changed or moved are taken up, and the
-# router routes them again.
+# where global routes met it. One round of hold repair then runs on the
+# extracted layout: new buffers are placed and legalized, the wires of
+# every net whose pins changed or moved are taken up, and the router
+# routes them again. The same round gives a buffer to each scan input
+# that the flow's extraction puts within 10 ps of hold at FF: a scan input
+# is fed by a bare wire, and sign-off's extraction read one 8.8 ps worse
+# than the flow's (run 33). A margin of 10 ps on every path instead took
+# the spine's hold buffers to 8.18% of its cells.
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -198,11 +202,23 @@ foreach scene $hold_scenes {
     set hold_short 1
   }
 }
-if {[info exists ::env(BANK_GATES)] && $hold_short} {
+set scan_ins_short {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 10] {
+  set pin [get_property $path endpoint]
+  if {[string match */SI [get_full_name $pin]]} {
+    lappend scan_ins_short $pin
+  }
+}
+if {[info exists ::env(BANK_GATES)] && ($hold_short || [llength $scan_ins_short])} {
   set pins_before [net_pins]
   remove_fillers
   global_route -start_incremental
-  repair_timing -hold -hold_margin 4
+  foreach pin $scan_ins_short {
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name hold -net_name hold_scan_in
+  }
+  if {$hold_short} {
+    repair_timing -hold -hold_margin 4
+  }
   detailed_placement
   set rerouted 0
   dict for {name pins} [net_pins] {
@@ -215,7 +231,7 @@ if {[info exists ::env(BANK_GATES)] && $hold_short} {
       incr rerouted
     }
   }
-  puts "Hold round: $rerouted nets to route again"
+  puts "Hold round: [llength $scan_ins_short] scan inputs buffered, $rerouted nets to route again"
   global_route -end_incremental
   detailed_route \
     -output_drc           $drc_report \
