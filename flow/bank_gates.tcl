@@ -361,8 +361,10 @@ proc balance_gates {gates target scene clock points_command tap_cell} {
   # The points lie a chain stage apart. A gate still off its target by
   # more than 4 ps then gets a tap one size stronger if it is late, or
   # one size weaker if it is early, which moves it by a few ps without
-  # moving where its clock path leaves the chain.
-  set sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+  # moving where its clock path leaves the chain. BUFx2 is left out: into
+  # a tap's long wire it gave an 86 ps slew at the gate, on which sign-off's
+  # extraction read a scan path 12 ps worse than the flow's.
+  set sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
   for {set round 1} {$round <= 3} {incr round} {
     set resized 0
     dict for {gate tap} $taps {
