@@ -76,6 +76,15 @@ Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DR
 28   gdec4_slice   4      sign-off    +21.7     0         +5.8      0         0    13,715
 28   gdec4         4      sign-off    +42.6     0         +7.1      0         0    8,979
 28   gdec4 flat    4      route       +17.8     0         +6.3      n/a       n/a  n/a
+31   gdec4_slice   4      synthesis   n/a       n/a       n/a       n/a       n/a  9,728
+31   gdec4         4      synthesis   n/a       n/a       n/a       n/a       n/a  5,282
+32   gdec4_slice   4      clock tree  -28.8     -484.1    -59.5     n/a       n/a  n/a
+32   gdec4_slice   4      route       +21.9     0         +5.9      0         0    n/a
+32   gdec4_slice   4      sign-off    +26.0     0         +5.7      0         0    11,917
+32   gdec4         4      route       +29.8     0         +6.6      0         0    n/a
+33   gdec4         4      sign-off    +35.9     0         +5.2      0         0    7,312
+33   gdec4_slice   4      sign-off    +26.0     0         +5.7      0         0    11,917
+33   gdec4 flat    4      route       +21.9     0         +1.0      n/a       n/a  n/a
 ===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -116,6 +125,9 @@ Run  Record                                             Decided
 28   28_release_2_0_clean_clone.rst                     Release 2.0: five levels PASS, model check one arc open
 29   29_gdec4_port_buffers.rst                          Derivative's inputs buffered at their pins, models within 2.3 ps, top recorded again
 30   30_release_2_0_signed_off.rst                      Release 2.0: five levels PASS and every own script passes
+31   31_gdec4_gated_rtl.rst                             Release 2.1: banks gated, equal to 2.0 at every port, 62,389 and 25,593 cells
+32   32_gdec4_gated_first_pass.rst                      Release 2.1 laid out: scan by bank, spine gates fed from taps
+33   33_gdec4_gated_signoff.rst                         Release 2.1's levels recorded, every own script passes
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -127,5 +139,6 @@ compares later runs with it in its record check. The rows of ``gdec_slice``
 and ``gdec`` were written by the whole runs of run 14, and those of
 ``gdec_eco1`` by run 19, whose power figure was renewed with the slices'
 own runs counted. Runs 15, 20 and 21 matched them at every level. The rows
-of ``gdec4_slice`` were written by run 26, and those of ``gdec4`` by run 29,
-after its top was placed and routed again.
+of ``gdec4_slice`` and ``gdec4`` were written for release 2.0 by runs 26 and
+29, and for release 2.1, which is built in place under the same names, by
+run 33. Release 2.0's rows stand at its release commit.

@@ -34,19 +34,19 @@ gdec4,bench_symbols_per_kcycle,15994
 gdec4,bench_symbols_per_kcycle_latency_150,15994
 gdec4,bench_symbols_per_kcycle_latency_200,15988
 gdec4,bench_symbols_per_kcycle_latency_300,13390
-gdec4,cell_area_um2,8950.33
-gdec4,core_area_um2,120638
-gdec4,die_area_um2,123662
-gdec4,excepted_endpoints,2616
+gdec4,cell_area_um2,7312.31
+gdec4,core_area_um2,105671
+gdec4,die_area_um2,108500
+gdec4,excepted_endpoints,2648
 gdec4,exceptions,16
-gdec4,hold_slack_ns,0.006629
+gdec4,hold_slack_ns,0.005228
 gdec4,max_delays_ns,0.8333
 gdec4,period_ns,0.8333
-gdec4,power_mw,801.471
-gdec4,setup_slack_ns,0.095256
-gdec4,synth_cells,47602
-gdec4,timed_endpoints,56321
-gdec4,wire_length_um,441717
+gdec4,power_mw,733.404
+gdec4,setup_slack_ns,0.035864
+gdec4,synth_cells,25589
+gdec4,timed_endpoints,56481
+gdec4,wire_length_um,387209
 gdec4_slice,bench_cycles,6473
 gdec4_slice,bench_first_vertex_latency_k4,65
 gdec4_slice,bench_first_vertex_latency_k6,67
@@ -60,18 +60,18 @@ gdec4_slice,bench_symbols_per_kcycle,15994
 gdec4_slice,bench_symbols_per_kcycle_latency_150,15994
 gdec4_slice,bench_symbols_per_kcycle_latency_200,15988
 gdec4_slice,bench_symbols_per_kcycle_latency_300,13390
-gdec4_slice,cell_area_um2,13715
-gdec4_slice,core_area_um2,24658.6
-gdec4_slice,die_area_um2,25341.7
+gdec4_slice,cell_area_um2,11917.4
+gdec4_slice,core_area_um2,22019.8
+gdec4_slice,die_area_um2,22665.5
 gdec4_slice,excepted_endpoints,0
 gdec4_slice,exceptions,2
-gdec4_slice,hold_slack_ns,0.005796
+gdec4_slice,hold_slack_ns,0.005661
 gdec4_slice,period_ns,0.8333
-gdec4_slice,power_mw,192.438
-gdec4_slice,setup_slack_ns,0.021748
-gdec4_slice,synth_cells,79833
-gdec4_slice,timed_endpoints,74868
-gdec4_slice,wire_length_um,439138
+gdec4_slice,power_mw,179.644
+gdec4_slice,setup_slack_ns,0.026047
+gdec4_slice,synth_cells,62372
+gdec4_slice,timed_endpoints,75350
+gdec4_slice,wire_length_um,403223
 gdec_eco1,bench_cycles,8693
 gdec_eco1,bench_irq_clear_set_same_cycle,6
 gdec_eco1,bench_k4_symbols_per_kcycle,8000
