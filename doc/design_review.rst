@@ -16,7 +16,10 @@ patched sources. Rows D1 to D3 come from the review of the derivative
 ``gdec4``, the four-lane block of release 2.0, by one reviewer who read only
 the requirements and the plan. Row D4 is not a finding of that review. It
 records statements of the derivative's interface that rested on reasoning
-from the RTL until the derivative's bench checked them.
+from the RTL until the derivative's bench checked them. Rows P1 to P5 come
+from the review of release 2.1, the derivative with its register banks
+behind clock gates, by one reviewer who read only the requirements and the
+plan.
 
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | No. | Failing case                             | Severity | Fix, or reason for none            | Covered by             |
@@ -161,6 +164,41 @@ from the RTL until the derivative's bench checked them.
 |     | lanes by reasoning from the RTL alone.   |          | a fourth shift.                    | slice), and every run  |
 |     | The lane-fault cases broke three of the  |          |                                    | (bound)                |
 |     | four lanes of each slice.                |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| P1  | A slice's vtx_data port register feeds   | medium   | The top's hold repair adds the     | Flat timing at FF in   |
+|     | a station's entries through an AO32 of   |          | delay on these paths, counted in   | both modes with the    |
+|     | 14 to 17 ps at FF. Without it the path   |          | the spine's hold-buffer share      | boundary table; the    |
+|     | is wire only, and release 2.0's worst    |          | under 7%. The station entries      | spine's hold-buffer    |
+|     | boundary hold of +13.8 ps falls to about |          | would keep their multiplexers if   | share (runs 32 and 33) |
+|     | -3 to +4 ps on up to 2,080 inputs.       |          | either failed.                     |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| P2  | The plan counted a gate as one buffer    | medium   | Every gate drives one clock        | Layout's gate-load     |
+|     | stage. The kit's gate at SS is 46 ps     |          | buffer, and the flow adds it where | check; clock report at |
+|     | into 5.8 fF and 134 ps into 23 fF, so a  |          | the tree left none. Insertion,     | SS and FF, and the     |
+|     | gate driving a 48-flip-flop bank adds    |          | skew, tap spread and the register  | boundary table at both |
+|     | about 80 ps and insertion nears 630 of   |          | file advance are read at FF as     | corners (runs 32 and   |
+|     | 650 ps. Its LVT delay scales unlike the  |          | well as SS.                        | 33)                    |
+|     | SLVT tree's, so a branch balanced at SS  |          |                                    |                        |
+|     | comes about 10 ps early at FF.           |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| P3  | The plan had a spine read FIFO take a    | low      | The figure is corrected: each      | Power split of the     |
+|     | beat about one cycle in four. At 0.51    |          | entry is written about once in 63  | routed spine against   |
+|     | words a cycle a slice's FIFO takes a     |          | cycles. The power estimate and the | release 2.0's (run 33) |
+|     | 256-bit beat about every 7.8 cycles.     |          | goals are drawn from it.           |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| P4  | The plan gave a slice 9,689 um2 of       | low      | The synthesis area is used, and    | Outline derivation     |
+|     | standard cells, the routed area less the |          | the outline follows from release   | from release 2.1's     |
+|     | register files, where the outline        |          | 2.1's own first synthesis.         | first synthesis (run   |
+|     | follows only from the 11,405 um2 of      |          |                                    | 31)                    |
+|     | synthesis.                               |          |                                    |                        |
++-----+------------------------------------------+----------+------------------------------------+------------------------+
+| P5  | gdec_skid's reset clears only its        | low      | A reset that holds bits is not     | Comparison with        |
+|     | RESET_MASK bits, and the merge's stage   |          | ORed into an enable, and bits that | release 2.0 at every   |
+|     | has a mask of 0. With every reset ORed   |          | clear and bits that hold are       | port, reset cycles     |
+|     | into the enable, vtx_data would change   |          | separate banks.                    | included, and its run  |
+|     | during reset where release 2.0 holds it. |          |                                    | on a reset ORed in     |
+|     |                                          |          |                                    | (run 31); unit proofs  |
+|     |                                          |          |                                    | against release 2.0    |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 
 The reviewers also recomputed and found sound the slice and block areas, the

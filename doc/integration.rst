@@ -615,3 +615,45 @@ static drops. The items below were not run or stay open for the derivative.
 - The LEF abstract was not placed in a chip, and the shift mode has no model.
 - The slice's figures of run 24 rest on the slice's layout of that run, which
   the release run (run 30) rebuilt with the same DEF.
+
+12 Release 2.1
+==============
+
+12.1 What changes for the chip
+------------------------------
+
+Release 2.1 is the derivative with its register banks behind clock gates
+(Ludington-GDEC Specification, section 15). Its ports, pin order, clocks,
+modes, port budgets and behaviour at every port are those of release 2.0,
+so the software, the stream format and the pins of section 11 hold
+unchanged. The block shrinks and its clock latencies grow, as listed below
+from run 33. Release 2.1 has not been released: its models and hand-off
+views were not built again, and the figures below come from the routed
+layouts in the working build folder.
+
+=======================================  ======================  ======================
+Figure                                   Release 2.0 (run 30)    Release 2.1 (run 33)
+=======================================  ======================  ======================
+Block die                                369.360 x 334.800 um    341.712 x 317.520 um
+Slice die                                158.544 x 159.840 um    149.904 x 151.200 um
+Insertion, ``clk`` pin to a flip-flop    549.9 ps SS, 365.6 FF   609.0 ps SS, 392.1 FF
+clk at the reference port register       503.3 ps SS, 329.8 FF   542.0 ps SS, 350.3 FF
+hclk at the reference port register      150.1 ps SS, 96.1 FF    205.2 ps SS, 127.4 FF
+Power on the workload, TT                801.5 mW                733.4 mW
+=======================================  ======================  ======================
+
+The I/O budgets count from the mean clock arrival at the port registers, as
+before, so a chip that times the block's ports must use release 2.1's
+arrivals, 38.7 ps later on clk and 55.1 ps later on hclk at SS. The hclk
+figure grows because the register file's banks are gated and fed from taps
+of the hclk tree aimed at the mean of all hclk flip-flops.
+
+12.2 Clock gates and scan
+-------------------------
+
+Every gate's test enable is ``scan_en``, so in shift mode every flip-flop
+clocks and the 20 chains, their ports and lengths are those of release 2.0.
+The chains' order inside the block changed, since each chain now takes a
+bank's flip-flops together. A pattern is flushed through all 20 chains of
+the routed netlists (run 33). In capture, each gate follows its functional
+enable.

@@ -1416,3 +1416,315 @@ their bounds. Timing-driven placement had left 52 inputs driving their
 first buffer up to 163 um inside the die (run 29). ``rst_n`` is left out,
 since its pin lies over a slice. Release 1.x's top keeps the placement that
 it was signed off with.
+
+15 Release 2.1: clock-gated register banks
+==========================================
+
+15.1 Scope
+----------
+
+Release 2.1 is release 2.0 with its load-enabled register banks behind clock
+gates. The kit has no flip-flop with a load enable, so in release 2.0 a
+register that holds its value takes an AO32 hold multiplexer in front of its
+D pin and clocks on every edge. Release 2.1 removes those multiplexers and
+stops the clock of a bank that does not load. Levels, modules, ports, pin
+order, clocks, modes, prefixes, instance names, rates, the stream format and
+every target of section 14 are unchanged, and release 2.1 is cycle for cycle
+identical to release 2.0 at every port of both levels, cycles in reset
+included. It is built in place as ``gdec4_slice`` and ``gdec4``. Release 2.0
+stays the signed-off release and builds from its release commit.
+
+The changes are a third patch of the derivative's sources, applied after
+the two of release 2.0. Release 1.x's RTL and release 2.0's patches are not
+edited.
+
+15.2 Banks and gates
+--------------------
+
+A bank is a group of flip-flops that share one load condition. Every bank of
+8 flip-flops or more is clocked through its own ``gdec_clock_gate``, whose
+test enable is ``scan_en``, so shift clocks every flip-flop. A bank's
+flip-flops load on every edge of their gated clock. The gate's enable is the
+bank's load condition with the bank's clearing resets ORed in, so a bank
+whose gate is closed still resets. A reset that holds bits is never ORed in,
+and bits that clear and bits that hold are separate banks (section 15.4).
+A bank may hang below the lane's or reconstruction's coarse gate, so a
+flip-flop sees at most two gates in series.
+
+The banks of a slice are listed below, with their flip-flops in one slice.
+
+==============================  ======  =====  ==================================================  ================
+Bank                            Bits    Gates  Enable                                              Reset
+==============================  ======  =====  ==================================================  ================
+Lane stages C0 to C5, state     6,468   24     ``advance``                                         none
+and data
+Lane stages C0 to C5, slot      544     24     ``advance | clear | ~rst_n``                        clears
+Lane vertex fields              2,240   112    ``write`` to that entry and channel, or the mode    none
+                                               symbol
+Lane chunk words                768     12     word accepted into that slot                        none
+Lane issue queue, phase, read   272     20     push, pop, ``advance`` or ``take``, with clears     clears where
+pointer, raw buffer                                                                                 ORed in
+Splitter queues (word,          1,056   32     ``push`` to that entry                              none
+descriptor, mesh, entry)
+Splitter header, parse,         442     16     the register's load, with ``start`` and ``flush``   clears where
+walkers                                        where they clear                                    ORed in
+Output FIFO entries             390     3      ``push`` to that entry                              none
+Reconstruction held values      98      3      ``valid1``, ``head_load``, ``take``                 clears where
+                                                                                                    ORed in
+Stream buffer pointers          18      2      ``write_valid``, ``free_advance``, with ``start``   clears
+``vtx_data``                    128     1      ``send``                                            held, not ORed
+``sts_vertices``                16      1      ``sts_vertices`` update, with ``start``             clears
+==============================  ======  =====  ==================================================  ================
+
+A lane has 48 gates, all below its coarse gate, so a slice has 192 there.
+With 58 more in the rest of the slice, the stream buffer's two register-file
+gates (section 15.5) and release 2.0's 5 coarse gates, a slice has 257 gates
+and 12,440 gated flip-flops. The spine's banks are listed below.
+
+==============================  ======  =====  ==================================================  ================
+Bank                            Bits    Gates  Enable                                              Reset
+==============================  ======  =====  ==================================================  ================
+Read FIFO entries (4 x 8)       8,192   32     ``write`` to that entry                             none
+Station entries (4 x 4)         2,080   16     entry written (``count != 4`` and pointer)          none
+Merge stage, held and spare     532     2      ``load``, ``in_ready``                              held, not ORed
+Vertex port skid, held          256     1      ``load``                                            held, not ORed
+Vertex port skid, cleared       10      1      ``load | ~rst_n``                                   clears
+Vertex port skid, spare         266     1      ``in_ready``                                        none
+Status crossing holding         212     1      ``load``                                            none
+Status crossing snapshot        212     1      capture, with ``hresetn`` and the ready sync        clears
+(hclk)
+AXI master address and          269     9      issue, ``start`` of a stream, with ``rst_n``        clears
+per-slice stream
+Register file (hclk)            222     13     write of that register, with ``hresetn``            clears
+Command crossings (hclk)        228     4      ``launch & idle``                                   none
+==============================  ======  =====  ==================================================  ================
+
+Of the spine's 12,606 enabled flip-flops of release 2.0, 12,479 are gated by
+81 gates. Gates on hclk take hclk as their clock.
+
+Enables are registers or small functions of registers, as the lane's
+``stall`` is, apart from four in the spine that read pins in the same cycle:
+the vertex port skid's (``vtx_ready``, 330 ps into the cycle, which in
+release 2.0 drove 266 multiplexer selects), the register file's phase
+counter (``hsel``, ``hready``, ``htrans``), the command copies (``hwdata``)
+and every hclk gate (``hresetn``). Their setup to the gates is part of
+sign-off's timing of both modes at both corners (section 15.10).
+
+15.3 Banks that keep their multiplexer
+--------------------------------------
+
+No bank of 8 or more keeps its multiplexer. After synthesis a slice has 547
+flip-flops with a load enable and the spine 127, all in banks of fewer than
+8: a lane's 64 one-bit context-valid flags, each on its own address, the
+4-bit mode of each vertex entry, the FIFO pointers and counts, the state
+machines and flags, and the register file's short fields. The lane's phase
+bank gates 10 bits, of which synthesis keeps a hold on the 7 of
+``vertices``, whose next value equals itself in most phases.
+
+15.4 Enables in reset and in simulation
+---------------------------------------
+
+``gdec_skid`` clears only its ``RESET_MASK`` bits in reset and holds the
+rest, and the merge's stage has a mask of 0. Its held bits are a bank whose
+enable is 0 in reset, so ``vtx_data`` never loads during reset where release
+2.0 held it. A mask that leaves a bank of 1 to 7 bits stops elaboration.
+
+Every enable is written as the if statements of the multiplexer that it
+replaces, from a default of 0, so a condition that is unknown in four-state
+simulation keeps the gate shut, as the multiplexer held the register. The
+ports then carry the same unknowns as release 2.0's in the cycles before
+the reset synchronizer settles (section 15.11).
+
+15.5 Register-file clock gates
+------------------------------
+
+The stream buffer's read clock is gated by its read enable and its write
+clock by its write enable, both registers, with two gates inside the
+register file's wrapper. The model macros are read and written in nearly
+every cycle of the workload, so their clocks stay on the free-running clock.
+The register file's read port keeps its last data through an edge that the
+gate stops, where release 2.0's gave unknown data, and its readers use read
+data only in the cycle after a read.
+
+The two gates hang on the register file's advanced branch, beside its clock
+pins, each driving one buffer to its pin. The layout aims the file's clock
+at 64 ps ahead of the flip-flops' mean at FF, with the gates' delay measured
+for the file rather than fitted, and the clock report reads the advance at
+both pins of every file. The floor is 45 ps at FF.
+
+15.6 Hold into banks without a multiplexer
+------------------------------------------
+
+A bank without its multiplexer loses one AO32, 14 to 17 ps at FF, on every
+path into it. The shortest of these are the boundary paths from a slice's
+port registers to the stations' entries. The top's hold repair adds the
+delay on them, and the share of hold buffers in the spine's cell area stays
+under 7%. The stations' entries would keep their multiplexers if that share
+or flat timing's boundary table failed. Section 15.10 gives both.
+
+Within a slice, scan chains that ran across banks gave shift paths between
+flip-flops of different gated branches. Each chain now takes a bank's
+flip-flops together, in the order of the serpentine, so a shift path crosses
+between branches once a bank.
+
+15.7 Clock gates in the tree
+----------------------------
+
+The kit's gate is slow into a load (46 ps into 5.8 fF and 134 ps into 23 fF
+at SS), so each gate drives one clock buffer, which drives its bank's
+branch. The flow checks this after the tree is built and adds the buffer
+where the tree builder left none. Gates are placed at the middle of the
+pins that they clock.
+
+In a slice the tree builder balances the gated branches against the rest.
+The spine's trees are built net by net below the H-tree, which leaves a
+gated bank a gate and a branch later than its neighbours. Each spine gate is
+therefore fed from a tap of its own: a buffer driven from one of the point
+buffers of a feed chain at the clock root, chosen round by round by
+measurement so that the gate's bank reaches the slices' flip-flop arrival
+at SS, and resized a step where it stays more than 4 ps off. One chain
+keeps any two gated banks on a common clock path up to the earlier tap, so
+that on-chip variation counts only on what follows, and the point buffers
+keep the taps' loads off the chain. Gates on hclk take their taps from the
+hclk tree and are aimed at the mean of the hclk flip-flops. The gates cost the
+slice about 50 ps of insertion against release 2.0, within the 100 ps that
+release 2.0 left (549.9 of 650 ps, run 30). The balance is read at FF as
+well as SS, since the gates' LVT delay scales between the corners unlike
+the SLVT tree's.
+
+15.8 Sizes and outline
+----------------------
+
+The trial synthesis of release 2.1 is listed below against release 2.0's
+and the plan's estimates. Slice figures include the register files'
+4,026.2 um2.
+
+=============  ======  ======  ==========  =====  ===================  ==========  ==========
+Level          Cells   Plan    Flip-flops  Gates  With a multiplexer   Area (um2)  2.0 (um2)
+=============  ======  ======  ==========  =====  ===================  ==========  ==========
+gdec4_slice    62,389  67,000  18,025      257    547                  13,753.9    15,431.2
+gdec4 spine    25,593  35,000  13,711      81     127                  5,281.5     7,095.0
+=============  ======  ======  ==========  =====  ===================  ==========  ==========
+
+The block holds 4 x 62,389 + 25,593 = 275,149 synthesized cells. The slice
+has 17,461 cells fewer than release 2.0's, the spine 22,013 fewer, which is
+more than the multiplexers alone, since the enable trees that fed them go
+too.
+
+The outlines follow as in section 14. The slice's floorplan sizes its core
+from its netlist at 63% utilization: 9,809.5 um2 of cells after the scan swap
+and 4,026.2 um2 of register files give 21,962 um2, a core of 147.744 x
+149.040 um (aspect 1.009) and a die of 149.904 x 151.200 um (22,665 um2).
+The block's die follows from the slices, the 10.8 um channel and the spine at
+45% density: 341.712 x 317.520 um (108,503 um2), with a spine 37.584 um
+wide. These are the die goals of release 2.1's closure. The locked outline
+goals of section 14.9 still hold and are looser.
+
+15.9 Power
+----------
+
+The workload's power at TT falls as section 14 of the plan expected, less
+in the flip-flops' clock pins than the idle FIFO entries promised and more
+in the spine. Each level's power is split below by the sign-off command's
+power of each instance (``scripts/power_split.py``), release 2.0's from run
+30 and release 2.1's from run 33. The register files' figures rest on their
+typical-only view and on the requirements' 1.0 and 1.5 mW, so they are
+estimates. The AO32 row counts every AO32 cell: release 2.0's are nearly
+all hold multiplexers, and release 2.1's mostly logic.
+
+=====================================  ===========  ===========  ===========  ===========
+Part, mW                               Slice 2.0    Slice 2.1    Spine 2.0    Spine 2.1
+=====================================  ===========  ===========  ===========  ===========
+Register files, kit's view             112.42       108.45       none         none
+Register files, requirements' figures  17.50        17.50        none         none
+Clock network, trees and gates         10.33        10.56        7.19         4.02
+of which the gates                     0.01         0.25         0            0.07
+Flip-flops                             33.06        26.89        20.17        6.69
+AO32 cells                             3.31         1.71         0.26         0.12
+Other logic                            15.81        14.53        4.10         4.00
+Total                                  192.44       179.64       31.72        14.83
+=====================================  ===========  ===========  ===========  ===========
+
+The block draws 733.40 mW against release 2.0's 801.47 mW, within
+the goal of 762.0 mW, and a slice 179.64 mW against its goal of 184.0 mW.
+A slice saves 12.8 mW: 4.0 mW in the stream buffer's register file, whose
+clocks now stop in about half the cycles, 6.2 mW in the flip-flops, 1.6 mW
+in the multiplexers and 1.3 mW in the enable trees and other logic. The
+slice's clock network costs 0.2 mW more: its 257 gates and the 860 more
+tree buffers below them cost more than the clock pins of idle banks save,
+since the lanes' stages, more than half the slice's flip-flops, advance in
+nearly every cycle of the workload.
+
+The spine saves 16.9 mW of its 31.7 mW, more than half: its read FIFOs'
+entries are written about once in 63 cycles (review finding P3), so its
+flip-flops fall from 20.17 to 6.69 mW and its clock network from 7.19 to
+4.02 mW.
+
+15.10 Timing, clocks and drops
+------------------------------
+
+The figures of release 2.1's routed levels (run 33) are listed below against
+release 2.0's (run 30), in ps unless a unit is given. Setup is at SS and
+hold at FF, with extracted parasitics, 5% OCV and the specification's
+uncertainty. The clock-gating checks of the gates are part of every timing
+figure, at every corner and in both modes.
+
+======================================  ==================  ==================
+Figure                                  Release 2.0         Release 2.1
+======================================  ==================  ==================
+Slice setup, hold (sign-off)            +21.7, +5.8         +26.0, +5.7
+Top setup, hold (sign-off)              +95.3, +6.6         +35.9, +5.2
+Flat timing, functional setup, hold     +17.8, +6.3         +21.9, +1.0
+Flat timing, shift setup, hold          +317.2, +6.3        +307.7, +1.0
+Worst boundary hold at FF               +13.8               +9.5
+scan_en into the spine, hold at FF      not listed          +63.0
+Insertion at SS, FF                     549.9, 365.6        609.0, 392.1
+Skew in a slice at SS, FF               25.8, 22.8          45.5, 28.3
+Skew across the block at SS, FF         27.1, not listed    63.5, 41.3
+Tap spread at SS, FF                    1.3, 0.7            0.9, 0.6
+Register-file advance at FF             58.2 to 70.2        56.9 to 69.9
+hclk skew at SS, FF                     not listed          101.5, 60.7
+Hold buffers, slice and spine           3.12%, 3.82%        2.16%, 6.30%
+SLVT, slice and spine                   8.96%, 1.27%        12.74%, 3.28%
+Static drop, slice                      0.79%               0.71%
+Static drop, top (VDD, VSS)             1.23%, 0.85%        1.16%, 1.24%
+======================================  ==================  ==================
+
+Before routing, placed and clock-tree timing at SS lay within 5% of the
+period at both levels: placement left +16.7 ps in the slice and +62.1 ps at
+the top, and the trees, before repair, -8.6 ps and -2.2 ps. The gates' enables met
+their setup at every corner, so no RTL change followed the first pass.
+
+15.11 Function and proof
+------------------------
+
+Every run of the locked bench passes on release 2.1 at both levels, with
+the mutant and coverage bars of sign-off, as do the six random starts and
+the four-state run. Release 2.1 is compared with release 2.0 on every bench
+run with a trace of every port of ``gdec4`` and of its four slices at each
+clock edge, cycles in reset included, and the traces are equal in all 12
+runs. The comparison finds an enable that loads the skid's held bits in
+reset, which the bench passes (``make compare-gdec4-fault``).
+
+No equivalence job takes a whole level of release 2.1 against release 2.0,
+so each unit's netlist of release 2.1 is proved against release 2.0's RTL
+with the units below it boxed: the lane and its issue and vertex units, the
+slice with its lanes and its register-file wrapper boxed, every spine unit,
+both configurations of the skid buffer, and the spine top with its units
+and slices boxed. The stream buffer's register-file wrapper is not proved
+against release 2.0, because its gates change the macro's clocks. The
+routed netlists are proved equal to release 2.1's RTL, and the scan flush
+passes on all 20 chains.
+
+15.12 RTL freeze and sign-off
+-----------------------------
+
+Release 2.1's RTL is frozen at commit 919c068. No long path and no clock
+gating check missed in the first full pass, so the RTL did not change after
+it. The layout changes of the first pass are in the flow's scripts, set for
+the derivative's levels alone, and release 1.x's routed DEFs are unchanged
+(518b035 slice, 0b587df top, 7772fcf ECO 1). The outlines of section 15.8
+are the die goals of the closure. Run 33 gave SIGNOFF PASS (28 checks) for
+``gdec4_slice`` and SIGNOFF PASS (29 checks) for ``gdec4`` in the working build folder.
+Release 2.1 is released only after such a run from a clean clone, with the
+block's models checked against flat timing and its hand-off views built.
