@@ -64,8 +64,34 @@ ps:
 Release 1.x's layouts were built again with the changed scripts and kept
 their DEFs: 518b035 slice, 0b587df top, 7772fcf ECO 1.
 
-4. Not run
+4. CI
+=====
+
+``.ci/run`` on a clean clone of commit 0da883c, with an empty HOME and
+nothing else running, passed 31 of 31 steps in 1,508 s: the test command's
+job with the comparison and the unit proofs took 1,222 s, and the layouts'
+job 1,504 s. Its routed DEFs equal this run's: a7d4bba for the top, 759edf9
+for the slice, and release 1.x's 518b035, 0b587df and 7772fcf.
+
+5. Block models and hand-off
+============================
+
+``make check-views-gdec4`` wrote the block's LEF and its SS, TT and FF
+models from the routed layouts and compared them with flat timing (6 min):
+
+.. code-block:: text
+
+   Arcs compared: 8358
+   Largest difference setup and hold: 2.0 ps, tolerance 4.0 ps
+   Largest difference to outputs: 4.5 ps, tolerance 8.0 ps
+   BLOCK VIEWS PASS
+
+Plain ``make`` then wrote the 27 hand-off files and their manifest to
+``build/handoff/gdec4`` (6 min 41 s). The GDS files' SHA-256 sums equal
+those that sign-off read: 94f6cc57... for the block, dc1bdff9... for the
+slice.
+
+6. Not run
 ==========
 
-The block's models and hand-off views of release 2.1 were not built, and
-no ``make signoff`` ran from a clean clone, so release 2.1 is not released.
+No ``make signoff`` ran from a clean clone, so release 2.1 is not released.
