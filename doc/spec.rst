@@ -1617,8 +1617,9 @@ and 4,026.2 um2 of register files give 21,962 um2, a core of 147.744 x
 149.040 um (aspect 1.009) and a die of 149.904 x 151.200 um (22,665 um2).
 The block's die follows from the slices, the 10.8 um channel and the spine at
 45% density: 341.712 x 317.520 um (108,503 um2), with a spine 37.584 um
-wide. These are the die goals of release 2.1's closure. The locked outline
-goals of section 14.9 still hold and are looser.
+wide. These outlines are the locked die goals of release 2.1: at most
+22,670 um2 for the slice and 108,510 um2 for the block. They replace the
+goals of section 14.9 (25,350 and 123,670 um2).
 
 15.9 Power
 ----------

@@ -80,10 +80,11 @@ load_ff   = 10.0
 figure = "bench_symbols_per_kcycle"
 min    = 15840
 
-# Outline at RTL freeze, 369.360 x 334.800 um
+# Release 2.1 outline at RTL freeze, 341.712 x 317.520 um, from the slices,
+# the channel and the spine at 45%
 [[goal]]
 figure = "die_area_um2"
-max    = 123670
+max    = 108510
 
 # Release 2.1: workload power at TT of the block with its register-bank clock
 # gates, from release 2.0's 801.5 mW less about 40 mW in the slices and 15 mW

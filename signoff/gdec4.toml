@@ -177,14 +177,3 @@ reason = "the register file takes a transfer whenever HTRANS[1] is set, so NONSE
 module = "gdec_lane_issue"
 text   = ["if (head.vertices == 7'd0) begin"]
 reason = "the splitter gives a lane no part words in a later meshlet where it has no vertex, and the lane drops such an entry before its queue, so the only entry without vertices that is not the end of the stream is the first, which the first phase takes"
-
-# ------------------------------------------------------------
-# Outline goal of release 2.1
-# ------------------------------------------------------------
-
-# The closure's die goal: release 2.1's first floorplan, 341.712 x
-# 317.520 um (108,500.4 um2), from the slices, the channel and the spine
-# at 45%
-[[goal]]
-figure = "die_area_um2"
-max    = 108510

@@ -32,10 +32,11 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.025]
 
-# Outline at RTL freeze, 158.544 x 159.840 um, from 63% utilization
+# Release 2.1 outline at RTL freeze, 149.904 x 151.200 um, from 63%
+# utilization of its first synthesis
 [[goal]]
 figure = "die_area_um2"
-max    = 25350
+max    = 22670
 
 # Release 2.1: workload power at TT with its register-bank clock gates, from
 # release 2.0's 192.4 mW less about 10 mW of hold multiplexers, idle FIFO

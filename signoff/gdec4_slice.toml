@@ -70,13 +70,3 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan; the R
 module = "gdec_lane_issue"
 text   = ["if (head.vertices == 7'd0) begin"]
 reason = "the splitter gives a lane no part words in a later meshlet where it has no vertex, and the lane drops such an entry before its queue, so the only entry without vertices that is not the end of the stream is the first, which the first phase takes"
-
-# ------------------------------------------------------------
-# Outline goal of release 2.1
-# ------------------------------------------------------------
-
-# The closure's die goal: release 2.1's first floorplan, 149.904 x
-# 151.200 um (22,665.5 um2), derived at 63% utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 22670
