@@ -202,6 +202,29 @@ foreach command $exceptions {
   watch $command exception
 }
 
+# Port budgets count from the spine's flip-flop nearest the spine's mean
+# clock arrival, as at the top's own sign-off, where the slices are
+# blocks. Taken from every flip-flop, the reference was a slice's, on a
+# branch that parts from the spine's at the clock root. Output hold then
+# lost the credit for the shared gate feed chain (12 ps of pessimism
+# removed against 26 to 38 ps), and vtx_data read +1.0 ps at FF where the
+# top's sign-off reads +37.9 ps.
+rename all_registers flat_all_registers
+proc all_registers {args} {
+  set pins [flat_all_registers {*}$args]
+  if {!$::spine_reference} {
+    return $pins
+  }
+  set kept {}
+  foreach pin $pins {
+    if {![string match u_slice* [get_full_name $pin]]} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+set spine_reference 1
+
 set ::clock_tree_built 1
 read_sdc $constraints
 
@@ -275,9 +298,7 @@ note "$query_count object queries on the constraints' own lines, each checked fo
 note "$exception_count exceptions, each checked for a path"
 note "Register files derated by 0.90 early and 1.10 late, as the slice's constraints do"
 
-# Port budgets count from the flip-flop nearest the mean clock arrival.
-# With the slices flat the mean takes in their flip-flops too, where the
-# top alone took only the spine's, so the shift is reported.
+# The reference's arrival against the spine's mean, at each corner
 proc edge_arrivals {pin scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   set found {}
@@ -329,6 +350,8 @@ foreach clock {clk hclk} {
       $corner $arrival [llength $arrivals] $mean [expr {$arrival - $mean}]]
   }
 }
+
+set spine_reference 0
 
 # ------------------------------------------------------------
 # Parasitics
@@ -589,7 +612,9 @@ if {$mode eq "shift"} {
   note [format "%-5s %-9s %8s %9s %9s %9s" Clock Reaches "SE pins" Endpoints "Setup SS" "Hold FF"]
   foreach clock {hclk clk} {
     unset_input_delay $scan_enable
+    set spine_reference 1
     set reference [at_mean_arrival $clock]
+    set spine_reference 0
     set_input_delay {*}$reference -max 2000 $scan_enable
     set_input_delay {*}$reference -min 0    $scan_enable
 
