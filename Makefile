@@ -140,7 +140,7 @@ previous_done  = $(if $(filter synth,$(call previous_stage,$(1),$(2))),$(BUILD)/
 # with.
 STAGE_ENV_gdec4_place := KEEP_PORT_BUFFERS=1 BANK_GATES=1
 STAGE_ENV_gdec4_cts   := BANK_GATES=1
-STAGE_ENV_gdec4_route := SHIFT_HOLD_REPAIR=1 BANK_GATES=1
+STAGE_ENV_gdec4_route := SHIFT_HOLD_REPAIR=1 BANK_GATES=1 HOLD_TRIM=1
 STAGE_ENV_gdec4_slice_place := BANK_GATES=1
 STAGE_ENV_gdec4_slice_cts   := BANK_GATES=1
 

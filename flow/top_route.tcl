@@ -85,6 +85,48 @@ timing_summary "global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 6
+
+# The tree stage repairs hold on placement estimates and in whole
+# buffers, and its padding of the AXI read data came out 36 ps over the
+# margin at FF once extracted (run 33). Where HOLD_TRIM is set, a hold
+# buffer is taken out again where every path through it keeps 28 ps of
+# hold in every scene: the margin, the buffer's own 14 ps at FF, and 8 ps
+# for the extraction. Only one buffer of a chain, counted from its
+# first driver, goes in a round.
+if {[info exists ::env(HOLD_TRIM)]} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set chosen [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![regexp {^hold\d+$} $name]} {
+        continue
+      }
+      set slack [get_property [get_pins $name/Y] slack_min]
+      if {$slack eq "" || $slack < 28.0} {
+        continue
+      }
+      set head $inst
+      while {[regexp {^hold\d+$} [$head getName]]} {
+        set head_net [[$head findITerm A] getNet]
+        set driver [$head_net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set head [$driver getInst]
+      }
+      set free [expr {![dict exists $chosen [$head_net getName]]}]
+      if {$free} {
+        dict set chosen [$head_net getName] $name
+      }
+    }
+    puts "Hold trim, round $round: [dict size $chosen] buffers with 28 ps to spare taken out"
+    if {![dict size $chosen]} {
+      break
+    }
+    remove_buffers {*}[lmap name [dict values $chosen] {get_cells $name}]
+    estimate_parasitics -placement
+  }
+}
 detailed_placement
 global_route -end_incremental
 
