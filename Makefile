@@ -826,6 +826,13 @@ clock-report-gdec4:
 flat-timing-gdec4:
 	$(GDEC4_LEVELS) $(MAKE) --no-print-directory flat-timing FLAT_LEVEL=gdec4
 
+# The spine's hold buffers by cause, from the routed top at FF
+.PHONY: hold-causes-gdec4
+hold-causes-gdec4:
+	$(GDEC4_LEVELS) $(call RUN_STAGE,scripts/hold_causes.tcl,$(BUILD)/gdec4/hold_causes.log) > /dev/null \
+	  || { tail -20 $(BUILD)/gdec4/hold_causes.log; exit 1; }
+	cat $(BUILD)/gdec4/hold_causes.rpt
+
 # The slice's chains, then the top's with the slice's inside them
 scan-flush-gdec4: scan-flush-gdec4-slice scan-flush-gdec4-top
 
