@@ -139,7 +139,7 @@ previous_done  = $(if $(filter synth,$(call previous_stage,$(1),$(2))),$(BUILD)/
 # release's top keeps the placement and routing that it was signed off
 # with.
 STAGE_ENV_gdec4_place := KEEP_PORT_BUFFERS=1 BANK_GATES=1
-STAGE_ENV_gdec4_cts   := BANK_GATES=1
+STAGE_ENV_gdec4_cts   := BANK_GATES=1 SPINE_FOLLOWS_GATES=1
 STAGE_ENV_gdec4_route := SHIFT_HOLD_REPAIR=1 BANK_GATES=1 HOLD_TRIM=1
 STAGE_ENV_gdec4_slice_place := BANK_GATES=1
 STAGE_ENV_gdec4_slice_cts   := BANK_GATES=1

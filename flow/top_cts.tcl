@@ -206,6 +206,54 @@ if {[info exists ::env(BANK_GATES)]} {
     $inst setPlacementStatus PLACED
   }
   puts "Feed chain buffers left without loads and removed: [trim_feed_chain gate_feed_a]"
+  estimate_parasitics -placement
+
+  # The gated banks hold nine tenths of the spine's flip-flops and end
+  # early of the slices' flip-flops, since taking out the chain's idle
+  # points lightens it (16 ps at SS in run 33). The spine's ungated
+  # branches, balanced to the slices' flip-flops before the gates, then
+  # lay 10 to 18 ps after the spine's mean once extracted, and the AXI
+  # read data, captured on the south branch against that mean, took 26
+  # ps of hold padding at FF for the skew alone. Where SPINE_FOLLOWS_GATES
+  # is set, each branch gives up delay buffers from its front while that
+  # brings it nearer the gated banks' mean.
+  if {[info exists ::env(SPINE_FOLLOWS_GATES)]} {
+    set gated_pins {}
+    foreach gate $clk_gates {
+      lappend gated_pins {*}[gate_flop_pins $gate]
+    }
+    set gated_mean [mean_arrival $gated_pins slow clk]
+    foreach side {north south} {
+      set gap [expr {$gated_mean - [spine_mean $side slow]}]
+      set removed 0
+      while {$removed < 4} {
+        set input  [$::spine_branch($side) findITerm A]
+        set delay  [[[$input getNet] getFirstOutput] getInst]
+        set name   [$delay getName]
+        if {![string match spine_delay_* $name] && ![string match spine_trim_* $name]} {
+          break
+        }
+        set master [[$delay getMaster] getName]
+        set feed   [[$delay findITerm A] getNet]
+        $input disconnect
+        $input connect $feed
+        odb::dbNet_destroy [output_net $delay]
+        set index [lsearch -exact $::clock_structure $delay]
+        set ::clock_structure [lreplace $::clock_structure $index $index]
+        odb::dbInst_destroy $delay
+        estimate_parasitics -placement
+        set new_gap [expr {$gated_mean - [spine_mean $side slow]}]
+        if {abs($new_gap) >= abs($gap)} {
+          add_delay $side $master $name $gated_mean
+          break
+        }
+        set gap $new_gap
+        incr removed
+      }
+      puts [format "Spine %s branch: %d delay buffers taken out, %.1f ps from the gated banks' mean at the slow corner" \
+        $side $removed [expr {-$gap}]]
+    }
+  }
   foreach inst [$block getInsts] {
     if {[gate_feed_buffer $inst]} {
       lappend gate_taps $inst
