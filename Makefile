@@ -833,6 +833,16 @@ hold-causes-gdec4:
 	  || { tail -20 $(BUILD)/gdec4/hold_causes.log; exit 1; }
 	cat $(BUILD)/gdec4/hold_causes.rpt
 
+# Clock-pin power that each group of clock gates saves against its cost,
+# from the last sign-off runs of both levels
+GATE_POWER_OUT ?= $(BUILD)/gdec4/gate_power.rst
+
+.PHONY: gate-power-gdec4
+gate-power-gdec4:
+	python3 scripts/gate_power.py --slice $(BUILD)/signoff/gdec4_slice --top $(BUILD)/signoff/gdec4 \
+	  --slice-def $(BUILD)/gdec4_slice/5_route.def --top-def $(BUILD)/gdec4/5_route.def \
+	  --output $(GATE_POWER_OUT)
+
 # The slice's chains, then the top's with the slice's inside them
 scan-flush-gdec4: scan-flush-gdec4-slice scan-flush-gdec4-top
 
