@@ -514,8 +514,15 @@ mutants-eco1: eco1-sources
 GDEC4_BENCH_TOP   := $(call json_value,designs/gdec4.json,bench.top)
 GDEC4_BENCH_FILES := $(call json_value,designs/gdec4.json,bench.files)
 GDEC4_MODELS      := $(addprefix $(GDEC4_SRC)/,$(MODELS))
-GDEC4_SOURCES     := $(GDEC4_RTL) $(GDEC4_MODELS) $(GDEC4_BENCH_FILES)
+# The bench runs with the clock gate model that carries the stream read
+# check, as the derivative's sign-off configurations name it
+GDEC4_BENCH_MODELS := $(filter-out %/ICGx1_ASAP7_75t_L.sv,$(GDEC4_MODELS)) $(GDEC4)/tb/gdec4_stream_read_check.sv
+GDEC4_SOURCES     := $(GDEC4_RTL) $(GDEC4_BENCH_MODELS) $(GDEC4_BENCH_FILES)
 GDEC4_RUN_LIST    := python3 -c 'import json; [print(run) for run in json.load(open("designs/gdec4.json"))["bench"]["plusargs"]]'
+
+# The stream read check prints its count after the bench's verdict, from a
+# final block, so the verdict is the last line before it.
+GDEC4_VERDICT := grep -v '^stream read check: '
 
 # The patched reference model's self-test, which covers two to four lanes
 .PHONY: model-gdec4
@@ -537,7 +544,7 @@ bench-gdec4: gdec4-sources
 	  log=$(BUILD)/bench_gdec4/$$(echo "$$run" | tr -c 'A-Za-z0-9=,\n' '_').log; \
 	  status=0; \
 	  $(call SIMULATE,$(GDEC4_SOURCES),$(GDEC4_BENCH_TOP),$$run $(GDEC4_BENCH_ARGS) +period_ns=0.8333) > $$log 2>&1 || status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
+	  if [ $$status -eq 0 ] && [ "$$($(GDEC4_VERDICT) $$log | tail -1)" = "BENCH PASS" ]; then echo "pass  $$run"; else echo "FAIL  $$run ($$log)"; failed=1; fi; \
 	done < $(BUILD)/bench_gdec4/runs.txt; \
 	grep -h '^FIGURE symbols_per_kcycle ' $(BUILD)/bench_gdec4/_test=workload.log || true; \
 	exit $$failed
@@ -592,10 +599,31 @@ bench-random-gdec4: gdec4-sources
 	  status=0; \
 	  $(call SIMULATE_RANDOM,$(GDEC4_SOURCES),$(GDEC4_BENCH_TOP),+test=reset_min +seed=$$seed +period_ns=0.8333,$(GDEC4_TOP),$$seed) \
 	    > $$log 2>&1 || status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pass  random start $$seed"; \
+	  if [ $$status -eq 0 ] && [ "$$($(GDEC4_VERDICT) $$log | tail -1)" = "BENCH PASS" ]; then echo "pass  random start $$seed"; \
 	  else echo "FAIL  random start $$seed ($$log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# The stream read check seen to fire: release 2.1 with the splitter's
+# header word loaded one cycle after its read returns, so the header is
+# taken from the register file's held read data. The workload run must
+# fail with the check's error.
+STREAM_FAULT := $(BUILD)/gdec4_stream_fault
+
+.PHONY: bench-gdec4-stream-fault
+bench-gdec4-stream-fault: gdec4-sources
+	rm -rf $(STREAM_FAULT)
+	mkdir -p $(STREAM_FAULT)/src
+	cp -r $(addprefix $(GDEC4_SRC)/,$(ECO1_COPIED)) $(STREAM_FAULT)/src/
+	patch -s -d $(STREAM_FAULT)/src -p1 < $(GDEC4)/stream_read_fault.patch
+	status=0; \
+	$(call SIMULATE,$(subst $(GDEC4_SRC)/,$(STREAM_FAULT)/src/,$(GDEC4_SOURCES)),$(GDEC4_BENCH_TOP),+test=workload +period_ns=0.8333) \
+	  > $(STREAM_FAULT)/workload.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -m1 'stream read check: .* took read data' $(STREAM_FAULT)/workload.log; then \
+	  echo "STREAM READ FAULT FOUND"; \
+	else \
+	  echo "STREAM READ FAULT MISSED ($(STREAM_FAULT)/workload.log)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------
 # Test command: design descriptions, bench, mutants and coverage of both

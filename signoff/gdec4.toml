@@ -29,6 +29,17 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # ------------------------------------------------------------
+# Clock gate model
+# ------------------------------------------------------------
+
+# The kit's clock gate is simulated from the model that carries the stream
+# read check, in RTL and netlists alike, so every gate stays an instance
+# with its name. The check holds each take of the stream buffer's read data
+# to a read at the edge before (Ludington-GDEC Bench, section 9.5).
+[sim]
+models = ["derivative/gdec4/tb/gdec4_stream_read_check.sv"]
+
+# ------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------
 
