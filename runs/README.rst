@@ -85,6 +85,9 @@ Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DR
 33   gdec4         4      sign-off    +35.9     0         +5.2      0         0    7,312
 33   gdec4_slice   4      sign-off    +26.0     0         +5.7      0         0    11,917
 33   gdec4 flat    4      route       +21.9     0         +1.0      n/a       n/a  n/a
+34   gdec4         4      route       +63.7     0         +10.0     0         0    n/a
+34   gdec4         4      sign-off    +65.6     0         +6.1      0         0    7,164
+34   gdec4 flat    4      route       +21.9     0         +5.9      n/a       n/a  n/a
 ===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -128,6 +131,7 @@ Run  Record                                             Decided
 31   31_gdec4_gated_rtl.rst                             Release 2.1: banks gated, equal to 2.0 at every port, 62,389 and 25,593 cells
 32   32_gdec4_gated_first_pass.rst                      Release 2.1 laid out: scan by bank, spine gates fed from taps
 33   33_gdec4_gated_signoff.rst                         Release 2.1's levels recorded, every own script passes
+34   34_gdec4_hold_margins.rst                          Flat budgets from the spine's mean, spine hold buffers 6.30% to 4.67%
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
@@ -141,4 +145,101 @@ and ``gdec`` were written by the whole runs of run 14, and those of
 own runs counted. Runs 15, 20 and 21 matched them at every level. The rows
 of ``gdec4_slice`` and ``gdec4`` were written for release 2.0 by runs 26 and
 29, and for release 2.1, which is built in place under the same names, by
-run 33. Release 2.0's rows stand at its release commit.
+run 33. Run 34 renewed the figures of ``gdec4``'s placement and slack
+checks for its new layout (``--record --only placement,slack``). Release
+2.0's rows stand at its release commit.
+
+4. Earlier releases
+===================
+
+The figures of the releases before 2.1, as their release runs gave them,
+are kept here.
+
+4.1 Release 2.0
+---------------
+
+The table below compares the specification's targets with the figures of
+release 2.0 from run 30, a ``make signoff`` from a clean clone of commit
+194cc2b with an empty build folder. Setup is at SS and hold at FF, with
+extracted parasitics, 5% OCV and the specification's uncertainty. The die
+goals are those of release 2.0's lock.
+
+==================================  =======================  ==================================
+Target                              Specification            Measured (run 30)
+==================================  =======================  ==================================
+Core clock                          1.2 GHz (833.3 ps)       Setup +21.7 ps slice, +95.3 ps top
+Hold                                0 or better              +5.8 ps slice, +6.6 ps top
+``irq`` output on hclk              1.1 ns of 2.5 ns         Setup +1,098.0 ps, hold +114.9 ps
+Workload throughput (K = 8)         at least 15,840          15,994 symbols per kcycle
+                                    (3,960 x LANES)
+Peak decode rate                    16 symbols a cycle       16 symbols a cycle at LANES = 4,
+                                                             15.99 held on the workload
+First vertex after the first beat   61 + K cycles            65, 67 and 69 cycles at K = 4, 6
+                                                             and 8
+Register files placed               68                       68, 17 in each slice
+Slice cells                         about 70,000             79,833 synthesized, 89,826 placed
+Spine cells                         about 25,000,            47,602 synthesized, 55,844 placed
+                                    ceiling 50,000
+Slice utilization at floorplan      63%                      62.91%
+Slice aspect                        at most 1.3              1.008
+Channel between slices              at most 12 um            10.8 um
+Block die                           at most 123,670 um2      369.360 x 334.800 um, 123,662 um2
+Slice die                           at most 25,350 um2       158.544 x 159.840 um, 25,342 um2
+DRC and LVS, slice and top          clean                    clean at both levels
+Insertion, corner pin to flip-flop  at most 650 ps           549.9 ps SS, 365.6 ps FF
+Skew within a slice                 at most 60 ps            25.8 ps SS
+Skew across the block               at most 120 ps           27.1 ps SS
+Tap arrival spread                  at most 15 ps            1.3 ps SS, 0.7 ps FF
+Register-file clock advance at FF   at least 45 ps           58.2 ps
+Hold buffers                        under 7% of cell area    3.12% slice, 3.82% spine
+SLVT share                          at most 28% of cells     8.96% slice, 1.27% spine
+Flat timing, functional mode        0 or better              Setup +17.8 ps, hold +6.3 ps
+Flat timing, shift mode             0 or better              Setup +317.2 ps, hold +6.3 ps
+``scan_en`` into chain 19, flat     0 or better              Hold +28.7 ps at FF
+Hold on every spine-slice boundary  0 or better, both modes  +13.8 ps at worst (u_slice2 to
+                                                             the spine, both modes)
+Block models against flat timing    own bound, 4 ps (8 ps    Setup 2.1 ps, hold 2.3 ps,
+                                    to outputs), SS, TT, FF  outputs 5.3 ps
+Static IR drop, slice               at most 1.0%             0.79%
+Static IR drop, top                 at most 2.0%             1.23% VDD, 0.85% VSS
+Power on the workload, TT           none                     192.4 mW a slice (129.9 register
+                                                             files), 801.5 mW block
+Sign-off verdict, slice             SIGNOFF PASS             SIGNOFF PASS, 29 checks
+Sign-off verdict, top               SIGNOFF PASS             SIGNOFF PASS, 30 checks
+==================================  =======================  ==================================
+
+Figures that rest on the register files' typical-only timing view are
+estimates, and so are the power and the drops. The same run built release
+1.x again and signed it off.
+
+4.2 Release 1.1
+---------------
+
+Release 1.1 is the three-lane block ``gdec`` with ECO 1 (``gdec_eco1``),
+whose slice ``gdec_slice`` holds three lanes and 13 register files. ECO 1 is
+a scripted stage on release 1.0's routed top that adds the interrupt: 229
+cells added, 65 removed, none resized or moved, and the slices untouched.
+Its figures from run 21, which runs 28 and 30 repeated on the GDS files of the
+fixed-time merge (run 23), are listed below.
+
+==================================  =======================  ==================================
+Target                              Specification            Measured (run 21)
+==================================  =======================  ==================================
+Core clock                          1.2 GHz (833.3 ps)       Setup +25.3 ps slice, +93.6 ps top
+Hold                                0 or better              +5.9 ps slice, +7.4 ps top
+Workload throughput (K = 8)         at least 11,880          11,987 symbols per kcycle
+Block die                           at most 102,210 um2      340.416 x 300.240 um, 102,206 um2
+Slice die                           at most 20,140 um2       141.264 x 142.560 um, 20,139 um2
+ECO cells added and removed         at most 300 and 100      229 and 65
+Flat timing, both modes             0 or better              Hold +5.8 ps, setup +20.1 ps
+Static IR drop, slice and top       1.0% and 2.0%            0.81% and 0.79%
+Power on the workload, TT           none                     150.5 mW a slice, 632.6 mW block
+Sign-off verdicts                   SIGNOFF PASS             PASS at every level
+==================================  =======================  ==================================
+
+Release 1.x's layouts are frozen. The derivative's shared scripts leave its
+routed DEFs byte-identical (SHA-1 518b035 slice, 0b587df top, 7772fcf ECO 1
+top). Its open items stand in the Ludington-GDEC Integration Notes, section
+8, and in the Ludington-GDEC Bench: mutants 21 and 109 of the slice and 104
+of the top survive, the register file's read-decode default is unreached,
+and ``scan_en`` into chain 19 holds by +1.0 ps at FF.

@@ -34,16 +34,16 @@ gdec4,bench_symbols_per_kcycle,15994
 gdec4,bench_symbols_per_kcycle_latency_150,15994
 gdec4,bench_symbols_per_kcycle_latency_200,15988
 gdec4,bench_symbols_per_kcycle_latency_300,13390
-gdec4,cell_area_um2,7312.31
+gdec4,cell_area_um2,7163.81
 gdec4,core_area_um2,105671
 gdec4,die_area_um2,108500
 gdec4,excepted_endpoints,2648
 gdec4,exceptions,16
-gdec4,hold_slack_ns,0.005228
+gdec4,hold_slack_ns,0.006102
 gdec4,max_delays_ns,0.8333
 gdec4,period_ns,0.8333
 gdec4,power_mw,733.404
-gdec4,setup_slack_ns,0.035864
+gdec4,setup_slack_ns,0.065627
 gdec4,synth_cells,25589
 gdec4,timed_endpoints,56481
 gdec4,wire_length_um,387209
