@@ -10,7 +10,7 @@ SHELL       := /bin/bash
 BUILD := build
 comma := ,
 
-# Plain make takes release 2.0, the derivative, to its hand-off views
+# Plain make takes release 2.1, the derivative, to its hand-off views
 .DEFAULT_GOAL := handoff
 
 include tools/tools.mk

@@ -169,7 +169,7 @@ plan.
 |     | a station's entries through an AO32 of   |          | delay on these paths, counted in   | both modes with the    |
 |     | 14 to 17 ps at FF. Without it the path   |          | the spine's hold-buffer share      | boundary table; the    |
 |     | is wire only, and release 2.0's worst    |          | under 7%. The station entries      | spine's hold-buffer    |
-|     | boundary hold of +13.8 ps falls to about |          | would keep their multiplexers if   | share (runs 32 and 33) |
+|     | boundary hold of +13.8 ps falls to about |          | would keep their multiplexers if   | share (runs 32 to 35)  |
 |     | -3 to +4 ps on up to 2,080 inputs.       |          | either failed.                     |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | P2  | The plan counted a gate as one buffer    | medium   | Every gate drives one clock        | Layout's gate-load     |

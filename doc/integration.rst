@@ -16,7 +16,8 @@ The hand-off views are listed below. ``make handoff HANDOFF_TOP=gdec_eco1``
 collects release 1.1's in ``build/handoff/gdec_eco1/`` with a manifest that
 gives each file's size and checksum. The runs table records the run that
 produced them and its sign-off verdict. Plain ``make`` hands over release
-2.0, the four-lane derivative, in ``build/handoff/gdec4/`` (section 11).
+2.1, the four-lane derivative with its clock gates, in
+``build/handoff/gdec4/`` (sections 11 and 12).
 
 ==================  ======================================  ======================================
 View                gdec                                    gdec_slice
@@ -627,27 +628,29 @@ Release 2.1 is the derivative with its register banks behind clock gates
 modes, port budgets and behaviour at every port are those of release 2.0,
 so the software, the stream format and the pins of section 11 hold
 unchanged. The block shrinks and its clock latencies grow, as listed below
-from run 33. Release 2.1 has not been released. Its models and hand-off
-views were built from the routed layouts in the working build folder, and
-the models came within 2.0 ps of flat timing on 8,358 arcs (4.5 ps to
-outputs), against 2.3 ps and 5.3 ps for release 2.0.
+from its release run (run 35). Its models came within 2.0 ps of flat timing
+on 8,358 arcs (3.7 ps to outputs), against 2.3 ps and 5.3 ps for release
+2.0.
 
 =======================================  ======================  ======================
-Figure                                   Release 2.0 (run 30)    Release 2.1 (run 33)
+Figure                                   Release 2.0 (run 30)    Release 2.1 (run 35)
 =======================================  ======================  ======================
 Block die                                369.360 x 334.800 um    341.712 x 317.520 um
 Slice die                                158.544 x 159.840 um    149.904 x 151.200 um
-Insertion, ``clk`` pin to a flip-flop    549.9 ps SS, 365.6 FF   609.0 ps SS, 392.1 FF
-clk at the reference port register       503.3 ps SS, 329.8 FF   542.0 ps SS, 350.3 FF
-hclk at the reference port register      150.1 ps SS, 96.1 FF    205.2 ps SS, 127.4 FF
-Power on the workload, TT                801.5 mW                733.4 mW
+Insertion, ``clk`` pin to a flip-flop    549.9 ps SS, 365.6 FF   608.1 ps SS, 391.4 FF
+clk at the reference port register       503.3 ps SS, 329.8 FF   528.8 ps SS, 341.7 FF
+hclk at the reference port register      150.1 ps SS, 96.1 FF    199.1 ps SS, 127.2 FF
+Power on the workload, TT                801.5 mW                732.9 mW
 =======================================  ======================  ======================
 
 The I/O budgets count from the mean clock arrival at the port registers, as
 before, so a chip that times the block's ports must use release 2.1's
-arrivals, 38.7 ps later on clk and 55.1 ps later on hclk at SS. The hclk
-figure grows because the register file's banks are gated and fed from taps
-of the hclk tree aimed at the mean of all hclk flip-flops.
+arrivals, 25.5 ps later on clk and 49.0 ps later on hclk at SS. Flat timing
+now reads them at the spine's flip-flop nearest the spine's mean, as the
+top's own sign-off does. Release 2.0's figures were read at the flip-flop
+nearest the mean of every flip-flop, the slices' included. The hclk figure
+grows because the register file's banks are gated and fed from taps of the
+hclk tree aimed at the mean of all hclk flip-flops.
 
 12.2 Clock gates and scan
 -------------------------
@@ -656,5 +659,5 @@ Every gate's test enable is ``scan_en``, so in shift mode every flip-flop
 clocks and the 20 chains, their ports and lengths are those of release 2.0.
 The chains' order inside the block changed, since each chain now takes a
 bank's flip-flops together. A pattern is flushed through all 20 chains of
-the routed netlists (run 33). In capture, each gate follows its functional
+the routed netlists (run 35). In capture, each gate follows its functional
 enable.

@@ -1562,6 +1562,37 @@ delay on them, and the share of hold buffers in the spine's cell area stays
 under 7%. The stations' entries would keep their multiplexers if that share
 or flat timing's boundary table failed. Section 15.10 gives both.
 
+The spine's hold buffers are split by the cause of the worst path through
+each (``make hold-causes-gdec4``). The table below gives the split of release
+2.1's spine before the changes of run 34 and after them, in um2 and as a
+share of the spine's cell area.
+
+=====================================================  =================  =================
+Cause                                                  Run 33             Run 34
+=====================================================  =================  =================
+Boundary inputs from the slices' port registers (P1)   75.4 (1.03%)       61.9 (0.86%)
+Scan inputs buffered by the route stage                14.8 (0.20%)       15.3 (0.21%)
+Scan chain neighbours                                  13.3 (0.18%)       13.6 (0.19%)
+Paths between gated banks on different taps            151.9 (2.08%)      106.5 (1.49%)
+AXI read data inputs                                   198.0 (2.71%)      134.3 (1.88%)
+Other inputs, scan enable and the rest                 7.4 (0.10%)        3.1 (0.04%)
+Total                                                  460.7 (6.30%)      334.7 (4.67%)
+=====================================================  =================  =================
+
+The AXI read data carry the most. A bit's budget is 0 ps from the mean
+clock arrival, and its reference earns no common-path credit, so at FF it
+needs about 34 ps for on-chip variation and 17 ps for uncertainty and hold
+time before any skew. Two causes added to that in run 33. The gate feed
+chain's idle points were taken out after the taps were chosen, which left
+the gated banks, nine tenths of the spine's flip-flops, about 16 ps early,
+while the ungated branches that capture the AXI data stayed at the slices'
+arrival. And the tree stage repairs hold on placement estimates in whole
+buffers, which left the AXI paths 36 ps over the margin once extracted. The
+spine's ungated branches now follow the gated banks' mean, and surplus hold
+buffers are taken out again on global routes (section 15.7). Moving the
+gated banks to the slices' arrival instead raised the boundary inputs'
+share more than it saved (run 34).
+
 Within a slice, scan chains that ran across banks gave shift paths between
 flip-flops of different gated branches. Each chain now takes a bank's
 flip-flops together, in the order of the serpentine, so a shift path crosses
@@ -1586,7 +1617,12 @@ at SS, and resized a step where it stays more than 4 ps off. One chain
 keeps any two gated banks on a common clock path up to the earlier tap, so
 that on-chip variation counts only on what follows, and the point buffers
 keep the taps' loads off the chain. Gates on hclk take their taps from the
-hclk tree and are aimed at the mean of the hclk flip-flops. The gates cost the
+hclk tree and are aimed at the mean of the hclk flip-flops. Once the taps
+stand, the chain's idle points and stages are taken out, and the spine's two
+ungated branches give up delay buffers from their front until they sit at
+the gated banks' mean, about one buffer each. After global routing, a hold
+buffer is taken out again where every path through it keeps 28 ps of hold
+in every scene, one buffer of a chain a round, in two rounds. The gates cost the
 slice about 50 ps of insertion against release 2.0, within the 100 ps that
 release 2.0 left (549.9 of 650 ps, run 30). The balance is read at FF as
 well as SS, since the gates' LVT delay scales between the corners unlike
@@ -1628,7 +1664,7 @@ The workload's power at TT falls as section 14 of the plan expected, less
 in the flip-flops' clock pins than the idle FIFO entries promised and more
 in the spine. Each level's power is split below by the sign-off command's
 power of each instance (``scripts/power_split.py``), release 2.0's from run
-30 and release 2.1's from run 33. The register files' figures rest on their
+30 and release 2.1's from its release run (run 35). The register files' figures rest on their
 typical-only view and on the requirements' 1.0 and 1.5 mW, so they are
 estimates. The AO32 row counts every AO32 cell: release 2.0's are nearly
 all hold multiplexers, and release 2.1's mostly logic.
@@ -1638,15 +1674,15 @@ Part, mW                               Slice 2.0    Slice 2.1    Spine 2.0    Sp
 =====================================  ===========  ===========  ===========  ===========
 Register files, kit's view             112.42       108.45       none         none
 Register files, requirements' figures  17.50        17.50        none         none
-Clock network, trees and gates         10.33        10.56        7.19         4.02
-of which the gates                     0.01         0.25         0            0.07
+Clock network, trees and gates         10.33        10.56        7.19         3.99
+of which the gates                     0.01         0.25         0            0.06
 Flip-flops                             33.06        26.89        20.17        6.69
 AO32 cells                             3.31         1.71         0.26         0.12
-Other logic                            15.81        14.53        4.10         4.00
-Total                                  192.44       179.64       31.72        14.83
+Other logic                            15.81        14.53        4.10         3.55
+Total                                  192.44       179.64       31.72        14.35
 =====================================  ===========  ===========  ===========  ===========
 
-The block draws 733.40 mW against release 2.0's 801.47 mW, within
+The block draws 732.93 mW against release 2.0's 801.47 mW, within
 the goal of 762.0 mW, and a slice 179.64 mW against its goal of 184.0 mW.
 A slice saves 12.8 mW: 4.0 mW in the stream buffer's register file, whose
 clocks now stop in about half the cycles, 6.2 mW in the flip-flops, 1.6 mW
@@ -1656,16 +1692,76 @@ tree buffers below them cost more than the clock pins of idle banks save,
 since the lanes' stages, more than half the slice's flip-flops, advance in
 nearly every cycle of the workload.
 
-The spine saves 16.9 mW of its 31.7 mW, more than half: its read FIFOs'
+The spine saves 17.4 mW of its 31.7 mW, more than half. Its read FIFOs'
 entries are written about once in 63 cycles (review finding P3), so its
 flip-flops fall from 20.17 to 6.69 mW and its clock network from 7.19 to
-4.02 mW.
+3.99 mW.
+
+Which gates pay for themselves is recorded below, by group of banks, from
+the sign-off runs of run 35. The table is a record
+for a later release and changes nothing in this one. Each gate's branch is traced in the routed
+DEF from its GCLK pin through the clock buffers to the flip-flops' clock
+pins, or to the stream buffer's ``rclk`` and ``wclk``. A flip-flop below a
+bank gate in a lane counts for the bank gate, not for the lane's coarse
+gate. The duty is that of the gate's ENA pin on the workload, weighted by
+the clock pins that the gate drives. The saving is the clock pins' internal
+energy per toggle, from the kit's TT Liberty at each pin's TT slew, times
+the toggles that the gate removes (the rate at its CLK pin less that at its
+GCLK pin). The cost is the sign-off power of the gate, of a buffer that
+drives its CLK pin and nothing else, and of every clock buffer between the
+gate and its clock pins. Slice figures are for one slice, in mW
+(``make gate-power-gdec4``).
+
+=====  ===============================  =====  ==========  ===========  ==========  =========  ========
+Level  Group                            Gates  Flip-flops  Enable duty  Saved (mW)  Cost (mW)  Net (mW)
+=====  ===============================  =====  ==========  ===========  ==========  =========  ========
+Slice  Lane stages C0 to C5                48       6,984        0.888        0.10       4.82     -4.71
+Slice  Lane vertex fields                 112       2,240        0.054        2.72       0.18     +2.54
+Slice  Lane chunk words                    12         768        0.033        0.91       0.04     +0.88
+Slice  Lane issue, phase, raw buffer       20         272        0.404        0.21       0.15     +0.06
+Slice  Splitter queues                     32       1,056        0.026        1.44       0.05     +1.39
+Slice  Splitter header, parse, walkers     16         413        0.034        0.57       0.04     +0.53
+Slice  Output FIFO                          3         390        0.144        0.46       0.05     +0.41
+Slice  Reconstruction                       3          98        0.403        0.07       0.05     +0.02
+Slice  Stream buffer clocks                 2        none        0.405        3.84       0.02     +3.82
+Slice  Stream buffer pointers               2          18        0.415        0.01       0.01     +0.00
+Slice  vtx_data, sts_vertices               2         144        0.435        0.11       0.05     +0.06
+Slice  Coarse gates (release 2.0)           5       5,403        0.884        2.37       3.56     -1.18
+Slice  Slice total                        257      17,786        0.643       12.82       9.01     +3.81
+Spine  Beat FIFOs                          32       8,192        0.013       11.12       0.67    +10.45
+Spine  Stations                            16       2,080        0.250        2.15       0.76     +1.39
+Spine  Merge and skid                       5       1,064        0.937        0.09       0.82     -0.73
+Spine  AXI master                           9         269        0.038        0.38       0.15     +0.23
+Spine  Register file                       13         222        0.005        0.11       0.08     +0.03
+Spine  Status and command crossings         6         652        0.075        0.49       0.06     +0.42
+Spine  Spine total                         81      12,479        0.135       14.33       2.55    +11.79
+Block  4 slices and spine                1109      83,623        0.567       65.60      38.59    +27.01
+=====  ===============================  =====  ==========  ===========  ==========  =========  ========
+
+The spine's gates pay for themselves by 11.79 mW, nearly all in the beat
+FIFOs, whose entries are written once in about 63 cycles, and in the
+stations. The merge and skid lose 0.73 mW, because their enables are
+asserted in 94% of cycles. A slice gains 3.81 mW. The stream buffer's two
+gates save 3.82 mW, and the vertex fields, splitter queues, chunk words,
+splitter registers and output FIFO another 5.75 mW. The lane stages' gates
+sit below the lane's coarse gate and remove only 1.3% of its edges, so
+their 48 cells (about 0.1 mW) roughly break even, and the 4.71 mW loss in
+the table is the tree below them, which the same flip-flops need without the
+gates. The coarse gates of release 2.0 show a loss of 1.18 mW for the same
+reason. Counted this way, the trees below the gates draw 8.72 mW a slice and
+1.33 mW in the spine, against 13.60 and 10.64 mW at their gates' input rate,
+a bound and not a figure of release 2.0, whose trees were built differently.
+Only 6 of a slice's 257 gates have a buffer of their own on their CLK pin,
+and all 81 of the spine's. The figures leave out the data multiplexers that
+release 2.1 removed, the enable logic that went with them, and the
+flip-flops' data pins.
 
 15.10 Timing, clocks and drops
 ------------------------------
 
-The figures of release 2.1's routed levels (run 33) are listed below against
-release 2.0's (run 30), in ps unless a unit is given. Setup is at SS and
+The figures of release 2.1's routed levels from its release run (run 35)
+are listed below against release 2.0's (run 30), in ps unless a unit is
+given. Setup is at SS and
 hold at FF, with extracted parasitics, 5% OCV and the specification's
 uncertainty. The clock-gating checks of the gates are part of every timing
 figure, at every corner and in both modes.
@@ -1674,22 +1770,33 @@ figure, at every corner and in both modes.
 Figure                                  Release 2.0         Release 2.1
 ======================================  ==================  ==================
 Slice setup, hold (sign-off)            +21.7, +5.8         +26.0, +5.7
-Top setup, hold (sign-off)              +95.3, +6.6         +35.9, +5.2
-Flat timing, functional setup, hold     +17.8, +6.3         +21.9, +1.0
-Flat timing, shift setup, hold          +317.2, +6.3        +307.7, +1.0
-Worst boundary hold at FF               +13.8               +9.5
-scan_en into the spine, hold at FF      not listed          +63.0
-Insertion at SS, FF                     549.9, 365.6        609.0, 392.1
+Top setup, hold (sign-off)              +95.3, +6.6         +65.6, +6.1
+Flat timing, functional setup, hold     +17.8, +6.3         +21.9, +5.9
+Flat timing, shift setup, hold          +317.2, +6.3        +354.0, +5.9
+Worst boundary hold at FF               +13.8               +14.7
+scan_en into the spine, hold at FF      not listed          +20.3 clk, +43.4 hclk
+Insertion at SS, FF                     549.9, 365.6        608.1, 391.4
 Skew in a slice at SS, FF               25.8, 22.8          45.5, 28.3
-Skew across the block at SS, FF         27.1, not listed    63.5, 41.3
-Tap spread at SS, FF                    1.3, 0.7            0.9, 0.6
+Skew across the block at SS, FF         27.1, not listed    64.3, 41.6
+Tap spread at SS, FF                    1.3, 0.7            0.8, 0.5
 Register-file advance at FF             58.2 to 70.2        56.9 to 69.9
-hclk skew at SS, FF                     not listed          101.5, 60.7
-Hold buffers, slice and spine           3.12%, 3.82%        2.16%, 6.30%
-SLVT, slice and spine                   8.96%, 1.27%        12.74%, 3.28%
+hclk skew at SS, FF                     not listed          96.4, 60.2
+Hold buffers, slice and spine           3.12%, 3.82%        2.16%, 4.67%
+SLVT, slice and spine                   8.96%, 1.27%        12.74%, 3.44%
 Static drop, slice                      0.79%               0.71%
-Static drop, top (VDD, VSS)             1.23%, 0.85%        1.16%, 1.24%
+Static drop, top (VDD, VSS)             1.23%, 0.85%        1.14%, 1.21%
 ======================================  ==================  ==================
+
+Flat timing counts the block's port budgets from the spine's flip-flop
+nearest the spine's mean clock arrival, as the top's own sign-off does. In
+run 33 it took the mean of every flip-flop, the slices' included, and its
+reference was then a slice's flip-flop, whose clock path parts from the
+spine's at the clock root. The output hold of ``vtx_data`` read +1.0 ps at
+FF against that reference, and +37.9 ps at the top's sign-off, since 4.6 ps
+of the difference lay in the two means and the rest in the on-chip variation
+that a spine reference shares with the launching register. Flat hold at FF
+is now set by a path inside a slice, which reads within 0.2 ps of the slice
+alone.
 
 Before routing, placed and clock-tree timing at SS lay within 5% of the
 period at both levels: placement left +16.7 ps in the slice and +62.1 ps at
@@ -1717,6 +1824,15 @@ against release 2.0, because its gates change the macro's clocks. The
 routed netlists are proved equal to release 2.1's RTL, and the scan flush
 passes on all 20 chains.
 
+Release 2.1 stops the stream buffer's read clock in cycles without a read,
+so its read data holds through such a cycle. That no reader takes held data
+is checked in every bench run of both levels and in every netlist run of
+the sign-off command: a model of the kit's clock gate, which the
+derivative's configurations name, requires every take of the read data by
+the splitter's header word or word FIFO entries to follow a read at the edge
+before (Ludington-GDEC Bench, section 9.5). The check is seen to fail when
+the header word is taken one cycle late (``make bench-gdec4-stream-fault``).
+
 15.12 RTL freeze and sign-off
 -----------------------------
 
@@ -1725,8 +1841,13 @@ gating check missed in the first full pass, so the RTL did not change after
 it. The layout changes of the first pass are in the flow's scripts, set for
 the derivative's levels alone, and release 1.x's routed DEFs are unchanged
 (518b035 slice, 0b587df top, 7772fcf ECO 1). The outlines of section 15.8
-are the die goals of the closure. Run 33 gave SIGNOFF PASS (28 checks) for
-``gdec4_slice`` and SIGNOFF PASS (29 checks) for ``gdec4`` in the working build folder.
-The block's models came within 2.0 ps of flat timing (BLOCK VIEWS PASS) and
-its hand-off views were built. Release 2.1 is released only after such a
-sign-off from a clean clone.
+are the locked die goals. Run 33 gave SIGNOFF PASS at both levels in the
+working build folder. Run 34 changed the top's clock tree and routing
+stages and the flat timing script (sections 15.6, 15.7 and 15.10), and the
+release run, run 35, a ``make signoff`` from a clean clone of commit
+c862179, gave SIGNOFF PASS for ``gdec4_slice`` (29 checks) and ``gdec4``
+(30 checks) and for release 1.x's three levels, with every project script
+passing on both tops. The block's models came within 2.0 ps of flat timing
+(3.7 ps to outputs, BLOCK VIEWS PASS), and plain ``make`` built the hand-off
+views from the signed-off GDS files. Release 2.1 is released at that
+commit.
