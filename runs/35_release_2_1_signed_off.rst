@@ -116,9 +116,16 @@ manifest equal those that the sign-off command read:
    02ba84809c27ac095d0fdbd0049e282e5d21172a8b06254863d46361ea4c1c3b  gdec4.gds
    dc1bdff9a0d26fe472e57835905de519176427124d5e0fa25efb3a01a5bdbd6b  gdec4_slice.gds
 
-5. Not run
-==========
+5. Release 2.0 and CI
+=====================
 
-The port comparison with release 2.0 and the unit proofs against its RTL
-are not part of ``make signoff``. They run in CI, whose figures are in the
-README, as does the stream read check's fault run.
+A clean clone of release 2.0's commit 194cc2b built its derivative to GDS
+(``make gds-gdec4-top``) after this run. Its routed DEFs equal run 30's
+(c95f99a slice, 8339e5e top), and so do its GDS files (bc9f4c59... slice,
+bade2f0a... top).
+
+``.ci/run`` on a clean clone of commit ef2d43e, which adds only this run's
+documents to c862179, passed 32 of 32 steps in 1,402 s with an empty HOME
+and nothing else running: the test command's job, with the port comparison,
+the unit proofs and the stream read check's fault run, in 1,400 s, and the
+layouts' job in 1,359 s. Its routed DEFs equal this run's.
