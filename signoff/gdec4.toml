@@ -142,7 +142,7 @@ reason = "the acknowledge follows the synchronized request on hclk and is held u
 [[crossing]]
 scheme = "qualified"
 from   = ["u_status.holding*"]
-reason = "the holding registers load only between handshakes and are taken on hclk only with the synchronized request"
+reason = "the holding registers load only between handshakes, which holds across a core reset only when rst_n lasts its minimum in both clk and hclk cycles (Interface 5.2), and are taken on hclk only with the synchronized request"
 
 # Core out of reset, for CORE_STATUS
 [[crossing]]
