@@ -26,7 +26,7 @@ plan.
 +=====+==========================================+==========+====================================+========================+
 | 1   | A context was the pair of channel and    | high     | The context is the channel and a   | Model self-test,       |
 |     | previous class, 128 pairs for 64 words.  |          | fixed 3-bit bucket of the state's  | layouts (K = 4, 6),    |
-|     | Folding a channel bit in instead lets    |          | previous class. A word is used     | workload (K = 8)       |
+|     | Folding a channel bit in instead lets    |          | previous value. A word is used     | workload (K = 8)       |
 |     | two channels share a word 4 or 5 slots   |          | again only by the same channel, K  |                        |
 |     | apart, so the read comes before the      |          | slots later.                       |                        |
 |     | write and an adaptation is lost.         |          |                                    |                        |

@@ -202,12 +202,12 @@ first.
 ------------
 
 A lane has 64 contexts. The context of symbol n is 8 x channel + bucket, where
-the bucket is taken from the class decoded in symbol n - 6, the previous symbol
-of the same coder state. For n < 6 the bucket is 0. The bucket map is given
-below.
+the bucket is taken from the value decoded in symbol n - 6, the previous symbol
+of the same coder state, which is the mode where that symbol is on channel 0.
+For n < 6 the bucket is 0. The bucket map is given below.
 
 =======  ======  ======  ======  ======  ======  ======  =======  ========
-Class    0       1       2       3       4, 5    6, 7    8 to 10  11 to 15
+Value    0       1       2       3       4, 5    6, 7    8 to 10  11 to 15
 Bucket   0       1       2       3       4       5       6        7
 =======  ======  ======  ======  ======  ======  ======  =======  ========
 
@@ -375,7 +375,7 @@ C5     Renormalization, chunk refill, next context address, adapted word out
 =====  ======================================================================
 
 The next context address is formed in C5 from the channel of the state's next
-symbol and the bucket of the class just decoded, and enters C0 in the next
+symbol and the bucket of the value just decoded, and enters C0 in the next
 cycle. In the routed slice the worst setup path at the slow corner lies in
 lane 0's adaptation, from ``word_c4`` to ``word_c5`` (run 08), and the slice
 keeps 25.3 ps of setup slack (run 14).
@@ -434,9 +434,9 @@ The AXI master uses ID s for slice s and issues INCR bursts of four 256-bit
 beats, 128 bytes each, for lines 0 to lines - 1 of a stream in order. For each
 slice it holds a count of free stream-buffer words, which is the whole buffer
 when the stream starts and grows by one for each credit. It issues a burst
-only when 16 words are free, so the slice never refuses a word, and it issues
-at most one burst for a slice in any 16 cycles. Each ID's outstanding bursts
-are counted.
+only when 16 words are free, so the slice never refuses a word, and a slice's
+AR handshakes are at least 16 cycles apart, whatever ``axi_arready`` does.
+Each ID's outstanding bursts are counted.
 
 Each slice has an eight-beat FIFO and a 256-to-64-bit serializer, which sends
 one word a cycle toward the slice. ``axi_rready`` is driven from a flip-flop,
@@ -1193,7 +1193,7 @@ The workload's meshlets of 60 vertices take 61 words each, and a slice
 decodes one in 120 cycles at K = 8. A slice then reads 0.51 words a cycle,
 which is 51% of the stream buffer's write port and of its read port, and the
 block 130 bits of AXI data a cycle, 51% of the read channel. A slice needs a
-burst every 31.5 cycles, and the spine issues at most one in 16 cycles.
+burst every 31.5 cycles, and its AR handshakes may come one in 16 cycles.
 Reconstruction spends 61 of every 120 cycles on a meshlet, and the header
 parse reads one header in 120 cycles against its limit of one in five.
 
