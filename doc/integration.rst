@@ -144,7 +144,9 @@ port, so the L2's read port and the vertex receiver must be reset with it.
 It may be asserted and released asynchronously to ``clk``. ``hresetn`` must be
 asserted and released on rising edges of ``hclk``, as AHB requires. Every
 flip-flop reset is synchronous, so both clocks must run while their reset is
-low.
+low. ``hclk`` must also run for part of each ``rst_n``, because the minimum
+length of ``rst_n`` counts ``hclk`` cycles as well as ``clk`` cycles, so that
+the status crossing restarts idle.
 
 At power-up both resets are asserted together, which resets the whole block,
 and each is held for at least its minimum length. The minimum lengths are

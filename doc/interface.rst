@@ -27,8 +27,11 @@ hresetn    in   1      AHB reset, active low, released on a rising edge of hclk
 =========  ===  =====  ==================================================================
 
 With ``clk`` at 1.2 GHz, ``hclk`` may run at any frequency up to 400 MHz and
-needs no frequency or phase relation to ``clk``. Commands and status cross
-between the two only through handshakes.
+needs no frequency or phase relation to ``clk``. It may also stop for any
+time. Streams carry on meanwhile, and STATUS and the END bits catch up when it
+runs again. A pause does not count toward the minimum length of ``rst_n`` in
+``hclk`` cycles (section 5.2). Commands and status cross between the two
+clocks only through handshakes.
 
 1.2 AXI4 read master
 --------------------
@@ -202,11 +205,14 @@ Offset         Name             Access  Reset     Fields
 The fields behave as follows.
 
 - CORE_READY reads 1 while the core is out of reset, seen through a
-  synchronizer. It rises a few cycles after the slices leave reset.
+  synchronizer. After a reset of the minimum length it reads 0 within 5
+  ``clk`` and 3 ``hclk`` cycles of ``rst_n`` falling, and 1 within 8 ``clk``
+  and 3 ``hclk`` cycles of ``rst_n`` rising.
 - VERTICES counts the halves sent with their keep bit set that are not
   closing records. BEATS counts vertex-port beats, BURSTS counts AR
-  handshakes, and RREADY_LOW counts the cycles out of reset in which
-  ``axi_rready`` was low. All four wrap at 2^32 and are reset by ``rst_n``.
+  handshakes, and RREADY_LOW counts the cycles in which ``axi_rready`` was
+  low from the cycle in which the spine leaves reset, so it reads 1 after a
+  reset with no traffic. All four wrap at 2^32 and are reset by ``rst_n``.
 - A write of START that is accepted copies the slice's descriptor (BASE_LO,
   BASE_HI, LENGTH and LAYOUT) and starts the stream with that copy. START is
   accepted when CORE_READY is 1, BUSY reads 0 and ABORT is not set in the
@@ -222,12 +228,17 @@ The fields behave as follows.
   It ends a running stream with code 7. With no stream running it ends
   nothing, and BUSY reads 1 only while it crosses.
 - STREAM_VERTICES counts the vertices that the slice has sent in the current
-  or last stream, closing record excluded, and saturates at 65,535. It reads 0
-  from an accepted START until the status has caught up.
+  or last stream, closing record excluded, and saturates at 65,535. It is
+  counted at the slice's port, so it may lead the vertex port by up to 8
+  vertices. It reads 0 from an accepted START until the status has caught up.
 
 The stream fields of STATUS, STREAM_VERTICES and the counters come from one
-snapshot, taken in one core cycle, and a change in the core shows in them
-within 32 ``hclk`` cycles. While CORE_READY is 0 they read 0.
+snapshot, taken in one core cycle. While CORE_READY is 0 they read 0.
+Otherwise the counters show a port event within 32 ``hclk`` and 4 ``clk``
+cycles, where a port event is an AR handshake, a beat taken at the vertex
+port or a cycle with ``axi_rready`` low. DONE shows within 32 ``hclk`` and 16 ``clk``
+cycles of the later of the stream's last record at the vertex port and its
+last beat.
 
 2.1 Interrupt registers
 -----------------------
@@ -272,9 +283,12 @@ port issues no new burst for it, so the number of lines read after the end
 header is free.
 
 The L2 must return exactly four beats for each burst, in order within an ID,
-with ``axi_rlast`` on the fourth. ``axi_rready`` may stay low for any number
-of cycles. It is high in ordinary traffic and falls only when a slice's beat
-FIFO could fill. A beat whose ID has no outstanding burst is discarded.
+with ``axi_rlast`` on the fourth, and returns no beat before the AR handshake
+of its burst, as AXI requires. ``axi_rready`` may stay low for any number of
+cycles. It is high in ordinary traffic and falls only when a slice's beat FIFO
+could fill. A burst is outstanding from the cycle in which its AR is first
+presented until its last beat is taken, and a beat on an ID with no burst
+outstanding is discarded.
 
 3.2 Vertex port
 ---------------
@@ -283,7 +297,7 @@ A beat is transferred at a rising edge of ``clk`` with ``vtx_valid`` and
 ``vtx_ready`` both high. Once ``vtx_valid`` is high, the beat and its
 sideband stay unchanged until the beat is taken, except that ``rst_n``
 withdraws it. ``vtx_keep`` is 01 or 11, never 10 or 00 in a valid beat. A beat
-with both halves valid may carry two records of one slice or of two slices.
+with both halves valid carries records of two different slices.
 A half without its keep bit carries no record. Its ``vtx_last`` and
 ``vtx_abort`` bits are 0, and its data and ``vtx_slice`` bits have no
 meaning.
@@ -495,8 +509,10 @@ rising edge at which ``hresetn`` is first seen high.
 |                                      | reads 0 while CORE_READY is 0 and never rises for it,    |
 |                                      | and the first snapshot after CORE_READY rises sets none. |
 +--------------------------------------+----------------------------------------------------------+
-| Both resets together                 | As ``hresetn`` alone with every slice idle: everything   |
-|                                      | reads 0 and no END bit is set until a START is accepted. |
+| Both resets together                 | Every field reads 0, and no END bit is set until a START |
+|                                      | is accepted. Where CORE_READY already reads 1 when       |
+|                                      | ``hresetn`` rises, BUSY reads 1 for two snapshots, as    |
+|                                      | after ``hresetn`` alone.                                 |
 +--------------------------------------+----------------------------------------------------------+
 | A transfer in the first cycle after  | Taken, with an OKAY response. IRQ_STATUS and IRQ_ENABLE  |
 | ``hresetn``                          | read 0, and a write to IRQ_ENABLE takes effect.          |
@@ -540,9 +556,11 @@ other domain running.
 | CORE_READY, STATUS,  | CORE_READY falls during the reset,   | CORE_READY is unaffected. BUSY reads |
 | STREAM_VERTICES and  | and while it is 0 the stream fields  | 1, and DONE, ERROR, STREAM_VERTICES  |
 | counters             | of STATUS, STREAM_VERTICES and the   | and the counters read 0, until the   |
-|                      | counters read 0.                     | snapshots after the reset arrive.    |
-|                      |                                      | They then show the core's values,    |
-|                      |                                      | and the counters are not reset.      |
+|                      | counters read 0. After CORE_READY    | snapshots after the reset arrive,    |
+|                      | rises, DONE, ERROR and               | within 32 ``hclk`` cycles of the     |
+|                      | STREAM_VERTICES read 0 until the     | release. They then show the core's   |
+|                      | next accepted START.                 | values, and the counters are not     |
+|                      |                                      | reset.                               |
 +----------------------+--------------------------------------+--------------------------------------+
 | IRQ_STATUS,          | Kept. No END bit is set for a stream | Reset to 0. ``irq`` is low from the  |
 | IRQ_ENABLE and irq   | that the reset ends.                 | first rising edge of ``hclk`` at     |
@@ -559,14 +577,31 @@ Both resets together reset the whole block, as at power-up.
 5.2 Minimum lengths
 -------------------
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles. The gate on
-``axi_arvalid``, ``axi_rready`` and ``vtx_valid`` releases them as soon as
-the pin rises, so the reset must last until every flip-flop behind them is in
-reset. That takes one cycle to sample the pin, two synchronizer stages, at
-most three pipeline stages in the spine, the slice's own register and one
-more stage inside the slice, which is eight cycles. Sixteen cycles give twice
-that.
-Assertion and release of ``rst_n`` may be asynchronous to ``clk``.
+``rst_n`` must be held low for at least 16 ``clk`` cycles and at least 5
+``hclk`` cycles. Each count is of cycles in which its clock runs, so a pause
+of ``hclk`` during the reset does not count toward it. Assertion and release
+of ``rst_n`` may be asynchronous to ``clk``.
+
+The ``clk`` count covers the core. The gate on ``axi_arvalid``,
+``axi_rready`` and ``vtx_valid`` releases them as soon as the pin rises, so
+the reset must last until every flip-flop behind them is in reset. That takes
+one cycle to sample the pin, two synchronizer stages, at most three pipeline
+stages in the spine, the slice's own register and one more stage inside the
+slice, which is eight cycles. Sixteen cycles give twice that.
+
+The ``hclk`` count covers the status crossing, whose holding registers must
+not load while ``hclk`` may capture them. The core clears the snapshot
+request and CORE_READY within 5 ``clk`` cycles of the assertion. The two
+synchronizer stages on ``hclk`` see both low within 2 more ``hclk`` cycles,
+and the acknowledge is low by the third, so CORE_READY reads 0 and the
+``hclk`` side of the crossing is idle. The core sees the acknowledge low
+within 2 ``clk`` cycles after that, and its status logic leaves reset, and
+may load the holding registers again, no earlier than 4 ``clk`` cycles after
+``rst_n`` rises. At 400 MHz two ``hclk`` cycles last 5.0 ns and five ``clk``
+cycles 4.2 ns, so 5 ``hclk`` cycles hold these 5 ``clk`` and 3 ``hclk``
+cycles at any ``hclk`` frequency, and the crossing restarts with both sides
+idle. A shorter reset can leave ``hclk`` capturing the holding registers in
+the cycle in which the core loads them again, or CORE_READY never read as 0.
 
 ``hresetn`` must be held low for at least 4 ``hclk`` cycles, asserted and
 released on rising edges of ``hclk``. The first edge of the reset lowers the
@@ -596,11 +631,11 @@ No port accepts a transfer while the logic behind it is in reset.
   is low and stays low until an END bit that is enabled is set. It is not
   gated by ``hresetn`` itself, so no path runs from a west-edge input to it
   without a flip-flop.
-- CORE_READY reads 0 from shortly after ``rst_n`` falls until the core is
-  out of reset, and a START meanwhile is refused with START_IGNORED. A START
-  accepted just before CORE_READY falls is the free case of section 5.1.
-  Descriptor writes are taken, because the registers behind them are not in
-  reset.
+- CORE_READY reads 0 from a few cycles after ``rst_n`` falls until the core
+  is out of reset, within the bounds of section 2, and a START meanwhile is
+  refused with START_IGNORED. A START accepted just before CORE_READY falls
+  is the free case of section 5.1. Descriptor writes are taken, because the
+  registers behind them are not in reset.
 - A slice takes no stream word, start or abort while its registered reset is
   asserted, and the spine sends none.
 
