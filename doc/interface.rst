@@ -396,8 +396,13 @@ below, with the outcome or the statement that the order is free.
 |                                      | beat of the stream's outstanding bursts are discarded,   |
 |                                      | and the closing record follows the delivered vertices.   |
 +--------------------------------------+----------------------------------------------------------+
-| A read error on a beat that lies     | Free. Code 6 if it arrives before the slice reaches the  |
-| after the end header                 | end header, else ignored.                                |
+| A read error on a beat that lies     | Code 6 when the beat is taken no later than 15 cycles    |
+| after the end header                 | after the end header's beat, because the slice ends      |
+|                                      | normally no earlier than 19 cycles after that beat and   |
+|                                      | an error reaches its decision in 4. Ignored when the     |
+|                                      | beat is taken 64 or more cycles after both the end       |
+|                                      | header's beat and the stream's last vertex at the vertex |
+|                                      | port. Free in between.                                   |
 +--------------------------------------+----------------------------------------------------------+
 | Errors of two slices                 | Independent. Each slice ends its own stream.             |
 +--------------------------------------+----------------------------------------------------------+
