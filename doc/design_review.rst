@@ -156,14 +156,15 @@ plan.
 |     | holds at most three or four beats, so    |          |                                    |                        |
 |     | neither fails.                           |          |                                    |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
-| D4  | The Ludington-GDEC Interface, section 7, | low      | The statements hold at four lanes. | gdec4 bench runs       |
-|     | carried the windows in which an ABORT, a |          | The derivative's bench requires a  | test=meet (windows),   |
-|     | read-response error, a header error and  |          | trial on each window's edge and    | test=layouts (bound    |
-|     | a lane fault meet, and the first-vertex  |          | the bound to be reached at K = 4,  | reached), test=faults  |
-|     | bound of 61 + K cycles, over to four     |          | 6 and 8, and its lane faults take  | (every lane of every   |
-|     | lanes by reasoning from the RTL alone.   |          | a fourth shift.                    | slice), and every run  |
-|     | The lane-fault cases broke three of the  |          |                                    | (bound)                |
-|     | four lanes of each slice.                |          |                                    |                        |
+| D4  | The Ludington-GDEC Interface, section 7, | low      | The windows and the lower bound    | gdec4 bench runs       |
+|     | carried the windows in which an ABORT, a |          | hold at four lanes. The conditions | test=meet (windows),   |
+|     | read-response error, a header error and  |          | under which the bound is reached   | test=layouts (bound    |
+|     | a lane fault meet, and the first-vertex  |          | differ (Interface, section 7.1).   | reached), test=faults  |
+|     | bound of 61 + K cycles, over to four     |          | The derivative's bench requires a  | (every lane of every   |
+|     | lanes by reasoning from the RTL alone.   |          | trial on each window's edge and    | slice), and every run  |
+|     | The lane-fault cases broke three of the  |          | the bound to be reached at K = 4,  | (bound)                |
+|     | four lanes of each slice.                |          | 6 and 8, and its lane faults take  |                        |
+|     |                                          |          | a fourth shift.                    |                        |
 +-----+------------------------------------------+----------+------------------------------------+------------------------+
 | P1  | A slice's vtx_data port register feeds   | medium   | The top's hold repair adds the     | Flat timing at FF in   |
 |     | a station's entries through an AO32 of   |          | delay on these paths, counted in   | both modes with the    |

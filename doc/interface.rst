@@ -343,9 +343,10 @@ port takes it, so every input meets the bound. Waits for later words, gaps
 between the L2's beats, other slices' vertices at the merge and back-pressure
 only add to it.
 
-The bound is reached when the four beats of the first line are taken in four
-consecutive cycles, ``vtx_ready`` is high, the merge has room and the first
-vertex needs no word beyond the first line. In the runs ``test=layouts`` and
+At three lanes the bound is reached when the four beats of the first line
+are taken in four consecutive cycles, ``vtx_ready`` is high, the merge has
+room and the first vertex needs no word beyond the first line. Section 7.1
+gives four lanes. In the runs ``test=layouts`` and
 ``test=errors`` every stream whose first line came in consecutive beats sent
 its first vertex exactly 61 + K cycles after that beat (65, 67 and 69 cycles
 at K = 4, 6 and 8), except two K = 4 streams that started while the three
@@ -704,11 +705,21 @@ section 6 gives. The gdec4 bench run ``test=faults`` gives each of the four
 lanes of every slice each of the two faults.
 
 The first-vertex bound of section 3.5, 61 + K cycles after the beat that
-carries the stream's first word, holds at four lanes. Every run of the gdec4
-bench checks it for every stream. The gdec4 bench run ``test=layouts`` also
-requires the streams whose first line came in four consecutive beats to
-reach it at each K, and they do so at 65, 67 and 69 cycles for K = 4, 6 and
-8.
+carries the stream's first word, holds at four lanes as a lower bound. Under
+the conditions in which three lanes reach it, the first vertex at four lanes
+leaves up to 3 cycles later. The words arrive one a cycle and the lanes read
+them in the stream's order, but the header parse's reads of the next headers
+can be granted the read port ahead of lane 0 (section 7.2). Lane 0's fourth
+word lies within the first 14 words at four lanes, which costs at most one
+cycle, and at most two header reads can come ahead of it, one cycle each.
+All 3 cycles are lost only with first parts of 4, 3, 3 and 3 words, a first
+vertex that takes its lane's fourth word in its fourth symbol and a second
+meshlet of at most 5 words.
+
+Every run of the gdec4 bench checks the lower bound for every stream. The
+gdec4 bench run ``test=layouts`` also requires the streams whose first line
+came in four consecutive beats to reach it at each K, and the least
+latencies are 65, 67 and 69 cycles for K = 4, 6 and 8.
 
 7.2 Requests that meet at four lanes
 ------------------------------------
