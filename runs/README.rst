@@ -91,6 +91,9 @@ Run  Level         LANES  Stage       WNS (ps)  TNS (ps)  Hold      Overflow  DR
 35   gdec4_slice   4      sign-off    +26.0     0         +5.7      0         0    11,917
 35   gdec4         4      sign-off    +65.6     0         +6.1      0         0    7,164
 35   gdec4 flat    4      route       +21.9     0         +5.9      n/a       n/a  n/a
+36   gdec4_slice   4      sign-off    +26.0     0         +5.7      0         0    11,917
+36   gdec4         4      sign-off    +65.6     0         +6.1      0         0    7,164
+36   gdec4 flat    4      route       +21.9     0         +5.9      n/a       n/a  n/a
 ===  ============  =====  ==========  ========  ========  ========  ========  ===  ============
 
 2. Records
@@ -136,6 +139,7 @@ Run  Record                                             Decided
 33   33_gdec4_gated_signoff.rst                         Release 2.1's levels recorded, every own script passes
 34   34_gdec4_hold_margins.rst                          Flat budgets from the spine's mean, spine hold buffers 6.30% to 4.67%
 35   35_release_2_1_signed_off.rst                      Release 2.1: five levels PASS and every own script passes
+36   36_release_2_1_reason_resigned.rst                 The reset reason changes no layout, five levels PASS
 ===  =================================================  ==========================================
 
 3. Recorded sign-off figures
