@@ -286,9 +286,9 @@ The L2 must return exactly four beats for each burst, in order within an ID,
 with ``axi_rlast`` on the fourth, and returns no beat before the AR handshake
 of its burst, as AXI requires. ``axi_rready`` may stay low for any number of
 cycles. It is high in ordinary traffic and falls only when a slice's beat FIFO
-could fill. A burst is outstanding from the cycle in which its AR is first
-presented until its last beat is taken, and a beat on an ID with no burst
-outstanding is discarded.
+could fill. A burst is outstanding from the cycle before the one in which its
+AR is first presented until its last beat is taken, and a beat on an ID with
+no burst outstanding is discarded.
 
 3.2 Vertex port
 ---------------
