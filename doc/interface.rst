@@ -515,10 +515,11 @@ rising edge at which ``hresetn`` is first seen high.
 |                                      | reads 0 while CORE_READY is 0 and never rises for it,    |
 |                                      | and the first snapshot after CORE_READY rises sets none. |
 +--------------------------------------+----------------------------------------------------------+
-| Both resets together                 | Every field reads 0, and no END bit is set until a START |
-|                                      | is accepted. Where CORE_READY already reads 1 when       |
-|                                      | ``hresetn`` rises, BUSY reads 1 for two snapshots, as    |
-|                                      | after ``hresetn`` alone.                                 |
+| Both resets together                 | STATUS, STREAM_VERTICES, IRQ_STATUS and IRQ_ENABLE read  |
+|                                      | 0, and no END bit is set until a START is accepted.      |
+|                                      | Where CORE_READY already reads 1 when ``hresetn`` rises, |
+|                                      | BUSY reads 1 for two snapshots, as after ``hresetn``     |
+|                                      | alone.                                                   |
 +--------------------------------------+----------------------------------------------------------+
 | A transfer in the first cycle after  | Taken, with an OKAY response. IRQ_STATUS and IRQ_ENABLE  |
 | ``hresetn``                          | read 0, and a write to IRQ_ENABLE takes effect.          |
